@@ -1,0 +1,360 @@
+.. ============================================================================
+.. plan.rst: precoder specification, arithmetic and pipelines
+.. ============================================================================
+
+=====================================
+Sandstone-PRC precoder: specification
+=====================================
+
+1 Design
+========
+
+The precoder serves one cell-free access point with eight antennas and 16 users per
+tone. The two users of largest channel energy, the strong pair, get local partial
+zero-forcing (PZF). The other 14 get normalized conjugate beamforming (NCB) from the
+predicted channels. All users are scaled by the central unit's fractional power
+coefficients.
+
+It is built in ASAP7 as the top level ``precoder`` and the hardened partition
+``antenna_partition``, placed eight times in a row (P0 to P7, west to east). Each
+partition holds one antenna's channels for 137 two-RB groups of 24 tones and precodes
+one tone every 8 cycles of ``core_clk`` (1,105.92 MHz, 904.22 ps, nine times the
+122.88 Msps sample rate). A 100 MHz carrier at 30 kHz spacing needs one tone every 12
+cycles. The top scales the user symbols, sends them to all eight partitions on the same
+cycle, distributes channel updates and closes the strong-pair Gram loop.
+
+The ports, transfers, registers and the order of colliding events are given in the
+interface specification (doc/interface.rst). The floorplan, power plan, bus plan and
+clock plan are given in doc/floorplan.rst. The reference model (model/precoder_model.py)
+implements every rule of section 2 bit for bit.
+
+2 Function and arithmetic
+=========================
+
+2.1 Precoding
+-------------
+
+For antenna m, user k, group g and tone t of group g, the sample is
+
+.. code-block:: text
+
+   x[m,t] = sum over k of  c[m,k,g] * s'[k,t] * 2^qe[k]
+
+where s' is the scaled symbol, qe the user's gain exponent, and c the coefficient:
+conj(h[m,k,g]) for an NCB user and the ZF weight w[m,k,g] for a member of the precoding
+pair. Every quantity below is an integer. A complex value is a pair (I, Q) and each
+operation acts on both parts.
+
+The following helper operations are used throughout.
+
+==================  ==================================================================
+Operation           Definition
+==================  ==================================================================
+``x >> n``          arithmetic shift right, rounding towards minus infinity
+``rnd(x, n)``       x for n = 0, else (x + 2^(n-1)) >> n
+``sat(x, b)``       x clamped to the b-bit two's complement range
+``usat(x, b)``      x clamped to [0, 2^b - 1]
+``len(x)``          bits needed for x >= 0 (len(0) = 0, len(1) = 1, len(4) = 3)
+==================  ==================================================================
+
+2.2 Formats
+-----------
+
+The following table gives the formats. Q1.15 means value = integer / 2^15.
+
+=======================================  ============================================
+Quantity                                 Format
+=======================================  ============================================
+symbol, scaled symbol, channel, weight   16-bit I and Q, Q1.15
+eta                                      16-bit unsigned, Q1.15
+gain mantissa qm                         16-bit unsigned, Q1.15
+gain exponent qe                         4 bits, 0 to 15
+output shift                             5 bits, 0 to 31, reset value 15
+sample                                   16-bit I and Q
+Gram and energy partials                 32-bit fields, two per 64-bit beat
+coefficients c1, c2                      16-bit signed mantissas, shift t of 5 bits
+=======================================  ============================================
+
+2.3 Symbol scaler
+-----------------
+
+For user k with gain (qm, qe), each part of the symbol is scaled as
+
+.. code-block:: text
+
+   s'  = sat(rnd(s * qm, 15), 16)
+
+and qe travels with the scaled symbol. Every gain is (0, 0) until the first gain set is
+swapped in.
+
+2.4 Energies, nu and gains
+--------------------------
+
+Partition m accumulates, for each user k over the 137 groups of an update, the exact sum
+of I^2 + Q^2 of its channel, and reports
+
+.. code-block:: text
+
+   e_m[k] = (sum over g of I^2 + Q^2) >> 8            (32 bits)
+
+The top sums E[k] = sum over m of e_m[k] (35 bits) and reports E[k] >> 3 to the central
+unit. The mean energy per group is E * 2^-22 / 137, so nu = sqrt(137) * 2^11 / sqrt(E).
+With (u, j) = rsqrt(E) (section 2.7) and the constant K = 47,943 (sqrt(137) * 2^12,
+rounded), nu is kept as (u, j) and the gain of user k is formed as follows.
+
+- A member of the precoding pair: qm = eta[k], qe = 0.
+- Any other user with E[k] = 0: qm = 0, qe = 0.
+- Any other user: V = eta[k] * K * u, R = 24 + j,
+  qe = min(15, max(0, len(V) - R - 16)), qm = usat(rnd(V, R + qe), 16).
+
+2.5 Gram partials
+-----------------
+
+With the update pair (a, b) valid, partition m forms for each group, from its own
+channels h_a and h_b of that group:
+
+.. code-block:: text
+
+   A_m    = (aI*aI + aQ*aQ) >> 1
+   D_m    = (bI*bI + bQ*bQ) >> 1
+   Re B_m = (aI*bI + aQ*bQ) >> 1
+   Im B_m = (aQ*bI - aI*bQ) >> 1
+
+each a 32-bit field, so B = h_a conj(h_b) and A, D, B are 2^29 times their value.
+
+2.6 Reduce and invert
+---------------------
+
+The top sums the eight partials of a group exactly: A, D (34 bits), Re B, Im B (35
+bits). It then normalizes them by a common odd shift:
+
+- s is the smallest odd number, at least 1, with max(A, D) < 2^(17+s);
+- An = A >> s, Dn = D >> s, Bn = B >> s (each part);
+- det = An*Dn - BnI*BnI - BnQ*BnQ.
+
+The group falls back to unit-norm conjugate columns when An = 0, Dn = 0 or
+64 * det < An * Dn, that is when det is below 1/64 of A D. Each of the two columns is
+then given by an input y and the mantissas X1 (real) and X2 (complex):
+
+=========  ===========================  ==========================
+Column     Normal                       Fall-back
+=========  ===========================  ==========================
+a          y = Dn*det, X1 = Dn,         y = An, X1 = 1, X2 = 0
+           X2 = conj(Bn)
+b          y = An*det, X1 = An,         y = Dn, X1 = 1, X2 = 0
+           X2 = Bn
+=========  ===========================  ==========================
+
+A fall-back column whose y is 0 is sent as c1 = c2 = 0, t = 0. Otherwise, with
+(u, j) = rsqrt(y):
+
+.. code-block:: text
+
+   P1   = X1 * u,   P2 = X2 * u                    (each part)
+   base = 23 + j - (29 - s) / 2
+   r0   = max(0, len(max(|P1|, |P2I|, |P2Q|)) - 15)
+   t    = min(31, max(0, base - r0))
+   c1   = sat(rnd(P1, base - t), 16),   c2 = sat(rnd(P2, base - t), 16)
+
+The column's coefficient is c * 2^-t. In the normal case column a is D r_a and
+conj(B) r_a, and column b is A r_b and B r_b, with r_a = 1/sqrt(D det) and
+r_b = 1/sqrt(A det). In the fall-back case they are 1/sqrt(A) and 1/sqrt(D).
+
+2.7 Reciprocal square root
+--------------------------
+
+rsqrt(y), for an integer y >= 1, gives (u, j) with 1/sqrt(y) close to u * 2^(-23-j) and
+u < 2^16. With L = len(y):
+
+.. code-block:: text
+
+   j  = (L - 16) / 2 if L is even, else (L - 15) / 2
+   z  = y >> 2j if j >= 0, else y << -2j           (2^14 <= z < 2^16)
+   u0 = T[z >> 8]
+   q  = z * u0 * u0
+   u  = usat((u0 * (3 * 2^46 - q)) >> 47, 16)
+
+The table T holds, for i = 64 to 255,
+
+.. code-block:: text
+
+   T[i] = min(65535, (isqrt(2^48 / (256*i + 128)) + 1) >> 1)
+
+with integer division and isqrt the integer square root rounded down. T[64] = 65,281 and
+T[255] = 32,800. One Newton step takes the table's error of about 0.4% to about 2 parts
+in 10^5.
+
+2.8 ZF weights
+--------------
+
+From a group's two coefficient beats and its own h_a and h_b of that group, each
+partition forms
+
+.. code-block:: text
+
+   w_a = sat(rnd(conj(h_a) * c1a - conj(h_b) * c2a, ta), 16)
+   w_b = sat(rnd(conj(h_b) * c1b - conj(h_a) * c2b, tb), 16)
+
+with the products and sums exact, and writes the word {w_b, w_a} (w_a in bits 31 to 0)
+to row g of its ZF memory. For x = (xI, xQ) and c2 = (cI, cQ),
+conj(x) * c2 = (xI*cI + xQ*cQ, xI*cQ - xQ*cI).
+
+2.9 Multiply-accumulate and sample
+----------------------------------
+
+For each beat j of a tone, lane 0 takes user 2j and lane 1 user 2j+1. The coefficient c
+is w_a from the ZF word of the tone's group if the precoding pair is valid and k = a,
+w_b if k = b, and conj(h_k) otherwise. Each product c * s' is exact (33 bits), shifted
+left by qe[k] and added exactly into the tone's sum (52 bits). The sample is
+
+.. code-block:: text
+
+   x = sat(rnd(sum, shift), 16)
+
+for each part, with the output shift of the active set. With the reset shift of 15 the
+sample has the scale of a Q1.15 symbol. Until the first gain set is swapped in, every
+sample is 0 whatever the memories hold, because the symbol bus carries a live bit with
+each beat.
+
+3 Memories
+==========
+
+Each partition holds six ``fakeram_256x64`` single-port memories (16.72 x 42.0 um, pins
+on the left edge in M4) behind the wrapper ``sram_256x64``, 48 in the design. The
+memory model is typical-only, so every timing figure that involves a memory is an
+estimate.
+
+The channel word of group g and user pair j has address 8g + j (1,096 words). Address
+bits [10:8] select the memory and bits [7:0] the row, so channel memories 0 to 3 hold
+32 groups each and memory 4 holds groups 128 to 136 in rows 0 to 71. The ZF memory holds
+row g = {w_b, w_a} for g = 0 to 136. Only one channel memory is enabled in a cycle for
+reading. The ZF memory is read once a tone, at beat 0, and its word is held for the
+tone.
+
+A read wins over a write on the same memory in the same cycle (interface section 6.2).
+The memory's read port gives an unknown word when it is not enabled, so read data is
+taken only in the cycle after an enabled read.
+
+4 Units and pipelines
+=====================
+
+4.1 Units
+---------
+
+The units are listed in the following table, hardest first.
+
+=======================  ==========  ===========================================================
+Unit                     Level       Function
+=======================  ==========  ===========================================================
+``reduce_invert``        top         Gram sums, normalize, det, fall-back, two columns through one
+                                     rsqrt pipeline, coefficient beats; energy request and sum,
+                                     nu for 16 users, strong pair, pair beat; loop monitor
+``mac_lane``             partition   one lane: coefficient select, complex multiply, exponent
+                                     shift, accumulate
+``symbol_scaler``        top         gain sets (active and waiting), gain forming, q s for two
+                                     users a cycle, set swap at ``sym_first``, symbol framing
+``channel_distributor``  top         channel port, beat counting, partition valid, credits,
+                                     restart drain, pause during symbols
+``cu_port``              top         eta messages in, energy reports out
+``bus_station``          top         one pipeline register stage of a top bus, with its reset bit
+``ring_node``            both         one node of the register ring, core handshake
+``channel_store``        partition   five channel memories, address map, read priority
+``update_writer``        partition   channel buffer and writes, energy and Gram accumulators,
+                                     partial beats, ZF weight forming and writes
+``sample_output``        partition   lane sum, output shift, round, saturate, sample register
+=======================  ==========  ===========================================================
+
+Memories, clock gates and synchronizers stand behind the wrappers ``sram_256x64``,
+``clock_gate`` (ICGx1 with SE), ``sync_2ff`` and ``reset_sync``.
+
+LANES, the number of ``mac_lane`` instances, sets the partition's size. The port's two
+users a beat and one channel word a cycle feed two products a cycle, so LANES = 2 is
+the planned value. LANES = 4 would be built only as interleaved lanes with two cycles a
+product if the partition were more than 15% under its estimate of 24,000 cells.
+
+4.2 Tone latency
+----------------
+
+The tone latency is counted from the clock edge at which the north port register takes
+a tone's last beat to the edge at which the sample register of every partition takes
+its sample. The stages are listed in the following table.
+
+=====  ===========================================================  ==========
+Edge   Register                                                     Level
+=====  ===========================================================  ==========
+0      north port register                                          top
+1      scaler products                                              top
+2      scaled symbol, rounded and saturated (bus source)            top
+3      bus station (west or east half)                              top
+4      partition input register                                     partition
+5      memory address and enable; symbol delayed                    partition
+6      channel and ZF words registered; symbol delayed              partition
+7      partial products                                             partition
+8      complex product, shifted by qe                               partition
+9      lane accumulate; at beat 7 the tone sum of both lanes        partition
+10     output shift, round, saturate: sample register               partition
+=====  ===========================================================  ==========
+
+The tone latency is therefore 10 cycles at every port (limit 15), and the spread is 0,
+because every partition sees every stage on the same edge.
+
+4.3 Group loop
+--------------
+
+The group loop is counted from the edge at which a group's last Gram beat enters the
+output register of its partition to the edge at which the group's column-b beat is
+registered in all eight partitions. The allocation is given in the following table.
+
+==================================================  ======
+Stage                                               Cycles
+==================================================  ======
+gather wire to the reduce input register            1
+accumulate the last partial                         1
+normalize                                           1
+products, det and fall-back test                    2
+column input y (one multiplier, two cycles apart)   1
+rsqrt: normalize, table, two Newton products        4
+coefficient products, shift and format              2
+return wire to every partition                      1
+column b one cycle after column a                   1
+planned total (limit 23)                            14
+==================================================  ======
+
+The top measures every group's loop and keeps the largest in LOOP_MAX, counting the two
+wire cycles, which are fixed by construction.
+
+4.4 Update completion
+---------------------
+
+After the last beat of an update, the partitions write their last rows, the last
+group's coefficients return, each partition sends its done beat, the top requests and
+sums the energies, forms nu for the 16 users through the rsqrt pipeline, chooses the
+next pair, sends the pair beat and forms the gains. The interface guarantees completion
+within 256 cycles of the last beat when no symbol intervenes.
+
+5 Clocks, resets and modes
+==========================
+
+The clocks are listed by mode in the following table. The SDC clock names are the port
+names.
+
+==============  =========================  ==========
+Clock           func                       shift
+==============  =========================  ==========
+``core_clk``    904.22 ps                  10 ns
+``ring_clk``    10 ns, asynchronous        10 ns
+==============  =========================  ==========
+
+Uncertainty is 27 ps for setup and 8 ps for hold, with 5% OCV. Setup is signed off at SS
+(0.63 V, 100 C), hold at SS and FF. Core and ring cross only inside ``ring_node``,
+through a four-phase handshake on ``sync_2ff``, bounded by set_max_delay.
+
+Each external reset enters ``reset_sync`` at the west edge, asserted asynchronously, and
+leaves it synchronously. The core reset then passes the same bus stations as the
+symbols, so every partition leaves reset on the same cycle. Flip-flops use synchronous
+reset, because ASAP7's scan flip-flops have none, and datapath registers have no reset.
+The resets' effects and minimum lengths are given in interface section 7.
+
+The modes are ``func`` and ``shift``. Scan is full, with one chain per clock domain and
+segment and no chain crossing clocks (interface section 2.2). Clock gates take
+``scan_en`` on SE.
