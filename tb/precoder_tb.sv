@@ -1,0 +1,1634 @@
+// =============================================================================
+// precoder_tb.sv: self-checking top-level testbench of the precoder
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module precoder_tb;
+
+    // =========================================================================
+    // Sizes and codes
+    // =========================================================================
+
+    localparam int ANTENNAS     = 8;
+    localparam int USERS        = 16;
+    localparam int PAIRS        = 8;
+    localparam int GROUPS       = 137;
+    localparam int TONES        = 3276;
+    localparam int UPDATE_BEATS = 8768;
+    localparam int LATENCY      = 10;
+    localparam int COMPLETION   = 256;
+    localparam int STALL_LIMIT  = 64000;
+    localparam int CASE_WORDS   = 1 << 18;
+    localparam int MAGIC        = 32'h5052_4331;
+
+    // Channel driver modes
+    localparam int PROMPT = 0;
+    localparam int LATE   = 1;
+    localparam int HELD   = 2;
+
+    // Symbol descriptor flags
+    localparam int SINGLE_USER = 1;
+    localparam int ZERO        = 2;
+    localparam int POWER       = 4;
+
+    // Registers
+    localparam int TOP          = 0;
+    localparam int ID           = 8'h00;
+    localparam int CONTROL      = 8'h01;
+    localparam int STATUS       = 8'h02;
+    localparam int LOOP_MAX     = 8'h03;
+    localparam int UPDATES      = 8'h04;
+    localparam int GAIN_STATE   = 8'h05;
+    localparam int PART_STATUS  = 8'h01;
+
+    // Response codes
+    localparam int CODE_DONE     = 1;
+    localparam int CODE_RESET    = 2;
+    localparam int CODE_REGISTER = 3;
+
+    // =========================================================================
+    // Clocks
+    // =========================================================================
+
+    logic core_clk = 1'b0;
+    logic ring_clk = 1'b0;
+    real  core_period_ns = 0.90422;
+    real  ring_phase_ns  = 3.217;
+
+    initial begin
+        void'($value$plusargs("period_ns=%f", core_period_ns));
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        void'($value$plusargs("ring_phase_ns=%f", ring_phase_ns));
+        #(ring_phase_ns);
+        forever #5.0 ring_clk = ~ring_clk;
+    end
+
+    // =========================================================================
+    // Design under test
+    // =========================================================================
+
+    logic        core_rst_n = 1'b0;
+    logic        ring_rst_n = 1'b0;
+    logic        sym_valid = 1'b0;
+    logic        sym_first = 1'b0;
+    logic [63:0] sym_data = '0;
+    logic        chan_valid = 1'b0;
+    logic        chan_first = 1'b0;
+    logic [63:0] chan_data = '0;
+    wire         chan_ready;
+    logic        cu_in_valid = 1'b0;
+    logic [31:0] cu_in_data = '0;
+    wire         cu_in_ready;
+    wire         cu_out_valid;
+    wire  [31:0] cu_out_data;
+    logic        cu_out_ready = 1'b1;
+    wire  [7:0]  sample_valid;
+    wire  [31:0] sample_data [ANTENNAS];
+    logic        ring_in_valid = 1'b0;
+    logic [7:0]  ring_in_data = '0;
+    wire         ring_out_valid;
+    wire  [7:0]  ring_out_data;
+    logic        scan_en = 1'b0;
+    logic [6:0]  scan_in = '0;
+    wire  [6:0]  scan_out;
+
+    precoder dut (
+        .core_clk       (core_clk),
+        .ring_clk       (ring_clk),
+        .core_rst_n     (core_rst_n),
+        .ring_rst_n     (ring_rst_n),
+        .sym_valid      (sym_valid),
+        .sym_first      (sym_first),
+        .sym_data       (sym_data),
+        .chan_valid     (chan_valid),
+        .chan_first     (chan_first),
+        .chan_data      (chan_data),
+        .chan_ready     (chan_ready),
+        .cu_in_valid    (cu_in_valid),
+        .cu_in_data     (cu_in_data),
+        .cu_in_ready    (cu_in_ready),
+        .cu_out_valid   (cu_out_valid),
+        .cu_out_data    (cu_out_data),
+        .cu_out_ready   (cu_out_ready),
+        .sample0_valid  (sample_valid[0]),
+        .sample0_data   (sample_data[0]),
+        .sample1_valid  (sample_valid[1]),
+        .sample1_data   (sample_data[1]),
+        .sample2_valid  (sample_valid[2]),
+        .sample2_data   (sample_data[2]),
+        .sample3_valid  (sample_valid[3]),
+        .sample3_data   (sample_data[3]),
+        .sample4_valid  (sample_valid[4]),
+        .sample4_data   (sample_data[4]),
+        .sample5_valid  (sample_valid[5]),
+        .sample5_data   (sample_data[5]),
+        .sample6_valid  (sample_valid[6]),
+        .sample6_data   (sample_data[6]),
+        .sample7_valid  (sample_valid[7]),
+        .sample7_data   (sample_data[7]),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // =========================================================================
+    // Results
+    // =========================================================================
+
+    int    checks = 0;
+    int    errors = 0;
+    string test_name = "workload";
+
+    function automatic void fail(string what);
+        errors++;
+        if (errors <= 25)
+            $display("ERROR %0.3f ns: %s", $realtime, what);
+    endfunction
+
+    function automatic void check(bit ok, string what);
+        checks++;
+        if (!ok)
+            fail(what);
+    endfunction
+
+    task automatic finish_run();
+        $display("%s: %0d checks, %0d errors", test_name, checks, errors);
+        if (errors == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+    endtask
+
+    // =========================================================================
+    // Case file
+    // =========================================================================
+
+    logic [31:0] case_words [CASE_WORDS];
+
+    function automatic int update_word(int index, int field);
+        return int'(case_words[case_words[3] + 8 * index + field]);
+    endfunction
+
+    function automatic int symbol_word(int index, int field);
+        return int'(case_words[case_words[7] + 8 * index + field]);
+    endfunction
+
+    function automatic logic [31:0] eta_word(int index, int word);
+        return case_words[case_words[5] + 8 * index + word];
+    endfunction
+
+    function automatic int eta_value(int index, int user);
+        return int'(eta_word(index, user / 2) >> (16 * (user % 2))) & 16'hFFFF;
+    endfunction
+
+    function automatic logic [31:0] report_word(int index, int word);
+        return case_words[case_words[9] + 17 * index + word];
+    endfunction
+
+    function automatic int sample_base(int index);
+        return int'(case_words[11]) + symbol_word(index, 4);
+    endfunction
+
+    // =========================================================================
+    // Stimulus generators (mirrored by tests/gen_cases.py)
+    // =========================================================================
+
+    function automatic logic [31:0] xorshift(logic [31:0] x);
+        x = x ^ (x << 13);
+        x = x ^ (x >> 17);
+        x = x ^ (x << 5);
+        return x;
+    endfunction
+
+    function automatic logic [31:0] complex_word(int i, int q);
+        return {q[15:0], i[15:0]};
+    endfunction
+
+    function automatic logic [31:0] draw(logic [31:0] word, int shift);
+        int i;
+        int q;
+        i = $signed(word[15:0]);
+        q = $signed(word[31:16]);
+        return complex_word(i >>> shift, q >>> shift);
+    endfunction
+
+    function automatic logic [31:0] rotate_in(logic [31:0] check, logic [31:0] word);
+        return {check[30:0], check[31]} ^ word;
+    endfunction
+
+    // One antenna's 16 users of one group, user k in [32k+31:32k]
+    function automatic logic [16*32-1:0] channel_row(inout logic [31:0] state, input int index,
+                                                     input int group);
+        logic [31:0]        words [USERS];
+        logic [16*32-1:0]   row;
+        logic [31:0]        source;
+        int                 follow;
+        int                 copy;
+        int                 original;
+        int                 shift;
+        int                 i;
+        int                 q;
+
+        for (int k = 0; k < USERS; k++) begin
+            state = xorshift(state);
+            words[k] = state;
+        end
+        for (int k = 0; k < USERS; k++) begin
+            shift = (k < 8) ? int'(update_word(index, 1) >> (4 * k)) & 15
+                            : int'(update_word(index, 2) >> (4 * (k - 8))) & 15;
+            row[32*k +: 32] = draw(words[k], shift);
+        end
+
+        // Near copy of another user in every period-th group
+        follow = update_word(index, 4);
+        copy = follow & 8'hFF;
+        original = (follow >> 8) & 8'hFF;
+        if (copy != 8'hFF && group % ((follow >> 16) & 8'hFF) == 0) begin
+            source = row[32*original +: 32];
+            i = ($signed(source[15:0]) >>> 1) + int'(words[copy] & 7) - 4;
+            q = ($signed(source[31:16]) >>> 1) + int'((words[copy] >> 16) & 7) - 4;
+            row[32*copy +: 32] = complex_word(i, q);
+        end
+
+        for (int k = 0; k < USERS; k++)
+            if (update_word(index, 3) & (1 << k))
+                row[32*k +: 32] = '0;
+        return row;
+    endfunction
+
+    // One tone's 16 user symbols
+    function automatic logic [16*32-1:0] symbol_row(inout logic [31:0] state, input int index,
+                                                    input int tone);
+        logic [16*32-1:0] row;
+        int               flags;
+
+        flags = symbol_word(index, 1);
+        for (int k = 0; k < USERS; k++) begin
+            state = xorshift(state);
+            row[32*k +: 32] = draw(state, (flags >> 4) & 15);
+            if ((flags & SINGLE_USER) && k != tone % USERS)
+                row[32*k +: 32] = '0;
+        end
+        return row;
+    endfunction
+
+    function automatic logic [31:0] update_checksum(int index);
+        logic [31:0]      state;
+        logic [31:0]      sum;
+        logic [16*32-1:0] row;
+
+        state = update_word(index, 0);
+        sum = '0;
+        for (int group = 0; group < GROUPS; group++)
+            for (int antenna = 0; antenna < ANTENNAS; antenna++) begin
+                row = channel_row(state, index, group);
+                for (int k = 0; k < USERS; k++)
+                    sum = rotate_in(sum, row[32*k +: 32]);
+            end
+        return sum;
+    endfunction
+
+    function automatic logic [31:0] symbol_checksum(int index);
+        logic [31:0]      state;
+        logic [31:0]      sum;
+        logic [16*32-1:0] row;
+
+        state = symbol_word(index, 0);
+        sum = '0;
+        for (int tone = 0; tone < TONES; tone++) begin
+            row = symbol_row(state, index, tone);
+            for (int k = 0; k < USERS; k++)
+                sum = rotate_in(sum, row[32*k +: 32]);
+        end
+        return sum;
+    endfunction
+
+    // =========================================================================
+    // Cycle counts and reset state
+    // =========================================================================
+
+    longint cycle = 0;
+    longint ring_cycle = 0;
+    bit     core_judged = 1'b0;
+    bit     ring_judged = 1'b0;
+    bit     core_abort = 1'b0;
+    bit     ring_abort = 1'b0;
+
+    // =========================================================================
+    // Expected tones
+    // =========================================================================
+
+    // A tone record per taken tone: the edge of its last beat, where its
+    // expected samples are (-1 for zero, -2 for unchecked), and its name.
+    longint tone_taken [$];
+    int     tone_base [$];
+    int     tone_symbol [$];
+    int     tone_number [$];
+    int     tone_user [$];
+    longint tone_first_seen [$];
+    longint tone_last_seen [$];
+    int     next_tone [ANTENNAS];
+    logic [31:0] held_sample [ANTENNAS];
+
+    int     worst_latency = 0;
+    int     worst_spread = 0;
+    longint last_sample_edge = -1;
+    int     worst_interval = 0;
+    bit     measuring = 1'b0;
+    bit     no_saturation = 1'b0;
+    real    power_sent [USERS];
+    real    power_received [USERS];
+
+    function automatic void push_tone(longint taken, int base, int symbol, int tone, int user);
+        tone_taken.push_back(taken);
+        tone_base.push_back(base);
+        tone_symbol.push_back(symbol);
+        tone_number.push_back(tone);
+        tone_user.push_back(user);
+        tone_first_seen.push_back(-1);
+        tone_last_seen.push_back(-1);
+    endfunction
+
+    function automatic void cancel_tones();
+        for (int p = 0; p < ANTENNAS; p++)
+            next_tone[p] = tone_taken.size();
+    endfunction
+
+    function automatic bit tones_drained();
+        for (int p = 0; p < ANTENNAS; p++)
+            if (next_tone[p] < tone_taken.size())
+                return 1'b0;
+        return 1'b1;
+    endfunction
+
+    function automatic real power_of(logic [31:0] word);
+        real i;
+        real q;
+        i = $signed(word[15:0]) / 32768.0;
+        q = $signed(word[31:16]) / 32768.0;
+        return i * i + q * q;
+    endfunction
+
+    function automatic void check_sample(int p);
+        int          index;
+        int          latency;
+        logic [31:0] expected;
+        logic [31:0] got;
+
+        index = next_tone[p];
+        got = sample_data[p];
+        if (index >= tone_taken.size()) begin
+            check(1'b0, $sformatf("port %0d: sample %08h with no tone outstanding", p, got));
+            return;
+        end
+        latency = int'(cycle - 1 - tone_taken[index]);
+        check(latency == LATENCY,
+              $sformatf("port %0d symbol %0d tone %0d: latency %0d cycles, expected %0d",
+                        p, tone_symbol[index], tone_number[index], latency, LATENCY));
+        if (latency > worst_latency)
+            worst_latency = latency;
+        if (tone_first_seen[index] < 0)
+            tone_first_seen[index] = cycle - 1;
+        tone_last_seen[index] = cycle - 1;
+        if (int'(tone_last_seen[index] - tone_first_seen[index]) > worst_spread)
+            worst_spread = int'(tone_last_seen[index] - tone_first_seen[index]);
+
+        if (tone_base[index] != -2) begin
+            expected = (tone_base[index] == -1) ? 32'h0 : case_words[tone_base[index] + p];
+            check(got === expected,
+                  $sformatf("MISMATCH port %0d symbol %0d tone %0d: expected %08h got %08h",
+                            p, tone_symbol[index], tone_number[index], expected, got));
+        end
+        if (no_saturation)
+            check(got[15:0] != 16'h7FFF && got[15:0] != 16'h8000 &&
+                  got[31:16] != 16'h7FFF && got[31:16] != 16'h8000,
+                  $sformatf("port %0d tone %0d: saturated sample %08h", p, tone_number[index], got));
+        if (tone_user[index] >= 0)
+            power_received[tone_user[index]] += power_of(got);
+
+        if (p == 0 && measuring) begin
+            if (last_sample_edge >= 0 && int'(cycle - 1 - last_sample_edge) > worst_interval)
+                worst_interval = int'(cycle - 1 - last_sample_edge);
+            last_sample_edge = cycle - 1;
+        end
+        next_tone[p]++;
+    endfunction
+
+    // =========================================================================
+    // Windows in which a ready must stay low
+    // =========================================================================
+
+    longint chan_stall_from = -1;
+    longint chan_stall_to = -1;
+    longint cu_stall_from = -1;
+    longint cu_stall_to = -1;
+
+    // =========================================================================
+    // Expected energy reports
+    // =========================================================================
+
+    int          report_index = 0;
+    int          report_word_index = 0;
+    bit          cu_out_waiting = 1'b0;
+    logic [31:0] cu_out_held;
+
+    // =========================================================================
+    // Core-side monitor
+    // =========================================================================
+
+    always @(posedge core_clk) begin
+        cycle = cycle + 1;
+
+        if (!core_rst_n) begin
+            core_judged = 1'b0;
+            cancel_tones();
+            cu_out_waiting = 1'b0;
+        end
+        else if (core_judged) begin
+
+            // Control outputs never unknown
+            if ($isunknown({chan_ready, cu_in_ready, cu_out_valid, sample_valid}))
+                check(1'b0, $sformatf("unknown control output: chan_ready %b cu_in_ready %b cu_out_valid %b sample_valid %b",
+                                      chan_ready, cu_in_ready, cu_out_valid, sample_valid));
+
+            // Samples
+            for (int p = 0; p < ANTENNAS; p++) begin
+                if (sample_valid[p] === 1'b1) begin
+                    check_sample(p);
+                    held_sample[p] = sample_data[p];
+                end
+                else begin
+                    if (sample_data[p] !== held_sample[p])
+                        check(1'b0, $sformatf("port %0d: sample_data changed from %08h to %08h without valid",
+                                              p, held_sample[p], sample_data[p]));
+                    if (next_tone[p] < tone_taken.size() &&
+                        cycle - 1 > tone_taken[next_tone[p]] + LATENCY + 16) begin
+                        check(1'b0, $sformatf("port %0d symbol %0d tone %0d: no sample",
+                                              p, tone_symbol[next_tone[p]], tone_number[next_tone[p]]));
+                        next_tone[p]++;
+                    end
+                end
+            end
+
+            // chan_ready and cu_in_ready low where the rules say so
+            // One report a window, which then closes
+            if (chan_stall_from >= 0 && cycle >= chan_stall_from && cycle <= chan_stall_to) begin
+                check(chan_ready === 1'b0, $sformatf("chan_ready high at edge %0d during a symbol", cycle));
+                if (chan_ready !== 1'b0)
+                    chan_stall_from = -1;
+            end
+            if (cu_stall_from >= 0 && cycle >= cu_stall_from && cycle <= cu_stall_to) begin
+                check(cu_in_ready === 1'b0, $sformatf("cu_in_ready high at edge %0d while a set waits", cycle));
+                if (cu_in_ready !== 1'b0)
+                    cu_stall_from = -1;
+            end
+
+            // Energy reports
+            if (cu_out_valid === 1'b1) begin
+                if (cu_out_waiting)
+                    check(cu_out_data === cu_out_held,
+                          $sformatf("cu_out_data changed from %08h to %08h before its beat", cu_out_held, cu_out_data));
+                if (cu_out_ready) begin
+                    if (report_index >= case_words[8])
+                        check(1'b0, $sformatf("unexpected cu_out word %08h", cu_out_data));
+                    else begin
+                        check(cu_out_data === report_word(report_index, report_word_index),
+                              $sformatf("report %0d word %0d: expected %08h got %08h", report_index,
+                                        report_word_index, report_word(report_index, report_word_index),
+                                        cu_out_data));
+                        report_word_index++;
+                        if (report_word_index == 17) begin
+                            report_word_index = 0;
+                            report_index++;
+                        end
+                    end
+                    cu_out_waiting = 1'b0;
+                end
+                else begin
+                    cu_out_waiting = 1'b1;
+                    cu_out_held = cu_out_data;
+                end
+            end
+            else if (cu_out_waiting) begin
+                check(1'b0, "cu_out_valid fell before its beat");
+                cu_out_waiting = 1'b0;
+            end
+        end
+    end
+
+    // =========================================================================
+    // Ring-side monitor
+    // =========================================================================
+
+    logic [7:0] ring_bytes [4];
+    int         ring_count = 0;
+    int         ring_frames = 0;
+    logic [7:0] ring_last [4];
+    int         ring_wanted = 0;
+
+    always @(posedge ring_clk) begin
+        ring_cycle = ring_cycle + 1;
+        if (!ring_rst_n) begin
+            ring_judged = 1'b0;
+            ring_count = 0;
+        end
+        else if (ring_judged) begin
+            if ($isunknown(ring_out_valid))
+                check(1'b0, "ring_out_valid unknown");
+            else if (ring_out_valid) begin
+                ring_bytes[ring_count] = ring_out_data;
+                ring_count++;
+                if (ring_count == 4) begin
+                    ring_count = 0;
+                    ring_last = ring_bytes;
+                    ring_frames++;
+                    if (ring_frames > ring_wanted)
+                        check(1'b0, $sformatf("ring frame %02h %02h %02h %02h with none outstanding",
+                                              ring_bytes[0], ring_bytes[1], ring_bytes[2], ring_bytes[3]));
+                end
+            end
+        end
+    end
+
+    // =========================================================================
+    // Waits
+    // =========================================================================
+
+    task automatic wait_cycles(int count);
+        repeat (count) @(negedge core_clk);
+    endtask
+
+    task automatic wait_until_cycle(longint target);
+        while (cycle < target)
+            @(negedge core_clk);
+    endtask
+
+    // Wait for the samples of every taken tone
+    task automatic drain_tones();
+        int limit;
+        limit = 0;
+        while (!tones_drained() && limit < 64) begin
+            @(negedge core_clk);
+            limit++;
+        end
+    endtask
+
+    // =========================================================================
+    // Symbol port driver
+    // =========================================================================
+
+    int     symbols_started = 0;
+    int     tones_sent = 0;
+    longint symbol_first_edge = -1;
+
+    // Sends tones first..last-1 of symbol index, called at a core negedge.
+    // A tone is expected back unless the symbol has no sym_first, the tone
+    // is at or after error_tone, or the core is reset.
+    task automatic send_symbol(int index, int first, int last, bit with_first, int error_tone = -1,
+                               bit gaps = 1'b0);
+        logic [31:0]      state;
+        logic [31:0]      sum;
+        logic [16*32-1:0] row;
+        int               flags;
+        int               checked;
+        int               base;
+        int               user;
+        bit               taken;
+        real              sent;
+
+        state = symbol_word(index, 0);
+        flags = symbol_word(index, 1);
+        checked = symbol_word(index, 3);
+        taken = with_first;
+        tones_sent = 0;
+        for (int tone = 0; tone < last; tone++) begin
+            row = symbol_row(state, index, tone);
+            if (tone < first)
+                continue;
+            for (int beat = 0; beat < PAIRS; beat++) begin
+                if (core_abort)
+                    break;
+                if (gaps && (tone * PAIRS + beat) % 7 == 3) begin
+                    sym_valid = 1'b0;
+                    sym_first = 1'b0;
+                    @(negedge core_clk);
+                end
+                sym_valid = 1'b1;
+                sym_first = (with_first && tone == first && beat == 0) || (tone == error_tone && beat == 3);
+                sym_data = {row[32*(2*beat+1) +: 32], row[32*(2*beat) +: 32]};
+                if (sym_first && tone == first) begin
+                    symbol_first_edge = cycle + 1;
+                    symbols_started++;
+                    chan_stall_from = cycle + 3;
+                    chan_stall_to = 64'h7FFF_FFFF_FFFF_FFFF;
+                end
+                if (tone == error_tone && beat == 3) begin
+                    taken = 1'b0;
+                    chan_stall_to = cycle;
+                end
+                if (tone == TONES - 1 && beat == PAIRS - 1 && taken)
+                    chan_stall_to = cycle + 1;
+                if (beat == PAIRS - 1 && taken) begin
+                    base = (flags & ZERO) ? -1 : (tone < checked) ? sample_base(index) + ANTENNAS * tone : -2;
+                    user = (flags & POWER) ? tone % USERS : -1;
+                    if (user >= 0) begin
+                        sent = power_of(row[32*user +: 32]) * (real'(eta_value(0, user)) / 32768.0) ** 2;
+                        power_sent[user] += sent;
+                    end
+                    push_tone(cycle + 1, base, index, tone, user);
+                end
+                @(negedge core_clk);
+            end
+            if (core_abort)
+                break;
+            tones_sent++;
+        end
+        if (taken && last < TONES)
+            chan_stall_to = cycle;
+        sym_valid = 1'b0;
+        sym_first = 1'b0;
+        if (core_abort)
+            chan_stall_to = -1;
+    endtask
+
+    // Beats of no symbol, dropped by the port
+    task automatic send_stray_beats(int beats, bit first_on_beat_zero = 1'b0);
+        for (int beat = 0; beat < beats && !core_abort; beat++) begin
+            sym_valid = 1'b1;
+            sym_first = first_on_beat_zero && beat % PAIRS == 3;
+            sym_data = {32'h7FFF_8001, 32'h8001_7FFF};
+            @(negedge core_clk);
+        end
+        sym_valid = 1'b0;
+        sym_first = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Channel port driver
+    // =========================================================================
+
+    int     chan_sent = 0;
+    longint chan_last_edge = -1;
+
+    // Sends beats first..last-1 of update index, called at a core negedge.
+    // PROMPT raises chan_valid only with chan_ready, LATE uses chan_ready as
+    // seen one cycle late and counts every beat, HELD holds the first beat
+    // until chan_ready and then goes on as PROMPT.
+    task automatic send_update(int index, int first, int last, int mode = PROMPT, bit with_first = 1'b1);
+        logic [31:0]      state;
+        logic [16*32-1:0] row;
+        int               beat;
+        int               group;
+        int               antenna;
+        int               pair;
+        bit               ready_seen;
+        bit               drive;
+        bit               taken;
+        int               stalled;
+
+        state = update_word(index, 0);
+        beat = first;
+        stalled = 0;
+        chan_sent = first;
+        ready_seen = chan_ready;
+        for (int step = 0; step <= first / PAIRS; step++)
+            row = channel_row(state, index, step / ANTENNAS);
+        while (beat < last && !core_abort) begin
+            group = beat / (ANTENNAS * PAIRS);
+            antenna = (beat / PAIRS) % ANTENNAS;
+            pair = beat % PAIRS;
+            case (mode)
+                LATE:    drive = ready_seen;
+                HELD:    drive = 1'b1;
+                default: drive = chan_ready;
+            endcase
+            taken = drive && (mode == LATE || chan_ready);
+            stalled = taken ? 0 : stalled + 1;
+            if (stalled == STALL_LIMIT) begin
+                fail($sformatf("update %0d: chan_ready low for %0d cycles at beat %0d", index, STALL_LIMIT, beat));
+                break;
+            end
+            chan_valid = drive;
+            chan_first = drive && with_first && beat == 0;
+            chan_data = {row[32*(2*pair+1) +: 32], row[32*(2*pair) +: 32]};
+            if (taken) begin
+                chan_last_edge = cycle + 1;
+                beat++;
+                chan_sent = beat;
+                if (mode == HELD)
+                    mode = PROMPT;
+                if (beat % PAIRS == 0 && beat < last)
+                    row = channel_row(state, index, beat / (ANTENNAS * PAIRS));
+            end
+            ready_seen = chan_ready;
+            @(negedge core_clk);
+        end
+        chan_valid = 1'b0;
+        chan_first = 1'b0;
+    endtask
+
+    // Beats after an update's last beat, without chan_first
+    task automatic send_stray_channel(int beats);
+        int sent;
+        sent = 0;
+        while (sent < beats && !core_abort) begin
+            chan_valid = chan_ready;
+            chan_first = 1'b0;
+            chan_data = {32'h7FFF_8001, 32'h8001_7FFF};
+            if (chan_ready)
+                sent++;
+            @(negedge core_clk);
+        end
+        chan_valid = 1'b0;
+    endtask
+
+    task automatic wait_chan_ready_low();
+        int limit;
+        limit = 0;
+        while (chan_ready !== 1'b0 && limit < 16) begin
+            @(negedge core_clk);
+            limit++;
+        end
+        check(chan_ready === 1'b0, "chan_ready still high 16 cycles after sym_first");
+    endtask
+
+    // Wait for completion, counted from the update's last beat
+    task automatic wait_completion();
+        wait_until_cycle(chan_last_edge + COMPLETION);
+    endtask
+
+    // =========================================================================
+    // Central unit driver
+    // =========================================================================
+
+    // Sends words first..last of eta set index (word 0 is the header),
+    // called at a core negedge, with gap idle cycles before word gap_word.
+    task automatic send_eta(int index, int first = 0, int last = 8, int gap_word = -1, int gap = 0);
+        logic [31:0] word;
+        int          limit;
+        for (int w = first; w <= last && !core_abort; w++) begin
+            word = (w == 0) ? 32'hC100_0000 : eta_word(index, w - 1);
+            if (w == gap_word) begin
+                cu_in_valid = 1'b0;
+                repeat (gap) @(negedge core_clk);
+            end
+            cu_in_valid = 1'b1;
+            cu_in_data = word;
+            limit = 0;
+            while (!cu_in_ready && !core_abort && limit < STALL_LIMIT) begin
+                @(negedge core_clk);
+                limit++;
+            end
+            if (limit == STALL_LIMIT) begin
+                fail($sformatf("eta set %0d: cu_in_ready low for %0d cycles at word %0d", index, limit, w));
+                break;
+            end
+            if (!core_abort)
+                @(negedge core_clk);
+        end
+        cu_in_valid = 1'b0;
+    endtask
+
+    task automatic send_cu_word(logic [31:0] word);
+        cu_in_valid = 1'b1;
+        cu_in_data = word;
+        while (!cu_in_ready && !core_abort)
+            @(negedge core_clk);
+        @(negedge core_clk);
+        cu_in_valid = 1'b0;
+    endtask
+
+    // =========================================================================
+    // Ring master
+    // =========================================================================
+
+    int ring_timeout = 150;
+
+    // Sends one frame and waits for one frame back. Called anywhere; with
+    // aligned set it must be called at a ring negedge and drives at once.
+    task automatic ring_frame(input logic [7:0] b0, b1, b2, b3, output logic [7:0] response [4],
+                              output bit received, input bit aligned = 1'b0, input bit gaps = 1'b0);
+        logic [7:0] frame [4];
+        int         frames_before;
+        int         waited;
+
+        frame = '{b0, b1, b2, b3};
+        received = 1'b0;
+        response = '{8'h00, 8'h00, 8'h00, 8'h00};
+        if (!aligned)
+            @(negedge ring_clk);
+        frames_before = ring_frames;
+        ring_wanted = ring_frames + 1;
+        for (int i = 0; i < 4; i++) begin
+            if (ring_abort)
+                break;
+            if (gaps && i == 2) begin
+                ring_in_valid = 1'b0;
+                @(negedge ring_clk);
+            end
+            ring_in_valid = 1'b1;
+            ring_in_data = frame[i];
+            @(negedge ring_clk);
+        end
+        ring_in_valid = 1'b0;
+        ring_in_data = 8'h00;
+        waited = 0;
+        while (ring_frames == frames_before && waited < ring_timeout && !ring_abort) begin
+            @(negedge ring_clk);
+            waited++;
+        end
+        if (ring_frames != frames_before) begin
+            received = 1'b1;
+            response = ring_last;
+        end
+        if (!received)
+            ring_wanted = ring_frames;
+    endtask
+
+    task automatic ring_access(int hop, bit write, int address, int data, output logic [7:0] response [4],
+                               output bit received, input bit aligned = 1'b0);
+        ring_frame(8'(hop), {write, 7'(address)}, 8'(data), 8'h00, response, received, aligned);
+    endtask
+
+    // An access that must be answered with the given code and value
+    task automatic ring_expect(int hop, bit write, int address, int data, int code, int value = -1,
+                               bit aligned = 1'b0);
+        logic [7:0] response [4];
+        bit         received;
+        string      name;
+        name = $sformatf("ring %s node %0d register %02h", write ? "write" : "read", hop, address);
+        ring_access(hop, write, address, data, response, received, aligned);
+        check(received, {name, ": no response"});
+        if (!received)
+            return;
+        check(response[0] == 8'h80 && response[1] == {write, 7'(address)},
+              $sformatf("%s: response header %02h %02h", name, response[0], response[1]));
+        check(response[3] == 8'(code), $sformatf("%s: code %0d, expected %0d", name, response[3], code));
+        if (value >= 0)
+            check(response[2] == 8'(value), $sformatf("%s: value %02h, expected %02h", name, response[2], value));
+    endtask
+
+    task automatic ring_read_value(int hop, int address, output int value);
+        logic [7:0] response [4];
+        bit         received;
+        ring_access(hop, 1'b0, address, 0, response, received);
+        check(received && response[3] == CODE_DONE,
+              $sformatf("ring read node %0d register %02h: received %0d code %0d", hop, address, received, response[3]));
+        value = response[2];
+    endtask
+
+    // =========================================================================
+    // Resets
+    // =========================================================================
+
+    // Outputs that a core reset must hold, checked in its last cycle
+    task automatic check_core_quiet();
+        check(chan_ready === 1'b0 && cu_in_ready === 1'b0 && cu_out_valid === 1'b0,
+              $sformatf("in core reset: chan_ready %b cu_in_ready %b cu_out_valid %b",
+                        chan_ready, cu_in_ready, cu_out_valid));
+        for (int p = 0; p < ANTENNAS; p++)
+            check(sample_valid[p] === 1'b0 && sample_data[p] === 32'h0,
+                  $sformatf("in core reset: port %0d valid %b data %08h", p, sample_valid[p], sample_data[p]));
+    endtask
+
+    task automatic begin_core_reset();
+        core_rst_n = 1'b0;
+        core_abort = 1'b1;
+        chan_stall_from = -1;
+        cu_stall_from = -1;
+    endtask
+
+    task automatic end_core_reset();
+        check_core_quiet();
+        for (int p = 0; p < ANTENNAS; p++)
+            held_sample[p] = 32'h0;
+        cancel_tones();
+        core_rst_n = 1'b1;
+        core_abort = 1'b0;
+        core_judged = 1'b1;
+
+        // Ports take transfers from the third edge after release
+        repeat (2) @(negedge core_clk);
+    endtask
+
+    // Core reset at its minimum length, called at a core negedge
+    task automatic core_reset(int length = 64);
+        longint ring_start;
+        begin_core_reset();
+        ring_start = ring_cycle;
+        repeat (length) @(negedge core_clk);
+        while (ring_cycle < ring_start + 4)
+            @(negedge core_clk);
+        end_core_reset();
+    endtask
+
+    task automatic begin_ring_reset();
+        ring_rst_n = 1'b0;
+        ring_abort = 1'b1;
+    endtask
+
+    task automatic end_ring_reset();
+        check(ring_out_valid === 1'b0, "ring_out_valid high at the end of a ring reset");
+        ring_count = 0;
+        ring_wanted = ring_frames;
+        ring_rst_n = 1'b1;
+        ring_abort = 1'b0;
+        ring_judged = 1'b1;
+
+        // Ports take transfers from the third edge after release
+        repeat (2) @(negedge ring_clk);
+    endtask
+
+    // Ring reset at its minimum length, called at a ring negedge
+    task automatic ring_reset(int length = 4);
+        longint core_start;
+        begin_ring_reset();
+        core_start = cycle;
+        repeat (length) @(negedge ring_clk);
+        while (cycle < core_start + 8)
+            @(negedge ring_clk);
+        end_ring_reset();
+    endtask
+
+    // Both resets at their minimum lengths. The core leaves reset at a core
+    // negedge, the ring at the next ring negedge, and each side's first-cycle
+    // accesses start there.
+    task automatic both_resets_core_side();
+        longint ring_start;
+        begin_core_reset();
+        begin_ring_reset();
+        ring_start = ring_cycle;
+        repeat (64) @(negedge core_clk);
+        while (ring_cycle < ring_start + 4)
+            @(negedge core_clk);
+        end_core_reset();
+    endtask
+
+    task automatic both_resets_ring_side();
+        @(negedge ring_clk);
+        end_ring_reset();
+    endtask
+
+    // =========================================================================
+    // Run start: both resets from any state, first-cycle accesses
+    // =========================================================================
+
+    // The core-side accesses of the first cycle are the caller's. The ring
+    // reads CONTROL in its first cycle.
+    task automatic start_core();
+        @(negedge core_clk);
+        both_resets_core_side();
+    endtask
+
+    task automatic start_ring();
+        wait (core_rst_n === 1'b1);
+        both_resets_ring_side();
+        ring_expect(TOP, 1'b0, CONTROL, 0, CODE_DONE, 8'h0F, 1'b1);
+    endtask
+
+    task automatic check_stimulus();
+        for (int i = 0; i < case_words[2]; i++)
+            check(update_checksum(i) == update_word(i, 6),
+                  $sformatf("update %0d stimulus differs from the generator's", i));
+        for (int i = 0; i < case_words[6]; i++)
+            check(symbol_checksum(i) == symbol_word(i, 5),
+                  $sformatf("symbol %0d stimulus differs from the generator's", i));
+    endtask
+
+    task automatic check_reports_done();
+        check(report_index == case_words[8],
+              $sformatf("%0d energy reports received, %0d expected", report_index, case_words[8]));
+    endtask
+
+    // Full symbol with its stall checked, and the update that waited
+    task automatic symbol_then_resume(int symbol, int update, int first_beat);
+        fork
+            send_symbol(symbol, 0, TONES, 1'b1);
+            begin
+                wait_chan_ready_low();
+                send_update(update, first_beat, UPDATE_BEATS, PROMPT, 1'b0);
+            end
+        join
+    endtask
+
+    // =========================================================================
+    // Reset sweeps over a ring-to-core transfer
+    // =========================================================================
+
+    localparam int SWEEP_CORE = 0;
+    localparam int SWEEP_RING = 1;
+    localparam int SWEEP_BOTH = 2;
+
+    int sweep_step = 1;
+
+    task automatic ring_release_and_resend(int written);
+        @(negedge ring_clk);
+        end_ring_reset();
+        ring_expect(TOP, 1'b1, CONTROL, written, CODE_DONE, written, 1'b1);
+    endtask
+
+    // A CONTROL write at node 0, with a reset of the given kind asserted
+    // offset core cycles after the frame's first byte, for every offset
+    // from 0 to the end of an undisturbed transfer.
+    task automatic sweep_resets(int kind);
+        longint     start;
+        int         span;
+        int         written;
+        int         value;
+        int         steps;
+        logic [7:0] response [4];
+        bit         received;
+
+        // The handshake lies between the frame's last byte reaching node 0
+        // and the extra time a core register takes over the ring's ID.
+        @(negedge ring_clk);
+        start = cycle;
+        ring_expect(TOP, 1'b0, ID, 0, CODE_DONE, 8'h50, 1'b1);
+        span = -int'(cycle - start);
+        @(negedge ring_clk);
+        start = cycle;
+        ring_expect(TOP, 1'b1, CONTROL, 8'h0F, CODE_DONE, 8'h0F, 1'b1);
+        span += int'(cycle - start) + int'(6 * 10.0 / core_period_ns);
+        steps = 0;
+        for (int offset = 0; offset < span; offset += sweep_step) begin
+            written = (kind == SWEEP_RING) ? 8'h0F : 8'h10 + steps % 15;
+            steps++;
+            fork
+                begin
+                    @(negedge ring_clk);
+                    ring_access(TOP, 1'b1, CONTROL, written, response, received, 1'b1);
+                end
+                begin
+                    @(negedge ring_clk);
+                    @(negedge core_clk);
+                    wait_cycles(offset);
+                    case (kind)
+                        SWEEP_CORE: core_reset();
+                        SWEEP_RING: begin
+                            begin_ring_reset();
+                            repeat (4) @(posedge ring_clk);
+                            ring_release_and_resend(written);
+                        end
+                        default: begin
+                            both_resets_core_side();
+                            ring_release_and_resend(written);
+                        end
+                    endcase
+                end
+            join
+
+            // A core reset alone leaves the ring running
+            if (kind == SWEEP_CORE) begin
+                check(received, $sformatf("core reset %0d cycles into a transfer: frame lost", offset));
+                if (received) begin
+                    check(response[0] == 8'h80 && (response[3] == CODE_DONE || response[3] == CODE_RESET),
+                          $sformatf("core reset %0d cycles into a transfer: response %02h %02h %02h %02h",
+                                    offset, response[0], response[1], response[2], response[3]));
+                    if (response[3] == CODE_DONE)
+                        check(response[2] == 8'(written),
+                              $sformatf("core reset %0d cycles into a transfer: value %02h, wrote %02h",
+                                        offset, response[2], written));
+                end
+            end
+            ring_read_value(TOP, CONTROL, value);
+            if (kind == SWEEP_CORE && received && response[3] == CODE_DONE)
+                check(value == 8'h0F || value == written,
+                      $sformatf("core reset %0d cycles into a transfer: CONTROL %02h after", offset, value));
+            else if (kind == SWEEP_CORE)
+                check(value == 8'h0F,
+                      $sformatf("core reset %0d cycles into a transfer: CONTROL %02h after code 2", offset, value));
+            else
+                check(value == written,
+                      $sformatf("reset %0d cycles into a transfer: CONTROL %02h after the frame was sent again",
+                                offset, value));
+        end
+        $display("%s: %0d resets over the first %0d cycles of a transfer", test_name, steps, span);
+    endtask
+
+    // =========================================================================
+    // Runs
+    // =========================================================================
+
+    // Resets, the eta set and the first update, all from the first cycle
+    task automatic start_with_update(int mode = HELD);
+        fork
+            start_ring();
+            begin
+                start_core();
+                fork
+                    send_eta(0);
+                    send_update(0, 0, UPDATE_BEATS, mode);
+                join
+            end
+        join
+        @(negedge core_clk);
+    endtask
+
+    task automatic check_power();
+        real ratio;
+        for (int k = 0; k < USERS; k++) begin
+            ratio = 10.0 * $log10(power_received[k] / power_sent[k]);
+            check(ratio > -0.5 && ratio < 0.5,
+                  $sformatf("user %0d: power %0.2f dB from eta^2", k, ratio));
+        end
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Sustained workload and figures
+    // -------------------------------------------------------------------------
+
+    task automatic run_workload();
+        int loop_max;
+        int value;
+
+        start_with_update();
+        wait_completion();
+        ring_read_value(TOP, GAIN_STATE, value);
+        check((value & 3) == 2, $sformatf("GAIN_STATE %02h before the first swap", value));
+        @(negedge core_clk);
+        send_symbol(0, 0, TONES, 1'b1);
+        send_update(1, 0, UPDATE_BEATS);
+        wait_completion();
+
+        // Two symbols back to back, tones every 8 cycles
+        ring_read_value(TOP, GAIN_STATE, value);
+        check((value & 3) == 3, $sformatf("GAIN_STATE %02h before the second swap", value));
+        loop_max = 0;
+        @(negedge core_clk);
+        fork
+            begin
+                ring_read_value(TOP, LOOP_MAX, loop_max);
+                ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, 2);
+            end
+            begin
+                measuring = 1'b1;
+                send_symbol(1, 0, TONES, 1'b1);
+                send_symbol(2, 0, TONES, 1'b1);
+                drain_tones();
+                measuring = 1'b0;
+            end
+        join
+        check(loop_max > 0, "LOOP_MAX is 0 after an update with a pair");
+
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h00);
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, 1'b0, PART_STATUS, 0, CODE_DONE, 8'h00);
+        check_reports_done();
+
+        $display("FIGURE tone_cycles %0d", worst_interval);
+        $display("FIGURE tone_latency_cycles %0d", worst_latency);
+        $display("FIGURE tone_latency_spread_cycles %0d", worst_spread);
+        $display("FIGURE group_loop_cycles %0d", loop_max);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Updates paused by symbols, back to back
+    // -------------------------------------------------------------------------
+
+    task automatic run_update_pause();
+        int stop;
+
+        // The engine uses chan_ready one cycle late, and a symbol with zero
+        // gains pauses the first update.
+        fork
+            start_ring();
+            begin
+                start_core();
+                fork
+                    send_eta(0);
+                    send_update(0, 0, UPDATE_BEATS, LATE);
+                    begin
+                        wait (chan_sent >= symbol_word(0, 6));
+                        @(negedge core_clk);
+                        send_symbol(0, 0, TONES, 1'b1);
+                    end
+                join
+            end
+        join
+
+        // Back-to-back updates, the third paused in group 45
+        stop = update_word(2, 5);
+        fork
+            begin
+                ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h01);
+                ring_expect(TOP, 1'b1, STATUS, 8'h01, CODE_DONE, 8'h00);
+            end
+            begin
+                @(negedge core_clk);
+                send_update(1, 0, UPDATE_BEATS);
+                send_update(2, 0, stop);
+                wait_cycles(64);
+                symbol_then_resume(1, 2, stop);
+            end
+        join
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h01);
+        @(negedge core_clk);
+        wait_completion();
+        send_symbol(2, 0, TONES, 1'b1);
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Update edges: one cycle before sym_first, 256 cycles before
+    // -------------------------------------------------------------------------
+
+    task automatic run_update_edges();
+        longint last_edge;
+        int     value;
+
+        start_with_update();
+        fork
+            begin
+                send_update(1, 0, UPDATE_BEATS);
+                send_symbol(0, 0, TONES, 1'b1);
+            end
+            begin
+                wait (symbols_started == 1);
+                ring_read_value(TOP, STATUS, value);
+                $display("%s: STATUS %02h after a symbol one cycle behind an update (not judged)", test_name, value);
+                ring_expect(TOP, 1'b1, STATUS, 8'h1F, CODE_DONE, 8'h00);
+            end
+        join
+        @(negedge core_clk);
+        send_update(2, 0, UPDATE_BEATS);
+        last_edge = chan_last_edge;
+        send_update(3, 0, update_word(3, 5));
+        check(chan_sent == update_word(3, 5) && cycle < last_edge + COMPLETION - 1,
+              $sformatf("next update reached beat %0d only %0d cycles after the last", chan_sent, cycle - last_edge));
+        wait_until_cycle(last_edge + COMPLETION - 1);
+        symbol_then_resume(1, 3, update_word(3, 5));
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h01);
+        @(negedge core_clk);
+        wait_completion();
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Restarted updates, eta across sym_first, shift in mid-symbol
+    // -------------------------------------------------------------------------
+
+    task automatic run_update_restart();
+        start_with_update();
+        send_update(1, 0, update_word(1, 5));
+        send_update(2, 0, UPDATE_BEATS);
+        wait_completion();
+        fork
+            send_symbol(0, 0, TONES, 1'b1);
+            begin
+                wait (tones_sent >= 3000);
+                send_eta(1, 0, 3);
+            end
+        join
+        send_update(3, 0, update_word(3, 5));
+        send_update(4, 0, UPDATE_BEATS);
+        wait_completion();
+
+        // A formed set waits: cu_in_ready low until sym_first
+        cu_stall_from = cycle + 1;
+        cu_stall_to = 64'h7FFF_FFFF_FFFF_FFFF;
+        fork
+            send_symbol(1, 0, TONES, 1'b1);
+            begin
+                wait (symbols_started == 2);
+                cu_stall_to = symbol_first_edge;
+                wait_cycles(40);
+                send_eta(1, 4, 8);
+            end
+            begin
+                wait (tones_sent >= symbol_word(1, 6));
+                ring_expect(TOP, 1'b1, CONTROL, 13, CODE_DONE, 13);
+            end
+        join
+        send_symbol(2, 0, symbol_word(2, 2), 1'b1);
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Gains: 42 dB spread, near-singular Gram, silent pair member, no pair
+    // -------------------------------------------------------------------------
+
+    task automatic run_gains();
+        int value;
+
+        start_with_update();
+        send_update(1, 0, UPDATE_BEATS);
+        wait_completion();
+        no_saturation = 1'b1;
+        send_symbol(0, 0, TONES, 1'b1);
+        drain_tones();
+        no_saturation = 1'b0;
+        check_power();
+
+        send_update(2, 0, UPDATE_BEATS);
+        wait_completion();
+        send_symbol(1, 0, TONES, 1'b1);
+        send_update(3, 0, UPDATE_BEATS);
+        send_update(4, 0, UPDATE_BEATS);
+        wait_completion();
+        ring_read_value(TOP, GAIN_STATE, value);
+        check((value & 3) == 3, $sformatf("GAIN_STATE %02h with a set waiting", value));
+        @(negedge core_clk);
+        send_symbol(2, 0, symbol_word(2, 2), 1'b1);
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Framing errors, dropped report, ring frames and codes
+    // -------------------------------------------------------------------------
+
+    task automatic run_framing();
+        int value;
+
+        cu_out_ready = 1'b0;
+        fork
+            start_ring();
+            begin
+                start_core();
+                fork
+                    begin
+                        send_cu_word(32'h1234_5678);
+                        send_eta(0);
+                    end
+                    begin
+                        send_update(0, 0, UPDATE_BEATS, HELD);
+                        send_stray_channel(16);
+                        send_update(1, 0, UPDATE_BEATS);
+                    end
+                join
+            end
+        join
+        @(negedge core_clk);
+        wait_completion();
+
+        // The first report waits, the second is dropped
+        check(cu_out_valid === 1'b1 && cu_out_data[31:24] == 8'hE1, "first energy report not offered");
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h1C);
+        @(negedge core_clk);
+        cu_out_ready = 1'b1;
+        ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, 2);
+        ring_expect(TOP, 1'b1, STATUS, 8'h1C, CODE_DONE, 8'h00);
+
+        // sym_first on beat 3 of tone 100, then a beat after tone 3,275
+        @(negedge core_clk);
+        send_symbol(0, 0, symbol_word(0, 2), 1'b1, symbol_word(0, 6));
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h02);
+        ring_expect(TOP, 1'b1, STATUS, 8'h02, CODE_DONE, 8'h00);
+        @(negedge core_clk);
+        send_symbol(1, 0, TONES, 1'b1, -1, 1'b1);
+        send_stray_beats(PAIRS);
+        drain_tones();
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h02);
+        ring_expect(TOP, 1'b1, STATUS, 8'h02, CODE_DONE, 8'h00);
+        ring_read_value(TOP, GAIN_STATE, value);
+        check((value & 3) == 1, $sformatf("GAIN_STATE %02h with gains live", value));
+
+        // Node kinds, hops beyond node 8, done frames, unknown registers
+        ring_expect(TOP, 1'b0, ID, 0, CODE_DONE, 8'h50);
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, 1'b0, ID, 0, CODE_DONE, 8'hA0);
+        check_passing_frame(8'd9, 8'h01, 8'h5A, 8'h00, 8'd0);
+        check_passing_frame(8'd12, 8'h81, 8'h33, 8'h00, 8'd3);
+        check_passing_frame(8'd127, 8'h02, 8'h00, 8'h00, 8'd118);
+        check_passing_frame(8'h85, 8'h01, 8'h77, 8'h01, 8'h85);
+        ring_expect(TOP, 1'b0, 8'h06, 0, CODE_REGISTER);
+        ring_expect(TOP, 1'b1, 8'h7F, 8'h55, CODE_REGISTER);
+        ring_expect(5, 1'b0, 8'h02, 0, CODE_REGISTER);
+        ring_expect(TOP, 1'b1, LOOP_MAX, 8'hFF, CODE_DONE, 8'h00);
+        ring_expect(TOP, 1'b0, LOOP_MAX, 0, CODE_DONE, 8'h00);
+
+        // Accesses during a long core reset
+        @(negedge core_clk);
+        begin_core_reset();
+        ring_expect(TOP, 1'b0, CONTROL, 0, CODE_RESET);
+        ring_expect(TOP, 1'b0, ID, 0, CODE_DONE, 8'h50);
+        ring_expect(4, 1'b0, PART_STATUS, 0, CODE_RESET);
+        ring_expect(4, 1'b0, ID, 0, CODE_DONE, 8'hA0);
+        @(negedge core_clk);
+        end_core_reset();
+        ring_expect(TOP, 1'b0, GAIN_STATE, 0, CODE_DONE, 8'h00);
+        ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, 8'h00);
+        ring_expect(TOP, 1'b0, CONTROL, 0, CODE_DONE, 8'h0F);
+        check_reports_done();
+    endtask
+
+    // A frame that addresses no node, or is done, leaves with the given hop
+    task automatic check_passing_frame(logic [7:0] b0, b1, b2, b3, logic [7:0] hop_out);
+        logic [7:0] response [4];
+        bit         received;
+        ring_frame(b0, b1, b2, b3, response, received, 1'b0, 1'b1);
+        check(received && response[0] == hop_out && response[1] == b1 && response[2] == b2 && response[3] == b3,
+              $sformatf("frame %02h %02h %02h %02h came out as %02h %02h %02h %02h (received %0d)",
+                        b0, b1, b2, b3, response[0], response[1], response[2], response[3], received));
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Core reset alone, in an update and in a symbol
+    // -------------------------------------------------------------------------
+
+    task automatic run_reset_core();
+        logic [7:0] response [4];
+        bit         received;
+        int         value;
+
+        start_with_update();
+
+        // Reset at beat 4,000, with a header waiting and a frame in flight
+        wait_completion();
+        fork
+            send_eta(1);
+            begin
+                wait (chan_sent >= update_word(1, 5) - 40);
+                ring_access(TOP, 1'b1, CONTROL, 8'h0F, response, received);
+                check(received && (response[3] == CODE_DONE || response[3] == CODE_RESET),
+                      $sformatf("frame across a core reset: received %0d code %0d", received, response[3]));
+            end
+        join_none
+        send_update(1, 0, update_word(1, 5));
+        core_reset();
+
+        // First cycle: stray symbol beats, a new header, and an update's
+        // worth of beats without chan_first, which must not complete
+        fork
+            send_stray_beats(8 * PAIRS);
+            begin
+                send_update(1, update_word(1, 5), UPDATE_BEATS, HELD, 1'b0);
+                send_update(1, 0, update_word(1, 5), PROMPT, 1'b0);
+            end
+            send_eta(1);
+        join
+        wait_completion();
+        ring_read_value(TOP, GAIN_STATE, value);
+        check((value & 8'h0B) == 0, $sformatf("GAIN_STATE %02h after beats without chan_first", value));
+        ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, 0);
+        @(negedge core_clk);
+        send_update(2, 0, UPDATE_BEATS);
+        wait_completion();
+
+        // Reset in tone 1,500 of a symbol that paused an update
+        send_update(3, 0, update_word(3, 5));
+        wait_cycles(64);
+        fork
+            begin
+                wait_chan_ready_low();
+                send_update(3, update_word(3, 5), UPDATE_BEATS, PROMPT, 1'b0);
+            end
+            begin
+                wait (tones_sent >= 100);
+                send_eta(2, 0, 3);
+            end
+            begin
+                wait (tones_sent >= symbol_word(0, 2) - 10);
+                ring_access(4, 1'b1, PART_STATUS, 8'h00, response, received);
+                check(received && (response[3] == CODE_DONE || response[3] == CODE_RESET),
+                      $sformatf("frame across a core reset: received %0d code %0d", received, response[3]));
+            end
+        join_none
+        send_symbol(0, 0, symbol_word(0, 2), 1'b1);
+        core_reset();
+
+        // First cycle: sym_first, chan_first and a header
+        fork
+            send_symbol(1, 0, TONES, 1'b1);
+            send_update(4, 0, UPDATE_BEATS, HELD);
+            send_eta(2);
+        join
+        wait_completion();
+        send_symbol(2, 0, symbol_word(2, 2), 1'b1);
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Ring reset alone, swept over a transfer, while a symbol runs
+    // -------------------------------------------------------------------------
+
+    task automatic run_reset_ring();
+        start_with_update();
+        send_update(1, 0, UPDATE_BEATS);
+        wait_completion();
+        fork
+            send_symbol(0, 0, TONES, 1'b1);
+            sweep_resets(SWEEP_RING);
+        join
+        drain_tones();
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Both resets in mid-traffic, core and both swept over a transfer
+    // -------------------------------------------------------------------------
+
+    task automatic run_reset_sweep();
+        logic [7:0] response [4];
+        bit         received;
+
+        start_with_update();
+        wait_completion();
+        fork
+            begin
+                wait (tones_sent >= 100);
+                send_eta(1, 0, 3);
+            end
+            begin
+                wait (tones_sent >= symbol_word(0, 2) - 10);
+                ring_access(TOP, 1'b0, ID, 0, response, received);
+            end
+        join_none
+        send_symbol(0, 0, symbol_word(0, 2), 1'b1);
+
+        // Both resets together, each side's accesses in its first cycle
+        fork
+            begin
+                both_resets_core_side();
+                fork
+                    send_stray_beats(4 * PAIRS);
+                    send_update(1, 0, UPDATE_BEATS, HELD);
+                    send_eta(1);
+                join
+            end
+            begin
+                wait (core_rst_n === 1'b0);
+                wait (core_rst_n === 1'b1);
+                both_resets_ring_side();
+                ring_expect(TOP, 1'b0, CONTROL, 0, CODE_DONE, 8'h0F, 1'b1);
+            end
+        join
+        wait_completion();
+        send_symbol(1, 0, symbol_word(1, 2), 1'b1);
+        drain_tones();
+        check_reports_done();
+
+        sweep_resets(SWEEP_CORE);
+        sweep_resets(SWEEP_BOTH);
+    endtask
+
+    task automatic run_test();
+        void'($value$plusargs("sweep_step=%d", sweep_step));
+        case (test_name)
+            "workload":       run_workload();
+            "update_pause":   run_update_pause();
+            "update_edges":   run_update_edges();
+            "update_restart": run_update_restart();
+            "gains":          run_gains();
+            "framing":        run_framing();
+            "reset_core":     run_reset_core();
+            "reset_ring":     run_reset_ring();
+            "reset_sweep":    run_reset_sweep();
+            default:          fail($sformatf("no run named %s", test_name));
+        endcase
+    endtask
+
+    // =========================================================================
+    // Main
+    // =========================================================================
+
+    int watchdog_us = 0;
+    string case_dir = "tests/cases";
+
+    initial begin
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("cases=%s", case_dir));
+        void'($value$plusargs("watchdog_us=%d", watchdog_us));
+        for (int p = 0; p < ANTENNAS; p++) begin
+            next_tone[p] = 0;
+            held_sample[p] = 32'h0;
+        end
+        for (int k = 0; k < USERS; k++) begin
+            power_sent[k] = 0.0;
+            power_received[k] = 0.0;
+        end
+        $readmemh({case_dir, "/", test_name, ".hex"}, case_words);
+        if (case_words[0] !== MAGIC) begin
+            fail($sformatf("no case file %s/%s.hex", case_dir, test_name));
+            finish_run();
+        end
+        check_stimulus();
+        run_test();
+        drain_tones();
+        check(tones_drained(), "samples still outstanding at the end");
+        finish_run();
+    end
+
+    initial begin
+        #1;
+        if (watchdog_us == 0)
+            watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 : 250;
+        #(watchdog_us * 1000.0);
+        fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));
+        finish_run();
+    end
+
+endmodule
