@@ -13,7 +13,8 @@ The precoder takes user symbols and channel updates from the fronthaul engine on
 north edge, takes power coefficients from the central unit, and sends one precoded
 sample stream to each of eight antenna chains on its south edge. All data ports are
 synchronous to ``core_clk``. Registers are reached through a daisy-chained byte ring
-on ``ring_clk``. Every input and output port is registered next to its pin.
+on ``ring_clk``. Every input and output port is registered next to its pin, except
+``cu_out_ready`` (section 3.4).
 
 All numbers are two's complement with I in the low half of a complex word. Bit 0 is the
 least significant bit. A beat is one rising edge of ``core_clk`` at which a valid input
@@ -162,7 +163,9 @@ Word     Contents
 1 to 16  word k+1: ``E[k] >> 3`` of user k (plan section 2.4)
 =======  ====================================================================
 
-A report is built when its update completes. If the previous report has not been sent in
+``cu_out_ready`` is the only input that is not registered at its pin: it enables the
+output word register directly, because a registered copy would acknowledge each word a
+cycle late. A report is built when its update completes. If the previous report has not been sent in
 full by then, the new report is dropped and STATUS bit 4 is set.
 
 3.5 Samples
@@ -333,7 +336,12 @@ request.
 ========
 
 Both resets are asserted asynchronously and leave reset synchronously to their own
-clock. The core reset reaches all eight partitions on the same cycle, three cycles after
+clock, through a synchronizer of two flip-flops. The logic behind a port therefore
+leaves reset on the second rising edge of the port's clock after the edge at which the
+reset pin is seen high, and the first transfer that the port can take is the one at the
+third edge. A release that falls inside a flip-flop's setup window can add one edge.
+The symbol port and the ring input have no ready, so their senders must wait for that
+edge. The other ports show it by their ready. The core reset reaches all eight partitions on the same cycle, three cycles after
 it leaves the top's reset synchronizer, so a beat taken at the north port in the first
 cycle after reset is precoded by partitions that are out of reset.
 

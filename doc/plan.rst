@@ -303,22 +303,24 @@ because every partition sees every stage on the same edge.
 
 The group loop is counted from the edge at which a group's last Gram beat enters the
 output register of its partition to the edge at which the group's column-b beat is
-registered in all eight partitions. The allocation is given in the following table.
+registered in all eight partitions. The stages are given in the following table.
 
-==================================================  ======
-Stage                                               Cycles
-==================================================  ======
-gather wire to the reduce input register            1
-accumulate the last partial                         1
-normalize                                           1
-products, det and fall-back test                    2
-column input y (one multiplier, two cycles apart)   1
-rsqrt: normalize, table, two Newton products        4
-coefficient products, shift and format              2
-return wire to every partition                      1
-column b one cycle after column a                   1
-planned total (limit 23)                            14
-==================================================  ======
+======================================================  ======
+Stage                                                   Cycles
+======================================================  ======
+gather wire to the reduce input register                1
+last B add and normalizing shift                        1
+An Dn, Bn I squared and Bn Q squared                    1
+det and fall-back test                                  1
+column input y (two halves, one multiplier)             2
+rsqrt: normalize, table, Newton step, saturate          4
+coefficient products                                    1
+leading one, t and shift                                1
+round, saturate, format: return register (column a)     1
+column b one cycle after column a                       1
+return wire to every partition                          1
+total (limit 23)                                        15
+======================================================  ======
 
 The top measures every group's loop and keeps the largest in LOOP_MAX, counting the two
 wire cycles, which are fixed by construction.

@@ -73,6 +73,8 @@ module channel_distributor (
     reg [13:0] beat_count;
     reg        pair_pending;
     reg        restart_held;
+    reg        completion_pending;
+    reg        next_taken;
 
     wire mid_update  = in_update && beat_count != 14'd0 && beat_count != UPDATE_BEATS;
     wire take_first  = port_take && port_first;
@@ -96,6 +98,8 @@ module channel_distributor (
             pair_pending <= 1'b0;
             restart_held <= 1'b0;
             update_active <= 1'b0;
+            completion_pending <= 1'b0;
+            next_taken <= 1'b0;
             framing_error <= 1'b0;
         end else begin
             framing_error <= beat_error;
@@ -119,10 +123,22 @@ module channel_distributor (
             else if (pop && pop_restart)
                 restart_held <= 1'b0;
 
+            if (push_last)
+                completion_pending <= 1'b1;
+            else if (update_done)
+                completion_pending <= 1'b0;
+
+            // A first beat taken while the last update completes belongs to
+            // the next one, which stays active after this update_done.
+            if (take_first && completion_pending && !update_done)
+                next_taken <= 1'b1;
+            else if (update_done)
+                next_taken <= 1'b0;
+
             if (take_first)
                 update_active <= 1'b1;
             else if (update_done)
-                update_active <= 1'b0;
+                update_active <= next_taken;
         end
     end
 

@@ -136,17 +136,14 @@ module reduce_invert (
     reg [7:0]   gram_valid_in;
     reg [511:0] gram_data_in;
     reg         start_in;
-    reg         clear_in;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
             gram_valid_in <= 8'd0;
             start_in <= 1'b0;
-            clear_in <= 1'b0;
         end else begin
             gram_valid_in <= gram_valid;
             start_in <= update_start;
-            clear_in <= loop_clear;
         end
     end
 
@@ -924,7 +921,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n || clear_in)
+        if (!reset_n || loop_clear)
             loop_max <= 8'd0;
         else if (loop_end && loop_measure > loop_max)
             loop_max <= loop_measure;
