@@ -219,14 +219,23 @@ module channel_distributor (
             credit_spent[head_antenna] = 1'b1;
     end
 
+    // Whether each counter is above zero is kept in a register of its own,
+    // so that the release of the head waits on one bit and not on a compare.
+    reg  [7:0] credit_available;
+
     always @(posedge core_clk) begin
         for (partition = 0; partition < 8; partition = partition + 1) begin
-            if (!reset_n)
+            if (!reset_n) begin
                 credit_count[partition] <= 4'd8;
-            else
+                credit_available[partition] <= 1'b1;
+            end else begin
                 credit_count[partition] <= credit_count[partition]
                                          + {3'd0, credit[partition]}
                                          - {3'd0, credit_spent[partition]};
+                credit_available[partition] <= credit[partition]
+                                             || credit_count[partition] > 4'd1
+                                             || (credit_count[partition] == 4'd1 && !credit_spent[partition]);
+            end
         end
     end
 
@@ -246,7 +255,7 @@ module channel_distributor (
     assign pop_restart = head[68];
 
     wire head_first  = head[67];
-    wire head_credit = credit_count[head_antenna] != 4'd0;
+    wire head_credit = credit_available[head_antenna];
     wire drained     = drain_count == DRAIN_CYCLES;
     wire hold        = head_first && (pop_restart ? !drained : pair_pending);
 

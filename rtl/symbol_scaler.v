@@ -209,18 +209,19 @@ module symbol_scaler (
         stage1_member <= stage0_member;
     end
 
-    // two half products with u
+    // four partial products with u
     reg         stage2_valid;
-    reg  [31:0] stage2_high;
-    reg  [31:0] stage2_low;
+    reg  [23:0] stage2_partial [0:3];
     reg  [15:0] stage2_eta;
     reg  [4:0]  stage2_j;
     reg         stage2_zero;
     reg         stage2_member;
 
     always @(posedge core_clk) begin
-        stage2_high <= stage1_scaled_eta[31:16] * stage1_u;
-        stage2_low <= stage1_scaled_eta[15:0] * stage1_u;
+        stage2_partial[0] <= stage1_scaled_eta[15:0] * stage1_u[7:0];
+        stage2_partial[1] <= stage1_scaled_eta[15:0] * stage1_u[15:8];
+        stage2_partial[2] <= stage1_scaled_eta[31:16] * stage1_u[7:0];
+        stage2_partial[3] <= stage1_scaled_eta[31:16] * stage1_u[15:8];
         stage2_eta <= stage1_eta;
         stage2_j <= stage1_j;
         stage2_zero <= stage1_zero;
@@ -236,7 +237,10 @@ module symbol_scaler (
     reg         stage3_member;
 
     always @(posedge core_clk) begin
-        stage3_value <= {stage2_high, 16'd0} + {16'd0, stage2_low};
+        stage3_value <= {24'd0, stage2_partial[0]}
+                      + {16'd0, stage2_partial[1], 8'd0}
+                      + {8'd0, stage2_partial[2], 16'd0}
+                      + {stage2_partial[3], 24'd0};
         stage3_eta <= stage2_eta;
         stage3_j <= stage2_j;
         stage3_zero <= stage2_zero;
@@ -345,23 +349,32 @@ module symbol_scaler (
 
     wire swap = take_first && waiting_ready;
 
+    reg waiting_ready_next;
+
+    always @(*) begin
+        if (form_start)
+            waiting_ready_next = 1'b0;
+        else if (stage5_valid && result_count == 5'd15)
+            waiting_ready_next = 1'b1;
+        else if (swap)
+            waiting_ready_next = 1'b0;
+        else
+            waiting_ready_next = waiting_ready;
+    end
+
     always @(posedge core_clk) begin
         if (!reset_n) begin
             result_count <= 5'd0;
             waiting_ready <= 1'b0;
             waiting_pair <= 9'd0;
-        end else if (form_start) begin
-            result_count <= 5'd0;
-            waiting_ready <= 1'b0;
         end else begin
-            if (stage5_valid)
+            waiting_ready <= waiting_ready_next;
+            if (form_start)
+                result_count <= 5'd0;
+            else if (stage5_valid)
                 result_count <= result_count + 5'd1;
-            if (stage5_valid && result_count == 5'd15) begin
-                waiting_ready <= 1'b1;
+            if (!form_start && stage5_valid && result_count == 5'd15)
                 waiting_pair <= done_pair;
-            end else if (swap) begin
-                waiting_ready <= 1'b0;
-            end
         end
     end
 
@@ -420,21 +433,37 @@ module symbol_scaler (
         beat_gain <= next_table[40*next_beat_count +: 40];
     end
 
-    wire [39:0] first_gain = waiting_ready ? waiting_table[39:0] : active_table[39:0];
-    wire [39:0] gain       = port_first ? first_gain : beat_gain;
+    // The gains of user pair 0 in the set that a first beat would use are
+    // also read a cycle ahead, from the next state of the two tables, and a
+    // copy of the port's first bit selects them.
+    wire [39:0] waiting_low_next = stage5_valid ? waiting_table[59:20] : waiting_table[39:0];
+    wire [39:0] active_low_next  = swap ? waiting_table[39:0] : active_table[39:0];
+    reg  [39:0] first_gain;
+    reg         first_select;
+
+    always @(posedge core_clk) begin
+        if (!reset_n) begin
+            first_gain <= 40'd0;
+            first_select <= 1'b0;
+        end else begin
+            first_gain <= waiting_ready_next ? waiting_low_next : active_low_next;
+            first_select <= sym_first;
+        end
+    end
+
+    wire [39:0] gain = first_select ? first_gain : beat_gain;
 
     // -------------------------------------------------------------------------
     // Scaler products (edge 1)
     // -------------------------------------------------------------------------
 
-    // Each product is kept as two partial products, by the low and high bytes
-    // of the mantissa, and summed in the next stage, so that this stage holds
-    // a 16 x 8 multiplier rather than a full 16 x 16.
+    // Each product is kept as four partial products, one for each nibble of
+    // the mantissa, and summed in the next stage. The gain select in front of
+    // the multipliers leaves too little of the cycle for a 16 x 8 product.
     reg                stage_valid;
     reg                stage_first;
     reg         [7:0]  stage_exponent;
-    reg  signed [24:0] partial_low [0:3];
-    reg  signed [24:0] partial_high [0:3];
+    reg  signed [20:0] partial [0:15];
 
     wire        [15:0] symbol_part [0:3];
     wire        [15:0] mantissa [0:3];
@@ -459,12 +488,14 @@ module symbol_scaler (
     end
 
     integer part;
+    integer nibble;
 
     always @(posedge core_clk) begin
         stage_exponent <= {gain[39:36], gain[19:16]};
         for (part = 0; part < 4; part = part + 1) begin
-            partial_low[part] <= $signed(symbol_part[part]) * $signed({1'b0, mantissa[part][7:0]});
-            partial_high[part] <= $signed(symbol_part[part]) * $signed({1'b0, mantissa[part][15:8]});
+            for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
+                partial[4*part+nibble] <= $signed(symbol_part[part]) * $signed({1'b0, mantissa[part][4*nibble +: 4]});
+            end
         end
     end
 
@@ -473,11 +504,17 @@ module symbol_scaler (
     // -------------------------------------------------------------------------
 
     function [15:0] round_saturate;
-        input signed [24:0] low;
-        input signed [24:0] high;
+        input signed [20:0] nibble_0;
+        input signed [20:0] nibble_1;
+        input signed [20:0] nibble_2;
+        input signed [20:0] nibble_3;
         reg   signed [33:0] rounded;
         begin
-            rounded = ($signed({high[24], high, 8'd0}) + $signed({{9{low[24]}}, low}) + 34'sd16384) >>> 15;
+            rounded = ($signed({{13{nibble_0[20]}}, nibble_0})
+                     + $signed({{9{nibble_1[20]}}, nibble_1, 4'd0})
+                     + $signed({{5{nibble_2[20]}}, nibble_2, 8'd0})
+                     + $signed({nibble_3[20], nibble_3, 12'd0})
+                     + 34'sd16384) >>> 15;
             if (rounded > 34'sd32767)
                 round_saturate = 16'h7FFF;
             else if (rounded < -34'sd32768)
@@ -505,10 +542,10 @@ module symbol_scaler (
 
     always @(posedge core_clk) begin
         bus_exponent <= stage_exponent;
-        bus_data[15:0] <= round_saturate(partial_low[0], partial_high[0]);
-        bus_data[31:16] <= round_saturate(partial_low[1], partial_high[1]);
-        bus_data[47:32] <= round_saturate(partial_low[2], partial_high[2]);
-        bus_data[63:48] <= round_saturate(partial_low[3], partial_high[3]);
+        bus_data[15:0] <= round_saturate(partial[0], partial[1], partial[2], partial[3]);
+        bus_data[31:16] <= round_saturate(partial[4], partial[5], partial[6], partial[7]);
+        bus_data[47:32] <= round_saturate(partial[8], partial[9], partial[10], partial[11]);
+        bus_data[63:48] <= round_saturate(partial[12], partial[13], partial[14], partial[15]);
     end
 
 endmodule
