@@ -1,0 +1,87 @@
+# ============================================================================
+# ports.sdc: antenna partition, budgets, loads and crossings
+# ============================================================================
+
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -net_delay  1.05
+
+# The memory model is typical-only, so its arcs carry twice the cell derate.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival core_clk]
+set ring [at_mean_arrival ring_clk]
+
+# ----------------------------------------------------------------------------
+# Symbol and channel buses, from the top's bus stations
+# ----------------------------------------------------------------------------
+
+set station_inputs [get_ports {core_rst_n sym_* chan_valid chan_first chan_data*}]
+set_input_delay {*}$core -max 450 $station_inputs
+set_input_delay {*}$core -min 0   $station_inputs
+
+set_output_delay {*}$core -max 600 [get_ports chan_credit]
+set_output_delay {*}$core -min 0   [get_ports chan_credit]
+
+# ----------------------------------------------------------------------------
+# Gram gather and coefficient return, wired straight to reduce_invert
+# ----------------------------------------------------------------------------
+
+set_output_delay {*}$core -max 700 [get_ports gram_*]
+set_output_delay {*}$core -min 0   [get_ports gram_*]
+
+set_input_delay {*}$core -max 650 [get_ports inv_*]
+set_input_delay {*}$core -min 0   [get_ports inv_*]
+
+# ----------------------------------------------------------------------------
+# Samples, to the die's south edge
+# ----------------------------------------------------------------------------
+
+set_output_delay {*}$core -max 400 [get_ports sample_*]
+set_output_delay {*}$core -min 0   [get_ports sample_*]
+
+# ----------------------------------------------------------------------------
+# Register ring and its scan chain
+# ----------------------------------------------------------------------------
+
+set ring_inputs  [get_ports {ring_rst_n ring_in_* scan_in[4]}]
+set ring_outputs [get_ports {ring_out_* scan_out[4]}]
+set_input_delay  {*}$ring -max 4000 $ring_inputs
+set_input_delay  {*}$ring -min 0    $ring_inputs
+set_output_delay {*}$ring -max 4000 $ring_outputs
+set_output_delay {*}$ring -min 0    $ring_outputs
+
+# ----------------------------------------------------------------------------
+# Core scan chains
+# ----------------------------------------------------------------------------
+
+set_input_delay  {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_output_delay {*}$core -max 600 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$core -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+
+# ----------------------------------------------------------------------------
+# Ring to core crossings
+# ----------------------------------------------------------------------------
+
+# Core and ring meet only in the ring node's four-phase handshake. The request
+# and acknowledge pass sync_2ff, and the address and data are held stable for
+# the whole handshake, so one core period bounds every crossing and hold does
+# not apply.
+set_max_delay -ignore_clock_latency 904 -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 904 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

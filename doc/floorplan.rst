@@ -1,0 +1,346 @@
+.. ============================================================================
+.. floorplan.rst: floorplan, power, bus and clock plan of the precoder
+.. ============================================================================
+
+=====================================
+Sandstone-PRC precoder: floorplan
+=====================================
+
+1 Design
+========
+
+The precoder is a strip of about 6:1. Eight copies of the hardened partition
+``antenna_partition`` (P0 to P7) stand in one row on the die's south edge, west to
+east, each with its sample port under it. A bus strip along the north edge holds the
+top level's own logic and carries the east-west buses. Partitions use M1 to M6, the
+top's signals go up to M7, and M8 and M9 carry power only.
+
+The scripts find every object by query: memories by master name and hierarchy,
+partitions by the sample port that they drive, strip units by instance name, and the
+registers that launch long bus legs by tracing back from the pins that they feed.
+The floorplan check (scripts/check_floorplan.tcl) holds each placed level to the
+targets of this document. Figures of this document come from the placement runs. The
+partition's memory model is typical-only, so every figure that involves a memory is
+an estimate.
+
+2 Antenna partition
+===================
+
+2.1 Outline
+-----------
+
+Utilization is counted on the routed partition as cells, taps and memories over the
+core, and must be 53% at most. Cell area grows by 8 to 24% from the scan netlist to
+routing, so the outline is sized for the top of that range. The areas at global
+placement are given in the following table.
+
+=============================================  ===========
+Item                                           Area (um2)
+=============================================  ===========
+six memories, 16.72 x 42.0 um each             4,213.4
+cells of the scan netlist, placed              3,885.6
+cells after routing, at 24% growth             4,818.2
+well taps (1,833 of 0.108 x 0.27 um)           53.4
+routed total                                   9,085.0
+core needed at 53%                             17,142
+=============================================  ===========
+
+The memory column sets the core height: three memories of 42.0 um with two gaps of
+6.6 um, which hold the ring and scan pins and the memories' keep-outs, give 139.32 um
+(516 rows). The core width is then at least 17,142 / 139.32 = 123.0 um and is set to
+123.66 um (2,290 sites). The outline is given in the following table.
+
+=======================  ==================  ====================================
+Item                     Value               Note
+=======================  ==================  ====================================
+die                      124.74 x 140.40 um  core plus 0.54 um on every side
+core                     123.66 x 139.32 um  17,228 um2
+placed utilization       47.3%
+expected routed          52.7%               limit 53%
+memory keep-out          2.16 um             pin side, 1.08 um above and below
+tap spacing              25 um               limit 30 um
+=======================  ==================  ====================================
+
+2.2 Memories
+------------
+
+Channel memories 0 to 2 stand in a column on the west side, mirrored (MY) so that
+their pins face east. Memories 3 and 4 and the ZF memory stand on the east side in R0,
+pins facing west. Bank 0 and the ZF memory are at the north end, near the channel and
+coefficient pins. Each origin lies on the M4 track grid (0.048 um), so every memory
+pin is on track. The logic between the columns is 88 um wide.
+
+2.3 Pins
+--------
+
+The pin sides are given in the following table. Shares are of the die width, from
+the west corner.
+
+=========================================================  =====  =====  ===========
+Ports                                                      Edge   Layer  Span
+=========================================================  =====  =====  ===========
+``chan_*``                                                 north  M5     0.17 to 0.38
+``sym_*``, ``ring_clk``, resets, ``scan_en``               north  M5     0.40 to 0.61
+``core_clk``                                               north  M5     0.50
+``gram_*``, ``inv_*``                                      north  M5     0.63 to 0.84
+``sample_*``                                               south  M5     0.35 to 0.65
+``ring_in_*``, ``scan_in``                                 west   M4     upper gap
+``ring_out_*``, ``scan_out``                               east   M4     upper gap
+=========================================================  =====  =====  ===========
+
+The clocks and resets enter from the north with the buses, because they come from
+the top's strip. The ring and scan pins lie in the gap between the upper two
+memories, since the memories block M1 to M4.
+
+3 Top level
+===========
+
+3.1 Outline
+-----------
+
+The partitions stand on a pitch of 129.168 um (299 steps of 0.432 um, the common
+grid of the site and the M4 and M5 tracks), so that partition pins land on the top's
+tracks. The channels between them are 4.428 um wide, within the 10 um limit, and
+carry the ring and scan hops on M4 and the power straps. The outline is given in the
+following table.
+
+=====================  ======================  ===========================================
+Item                   Value                   Derivation
+=====================  ======================  ===========================================
+die                    1,033.29 x 174.15 um    2 x 2.16 + 7 x 129.168 + 124.74 wide
+partitions             y = 0.576 um            on the die's south edge
+bus strip              30.24 um, 112 rows      from 143.14 to 173.61 um
+aspect                 5.93 : 1
+strip utilization      22% placed              cells and taps over the strip's rows
+=====================  ======================  ===========================================
+
+The strip height follows from its busiest cut, beside ``reduce_invert``: four Gram
+gather buses of 65 bits, the coefficient return of 65, the east symbol bus of 90, the
+east channel bus of 69 and 4 credits, about 490 wires. M4 (48 nm pitch) and M6 (64
+nm) give 36.5 horizontal tracks a micron, so at half of them 490 wires take 27 um.
+
+3.2 Strip regions
+-----------------
+
+The top's units are synthesized as whole modules so that each cell carries its
+unit's name, and each unit is held in a region of the strip. The regions are given in
+the following table, as shares of the die width.
+
+======================================================  ============  =============================
+Cells                                                   Span          Reason
+======================================================  ============  =============================
+channel distributor, CU port, ring node, resets         0.00 to 0.11  north ports, west edge pins
+``symbol_scaler``                                       0.11 to 0.24  north ports
+registers that feed the bus stations                    0.19 to 0.25  start of the east leg
+west bus stations (symbols, channels, credits)          0.22 to 0.28  above the P1 and P2 boundary
+``reduce_invert``                                       0.42 to 0.58  above the P3 and P4 boundary
+coefficient return registers                            0.48 to 0.52  equal legs to P0 and P7
+east bus stations                                       0.56 to 0.62  above P4, west of P4 and P5
+======================================================  ============  =============================
+
+The east stations stand west of the P4 and P5 boundary so that the leg from the west
+quarter and the leg to P7 are both under 500 um.
+
+3.3 Pins
+--------
+
+The north pins follow the fronthaul engine's order (interface specification, section
+2.1), placed by script from a table from x = 20.172 um at a pitch of 0.576 um on M5.
+The 201 pins end at x = 135.37 um, inside the west quarter. Each sample pin stands
+right under the partition pin that drives it, on M5. ``core_clk`` and ``ring_clk``
+enter the west edge at the strip's middle. The resets, ``scan_en``, ``ring_in`` and the
+top's own chains 5 and 6 enter the west edge beside the strip. The partition chains
+0 to 4 enter beside P0, and ``ring_out`` and chains 0 to 4 leave beside P7 on the east
+edge, all on M4.
+
+3.4 Layers
+----------
+
+The routing layers are given in the following table.
+
+===========  =============  ================================  =========================
+Level        Signals        Power                             Pins
+===========  =============  ================================  =========================
+partition    M2 to M6       M1, M2 rails; M5, M6 straps       signals M4, M5; power M6
+top          M2 to M7       M1, M2 rails; M7, M8, M9 straps   signals M4, M5; power M9
+===========  =============  ================================  =========================
+
+M7 is vertical and M8 and M9 carry power, so no horizontal top layer crosses a
+partition. East-west buses run on M4 and M6 in the strip, and drops to partition pins
+on M5 and M7. Placement estimates the top's wires on M4 to M7, with a repeater at
+most every 120 um.
+
+4 Power
+=======
+
+The static drop limit of 3% per rail is shared: 0.5% inside a partition and 2.5% at
+the top, because the top carries the whole strip's current through M9. The grids are
+given in the following table.
+
+==============  =====  ==========  ===========  ==========================================
+Grid            Layer  Width (um)  Pitch (um)   Connection
+==============  =====  ==========  ===========  ==========================================
+partition       M1     0.018       rows         rails
+partition       M2     0.018       rows         rails, vias to M5
+partition       M5     0.12        5.4          crosses every memory M4 rail (0.768 um)
+partition       M6     0.288       5.4          partition power pins
+top strip       M1/M2  0.018       rows         via stacks to M7 only, M4 to M6 kept free
+top             M7     0.544       10.8         down to partition M6 pins, cut pitch 0.078
+top             M8     1.6         15.0         to M7 and M9
+top             M9     1.6         15.0         bump feed points, M8 to M9 cut pitch 0.114
+==============  =====  ==========  ===========  ==========================================
+
+The memories' supply pins are M4 rails across the whole macro, so each core M5 strap
+that passes over a memory picks up every rail, and the straps' offset keeps them clear
+of the memory edges.
+
+At the top the drop is dominated by M9. A kit measurement fed at points on the
+straps under a 16 um pad, each rail's bumps 50 um apart at 1.6 W/mm2, read 1.3%. The
+drop of a mesh fed on a square grid grows with the square of the pitch, so the 2.5%
+share allows 50 x sqrt(2.5 / 1.3) = 69 um. The bump pitch is 60 um for each rail,
+which gives about 1.9% and leaves 0.6% for the via stacks and the memory power
+estimate (2.5 mW each). VDD bumps stand at x = 30 + 60i, y = 27 + 60j um, and VSS
+bumps half a pitch east, 51 of each. The floorplan writes the feed points on the M9
+straps under each pad to build/flow/precoder/power_sources.toml in sign-off's
+``[power]`` form.
+
+5 Bus plan
+==========
+
+5.1 Buses
+---------
+
+The first bus plan is given in the following table. Slacks are the worst of each leg
+at placement, at SS with 5% derates and 27 ps of uncertainty, with estimated wires
+and ideal clocks.
+
+========================  =======  ===============================  ========  ==========
+Bus                       Width    Leg                              Stations  Slack (ps)
+========================  =======  ===============================  ========  ==========
+scaled symbols            90       scaler to station                1         119
+scaled symbols            90       station to four partitions       1         151
+channels                  69 x 2   distributor to station           1         43
+channels                  69 x 2   station to four partitions       1         167
+credits                   4 x 2    partition to station             1         151
+credits                   4 x 2    station to distributor           1         3
+core reset                1        station to partition             1         116
+Gram gather               8 x 65   partition to ``reduce_invert``   none      38
+coefficient return        65       ``reduce_invert`` to all eight   none      2
+samples                   8 x 33   partition to south pins          none      325
+ring                      9        P(n) east to P(n+1) west, M4     none      10 ns clock
+scan chains 0 to 4        5        P(n) east to P(n+1) west, M4     none      10 ns clock
+========================  =======  ===============================  ========  ==========
+
+The symbol bus carries 64 data bits, 8 exponent bits, the output shift (5), the pair
+(9), live, first and valid, and the core reset rides with it. Each half of the die has
+its own station, so every partition sees every stage on the same edge.
+
+5.2 Partition port budgets
+--------------------------
+
+Each budget gives the partition what the top's leg leaves of the period. A station
+serves four partitions within 250 um, and ``reduce_invert`` reaches the far partitions
+over about 500 um, at about 0.9 ps/um of repeated wire at SS. The budgets are given in
+the following table, against the mean clock arrival at the partition's registers.
+
+=================================================  ===========  ============  ==============
+Ports                                              Input (ps)   Output (ps)   Clock
+=================================================  ===========  ============  ==============
+``sym_*``, ``chan_*`` inputs, ``core_rst_n``       0 to 450                   ``core_clk``
+``chan_credit``                                                 0 to 600      ``core_clk``
+``gram_*``                                                      0 to 700      ``core_clk``
+``inv_*``                                          0 to 650                   ``core_clk``
+``sample_*``                                                    0 to 400      ``core_clk``
+``scan_in[3:0]``, ``scan_out[3:0]``                0 to 300     0 to 600      ``core_clk``
+``ring_*``, ``scan_in[4]``, ``scan_out[4]``        0 to 4,000   0 to 4,000    ``ring_clk``
+=================================================  ===========  ============  ==============
+
+Every input of the partition is registered at its pin and every output comes from a
+register next to its pin, so the partition's own share is short: 427 ps for the
+station inputs and 177 ps (clock to output and a port buffer) for the Gram outputs.
+Every port has the driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
+
+6 Clock plan
+============
+
+``core_clk`` enters the west edge at the strip's middle and runs east along the strip
+as a trunk on M6 and M7, with a tap above each partition's ``core_clk`` pin at the
+middle of its north edge. The tree balances the top's registers and every
+partition's clock pin to the far end, so that the north port registers and the eight
+sample registers see the same insertion delay. The targets are given in the following
+table. They are targets for clock tree synthesis, which has not been run.
+
+==========  ===================  ==================  =========================
+Corner      Insertion at port    Tolerance at port   Sample output margin (ps)
+            registers (ps)       registers (ps)
+==========  ===================  ==================  =========================
+SS          450                  +/- 30              457
+TT          340                  +/- 25
+FF          270                  +/- 20
+==========  ===================  ==================  =========================
+
+The insertion splits into about 300 ps of trunk to P7 (1,000 um) and 150 ps inside a
+partition, at SS. The sample ports have 904 - 27 - 320 = 557 ps from the mean clock
+arrival at the top's registers. The sample register is next to the partition's south
+pins, and the top adds only the 0.6 um from those pins to the die edge, so clock to
+output, the port buffer and the 10 fF load take about 100 ps, which leaves the margin
+in the table for a sample register that is late against the mean. The far partitions
+meet the budget because the tree, not the distance, sets their registers' arrival:
+the tolerance of 30 ps, not the 1,000 um trunk, is what the sample port sees.
+
+``ring_clk`` (10 ns) follows the same trunk with its own buffers and needs no
+balance beyond its 4 ns budgets.
+
+7 Scan and threshold voltages
+=============================
+
+Synthesis maps every flop to DFFHQNx1 to x3, and the floorplan stage replaces each by
+the scan flop SDFHx1 to x3 of the same size, with SE on ``scan_en``. The four
+reset-synchronizer flops of the top have an asynchronous clear and no scan twin.
+After global placement the chains are stitched by location: flops of one clock are
+shared out in horizontal bands of equal count and threaded through 4 um columns,
+serpentine, from ``scan_in`` on the west edge to ``scan_out`` on the east edge. No
+chain ends on the first stage of a synchronizer. The chains are given in the
+following table.
+
+=====  ===========  =========  ==========================
+Chain  Clock        Flops      Level
+=====  ===========  =========  ==========================
+0-3    core_clk     857 each   every partition
+4      ring_clk     47         every partition
+5      core_clk     6,580      top
+6      ring_clk     47         top
+=====  ===========  =========  ==========================
+
+SLVT cells are held to 27% of the cells of each level, under the limit of 28%: after
+the last repair the SLVT cells with the most setup slack move to LVT of the same size
+until the share is met.
+
+8 Results at placement
+======================
+
+The placement results are given in the following table (SS, 0.63 V, 100 C, 5% OCV,
+27 ps uncertainty, ideal clocks, estimated wires).
+
+=======================  ================  ================
+Figure                   Partition         Top
+=======================  ================  ================
+synthesized cells        25,446            31,105
+placed cells             26,729            50,438
+SLVT share               22.7%             19.9%
+utilization              47.3%             22% of the strip
+worst setup slack        +42.0 ps          -69.4 ps
+total negative slack     0                 -1,243 ps
+=======================  ================  ================
+
+The top's slack moves by up to 100 ps between runs on slightly different netlists.
+Its worst endpoints are the product stages of ``reduce_invert`` and stage 2 of
+``symbol_scaler``, which carry about 25 levels of logic at SS, the channel port's
+first and valid registers, and scan inputs of the ring node, whose chain hops are
+timed in the functional mode too. Every bus leg meets at placement.
+
+The top is placed against views of the placed partition, written under ideal
+clocks, so the top sees no insertion delay inside the partition. Clock tree
+synthesis, routing and extraction have not been run. The top's placed cell count is
+over the 32,000 of its limit: synthesis gives 31,105 cells, and repeaters and timing
+repair add about 19,000.

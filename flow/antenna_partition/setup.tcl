@@ -1,0 +1,85 @@
+# ============================================================================
+# setup.tcl: antenna partition outline, layers and scan chains
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set die_width    124.74
+set die_height   140.4
+set core_margin  0.54
+
+set memory_halo  2.16
+set tap_distance 25
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Flat: the lanes and the update writer share the channel words.
+set kept_modules {}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M6
+set level_top_layer M6
+# The platform's wire values hold inside the partition; the top's long
+# buses are estimated on the layers that carry them.
+set estimate_layers {}
+set clock_layers    M4-M6
+set pin_layer_north M5
+set pin_layer_side  M4
+
+# ----------------------------------------------------------------------------
+# Scan chains: index, clock
+# ----------------------------------------------------------------------------
+
+set scan_chains {
+    0 core_clk
+    1 core_clk
+    2 core_clk
+    3 core_clk
+    4 ring_clk
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_effort  normal
+set place_copy_registers off
+set place_area_per_period 1
+# Repeaters on long wires every 120 um, as the bus plan assumes
+set max_wire_length 120
+set place_density 0.60
+
+# ----------------------------------------------------------------------------
+# Targets held by the floorplan check
+# ----------------------------------------------------------------------------
+
+# Utilization counts cells, taps and memories over the core on the routed
+# partition; placed cells still grow by up to routed_growth.
+set utilization_of     core
+set utilization_target 0.53
+set routed_growth      1.24
+
+set pin_edges {
+    core_clk      north M5
+    ring_clk      north M5
+    core_rst_n    north M5
+    ring_rst_n    north M5
+    scan_en       north M5
+    sym_*         north M5
+    chan_*        north M5
+    gram_*        north M5
+    inv_*         north M5
+    sample_*      south M5
+    ring_in_*     west  M4
+    scan_in*      west  M4
+    ring_out_*    east  M4
+    scan_out*     east  M4
+}
+set supply_pin_layer M6

@@ -1,0 +1,19 @@
+# ============================================================================
+# image.tcl: picture of a placed level
+# ============================================================================
+
+source flow/common/kit.tcl
+set level   $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+    read_lef $lef
+}
+read_lef $kit_memory_lef
+if {$level eq "precoder"} {
+    read_lef [file dirname $out_dir]/antenna_partition/views/antenna_partition.lef
+}
+read_def $out_dir/3_place.def
+
+save_image -width 800 $out_dir/$level.png

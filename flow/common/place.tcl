@@ -1,0 +1,70 @@
+# ============================================================================
+# place.tcl: placement stage driver
+# ============================================================================
+
+source flow/common/setup.tcl
+set stop_after $::env(FLOW_STOP)
+
+read_db $out_dir/2_floorplan.odb
+with_output_to_variable sdc_messages { read_sdc constraints/$level/func.sdc }
+puts $sdc_messages
+source $platform/setRC.tcl
+if {[llength $estimate_layers]} {
+    set_wire_rc -signal -layers $estimate_layers
+}
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $kit_dont_use
+source $::env(FLOW_HOOKS)
+hook_place_settings
+
+# A net that joins a port to one partition pin alone keeps the partition's
+# own port buffer as its only driver.
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+        && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "antenna_partition"} {
+        set_dont_touch [get_nets [$net getName]]
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Global placement and scan chains
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+source flow/common/scan_stitch.tcl
+buffer_ports
+detailed_placement
+estimate_parasitics -placement
+
+source flow/common/checks.tcl
+
+if {$stop_after eq "global"} {
+    source flow/common/report.tcl
+    write_db  $out_dir/3_global.odb
+    write_def $out_dir/3_global.def
+    write_verilog $out_dir/3_global.v
+    exit
+}
+
+# ----------------------------------------------------------------------------
+# Repair and legalize
+# ----------------------------------------------------------------------------
+
+hook_repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
+source flow/common/vt_limit.tcl
+detailed_placement
+estimate_parasitics -placement
+
+source flow/common/report.tcl
+if {[file exists flow/$level/buses.tcl]} {
+    source flow/$level/buses.tcl
+}
+write_db  $out_dir/3_place.odb
+write_def $out_dir/3_place.def
+write_verilog $out_dir/3_place.v

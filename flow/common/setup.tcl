@@ -1,0 +1,31 @@
+# ============================================================================
+# setup.tcl: views, threads and level settings for a stage
+# ============================================================================
+
+source flow/common/kit.tcl
+set level   $::env(FLOW_LEVEL)
+set out_dir $::env(FLOW_OUT)
+set_thread_count $::env(THREADS)
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+    read_lef $lef
+}
+read_lef $kit_memory_lef
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+}
+foreach lib [kit_libs $corner] {
+    read_liberty $lib
+}
+read_liberty $kit_memory_lib
+
+# The top places the partition from the views of its own run.
+if {$level eq "precoder"} {
+    set views [file dirname $out_dir]/antenna_partition/views
+    read_lef $views/antenna_partition.lef
+    read_liberty $views/antenna_partition_slow.lib
+}
+
+source flow/$level/setup.tcl

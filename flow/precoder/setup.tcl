@@ -1,0 +1,143 @@
+# ============================================================================
+# setup.tcl: precoder outline, layers, regions and scan chains
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Outline: eight partitions in a row under the bus strip
+# ----------------------------------------------------------------------------
+
+set partition_pitch_grid 0.432
+set channel_width        4.32
+set edge_margin          2.16
+set core_margin          0.54
+set strip_gap            2.16
+set strip_height         30.24
+set tap_distance         25
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The strip's units stay whole, so that every cell carries its unit's name
+# and can be held in the unit's region.
+set kept_modules {
+    symbol_scaler channel_distributor cu_port reduce_invert
+    ring_node control_registers bus_station
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers   M2-M7
+set level_top_layer M7
+# The bus strip's long wires run on M4 to M7, not on the platform's average.
+set estimate_layers {M4 M5 M6 M7}
+set clock_layers    M4-M7
+set pin_layer_north M5
+set pin_layer_south M5
+set pin_layer_side  M4
+
+# ----------------------------------------------------------------------------
+# North pins, west to east, in the fronthaul engine's order
+# ----------------------------------------------------------------------------
+
+set north_pin_start 20.172
+set north_pin_pitch 0.576
+set north_pin_order {
+    sym_valid sym_first sym_data[0:63]
+    chan_valid chan_first chan_data[0:63] chan_ready
+    cu_in_valid cu_in_data[0:31] cu_in_ready
+    cu_out_valid cu_out_data[0:31] cu_out_ready
+}
+
+# ----------------------------------------------------------------------------
+# Strip regions: instance pattern, west and east edge as shares of the width
+# ----------------------------------------------------------------------------
+
+# Port logic and the symbol scaler in the west quarter, and reduce_invert
+# over the P3 and P4 boundary. The west stations stand over the P1 and P2 boundary, amid the
+# partitions that they feed; the east stations over P4, west of the P4 and
+# P5 boundary, so that neither the leg from the port logic nor the leg to P7
+# passes 500 um.
+set strip_regions {
+    port_logic     {u_channel_distributor.* u_cu_port.* u_ring_node.* u_control_registers.* u_core_reset_sync.* u_ring_reset_sync.*}
+                   0.00 0.11
+    symbol_scaler  {u_symbol_scaler.*}
+                   0.11 0.24
+    reduce_invert  {u_reduce_invert.*}
+                   0.42 0.58
+    station_west   {u_station_*_west.*}
+                   0.22 0.28
+    station_east   {u_station_*_east.*}
+                   0.56 0.62
+}
+
+# Registers that launch a long bus leg stand at the end of their unit that
+# faces the leg: the stations' sources at the east end of the west quarter,
+# and the coefficient return registers at the centre. Each entry is a
+# pattern of the sink pins, then the region.
+set source_regions {
+    station_sources  {u_station_*/D}        0.19 0.25
+    return_sources   {u_partition_*/inv_*}  0.48 0.52
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains: index, clock
+# ----------------------------------------------------------------------------
+
+set scan_chains {
+    5 core_clk
+    6 ring_clk
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_effort  normal
+
+# The core reset leaves its synchronizer at the west edge for registers all
+# along the strip; the placer copies the synchronizer's last stage beside
+# each group of them.
+set place_copy_registers reset
+set place_area_per_period 1
+# Repeaters on long wires every 120 um, as the bus plan assumes
+set max_wire_length 120
+set place_density 0.50
+
+# ----------------------------------------------------------------------------
+# Targets held by the floorplan check
+# ----------------------------------------------------------------------------
+
+# The strip is held to a routable fill of its rows; the partitions are
+# macros here and count under their own target.
+set utilization_of     rows
+set utilization_target 0.60
+set routed_growth      1.24
+set memory_halo        2.16
+
+set pin_edges {
+    core_clk       west  M4
+    ring_clk       west  M4
+    core_rst_n     west  M4
+    ring_rst_n     west  M4
+    scan_en        west  M4
+    ring_in_*      west  M4
+    scan_in*       west  M4
+    ring_out_*     east  M4
+    scan_out*      east  M4
+    sym_*          north M5
+    chan_*         north M5
+    cu_*           north M5
+    sample*        south M5
+}
+set supply_pin_layer M9
+
+# ----------------------------------------------------------------------------
+# Bumps: each rail on a square grid, VSS half a pitch east of VDD
+# ----------------------------------------------------------------------------
+
+set bump_pitch  60.0
+set bump_pad    16.0
+set bump_origin {30.0 27.0}

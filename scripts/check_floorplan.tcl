@@ -1,0 +1,257 @@
+# ============================================================================
+# check_floorplan.tcl: placed level against floorplan and scan targets
+# ============================================================================
+
+source flow/common/kit.tcl
+set level $::env(CHECK_LEVEL)
+source flow/$level/setup.tcl
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+    read_lef $lef
+}
+read_lef $kit_memory_lef
+if {$level eq "precoder"} {
+    read_lef [file dirname [file dirname $::env(CHECK_DEF)]]/antenna_partition/views/antenna_partition.lef
+}
+read_def $::env(CHECK_DEF)
+if {[info exists ::env(CHECK_FAULTS)]} {
+    source $::env(CHECK_FAULTS)
+}
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set dbu   [$tech getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+set faults {}
+
+proc fault {text} {
+    global faults
+    lappend faults $text
+}
+
+proc layer_level {name} {
+    [[ord::get_db_tech] findLayer $name] getRoutingLevel
+}
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set top_layer [lindex [split $signal_layers -] 1]
+if {[layer_level $top_layer] > [layer_level $level_top_layer]} {
+    fault "layers: signals reach $top_layer, above $level_top_layer"
+}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set layer [[$box getTechLayer] getName]
+            if {[$bterm getSigType] in {POWER GROUND}} {
+                if {$layer ne $supply_pin_layer} {
+                    fault "layers: supply pin [$bterm getName] on $layer, not $supply_pin_layer"
+                }
+            } elseif {[layer_level $layer] > [layer_level $level_top_layer]} {
+                fault "layers: pin [$bterm getName] on $layer, above $level_top_layer"
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Pin sides
+# ----------------------------------------------------------------------------
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set rule ""
+    foreach {pattern edge layer} $pin_edges {
+        if {[string match $pattern $name]} {
+            set rule [list $edge $layer]
+            break
+        }
+    }
+    if {$rule eq ""} {
+        fault "pins: $name has no edge in the table"
+        continue
+    }
+    lassign $rule edge layer
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            set on [dict create \
+                north [expr {[$box yMax] == [$die yMax]}] \
+                south [expr {[$box yMin] == [$die yMin]}] \
+                west  [expr {[$box xMin] == [$die xMin]}] \
+                east  [expr {[$box xMax] == [$die xMax]}]]
+            if {![dict get $on $edge]} {
+                fault "pins: $name is not on the $edge edge"
+            }
+            if {[[$box getTechLayer] getName] ne $layer} {
+                fault "pins: $name on [[$box getTechLayer] getName], not $layer"
+            }
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Macros: orientation and keep-outs
+# ----------------------------------------------------------------------------
+
+# A memory's pins are on its west side in R0, so a memory west of the
+# centre must be mirrored (MY) and one east of it must not.
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set macro_area 0.0
+set halo [expr {int($memory_halo * $dbu)}]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} continue
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
+    if {[$master getName] ne "fakeram_256x64"} continue
+    set west [expr {([$box xMin] + [$box xMax]) / 2 < $centre}]
+    set want [expr {$west ? "MY" : "R0"}]
+    if {[$inst getOrient] ne $want} {
+        fault "macros: [$inst getName] is [$inst getOrient], its pins must face the logic ($want)"
+    }
+    set pin_side [expr {$west ? [$box xMax] : [$box xMin]}]
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMax] <= [$box yMin] || [$row_box yMin] >= [$box yMax]} continue
+        if {[$row_box xMax] > $pin_side - $halo && [$row_box xMin] < $pin_side + $halo} {
+            fault "keep-out: row [$row getName] enters the pin side of [$inst getName]"
+            break
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set cell_area 0.0
+set tap_area  0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master getType] eq "CORE_WELLTAP"} {
+        set tap_area [expr {$tap_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+# The top counts its strip alone: cells and taps over the rows.
+if {$utilization_of eq "rows"} {
+    set core_area 0.0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set core_area [expr {$core_area + double([$box dx]) * [$box dy] / $dbu / $dbu}]
+    }
+    set macro_area 0.0
+} else {
+    set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+}
+set placed [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set routed [expr {($cell_area * $routed_growth + $tap_area + $macro_area) / $core_area}]
+puts [format "check_floorplan: utilization %.1f%% placed, %.1f%% expected routed, target %.0f%%" \
+    [expr {100 * $placed}] [expr {100 * $routed}] [expr {100 * $utilization_target}]]
+if {$routed > $utilization_target} {
+    fault [format "utilization: %.1f%% expected after routing, over %.0f%%" \
+        [expr {100 * $routed}] [expr {100 * $utilization_target}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Each chain is walked from its scan_in through SI and QN, across buffers,
+# to its scan_out. Every scan flop must lie on exactly one chain, and all
+# flops of a chain on that chain's clock.
+proc driven_scan_inputs {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin  [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+            lappend found $inst
+        } elseif {[string match BUF* $master] && $pin eq "A"} {
+            lappend found {*}[driven_scan_inputs [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+proc reaches_port {net port} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+            return 1
+        }
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+            if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+source flow/common/scan_lib.tcl
+
+set on_chain {}
+foreach {index clock} $scan_chains {
+    set in  "scan_in\[$index\]"
+    set out "scan_out\[$index\]"
+    set bterm [$block findBTerm $in]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        fault "chains: $in is missing or open"
+        continue
+    }
+    set net [$bterm getNet]
+    set length 0
+    set last ""
+    while {![reaches_port $net $out]} {
+        set next [driven_scan_inputs $net]
+        if {[llength $next] != 1} {
+            fault "chains: chain $index breaks after $length flops ([llength $next] scan inputs on [$net getName])"
+            break
+        }
+        set last [lindex $next 0]
+        if {[dict exists $on_chain [$last getName]]} {
+            fault "chains: [$last getName] is on chains [dict get $on_chain [$last getName]] and $index"
+            break
+        }
+        dict set on_chain [$last getName] $index
+        if {[clock_root [$last findITerm CLK]] ne $clock} {
+            fault "chains: [$last getName] on chain $index is clocked by '[clock_root [$last findITerm CLK]]', not $clock"
+        }
+        set net [[$last findITerm QN] getNet]
+        incr length
+    }
+    if {$last ne "" && [is_first_stage $last]} {
+        fault "chains: chain $index ends on a synchronizer, [$last getName]"
+    }
+    puts "check_floorplan: chain $index on $clock, $length flops"
+}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+        fault "chains: [$inst getName] is on no chain"
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+foreach text [lrange $faults 0 49] {
+    puts "check_floorplan: FAIL $text"
+}
+if {[llength $faults]} {
+    puts "check_floorplan: [llength $faults] faults"
+    exit 1
+}
+puts "check_floorplan: PASS"
