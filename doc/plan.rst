@@ -310,17 +310,20 @@ Stage                                                   Cycles
 ======================================================  ======
 gather wire to the reduce input register                1
 last B add and normalizing shift                        1
-An Dn, Bn I squared and Bn Q squared                    1
+An Dn, Bn I squared and Bn Q squared                    2
 det and fall-back test                                  1
-column input y (two halves, one multiplier)             2
+column input y (two halves, one multiplier)             3
 rsqrt: normalize, table, Newton step, saturate          4
-coefficient products                                    1
+coefficient products                                    2
 leading one, t and shift                                1
 round, saturate, format: return register (column a)     1
 column b one cycle after column a                       1
 return wire to every partition                          1
-total (limit 23)                                        15
+total (limit 23)                                        18
 ======================================================  ======
+
+Every 18 by 18 product takes two cycles. The first registers the operand times the
+high and the low half of the other operand, and the second adds the two.
 
 The top measures every group's loop and keeps the largest in LOOP_MAX, counting the two
 wire cycles, which are fixed by construction.
@@ -355,6 +358,30 @@ Each external reset enters ``reset_sync`` at the west edge, asserted asynchronou
 leaves it synchronously. The core reset then passes the same bus stations as the
 symbols, so every partition leaves reset on the same cycle. Flip-flops use synchronous
 reset, because ASAP7's scan flip-flops have none, and datapath registers have no reset.
+
+The synchronizer output resets the port units at the west end directly, so that the
+ports take their first transfer at the edge given in interface section 7. The units
+away from the ports take it through a register of their own, placed with them. The
+registers are listed in the following table, with the first edge at which the units
+behind them run, counted from the edge at which the synchronizer output rises.
+
+==========================  ==========================  ==========
+Register                    Resets                      First edge
+==========================  ==========================  ==========
+synchronizer output         scaler, distributor,        1
+                            central-unit port, core
+                            registers, ring node core
+                            side
+``bus_reset_n``             partitions, through the     3
+                            symbol stations
+``station_reset_n``         its own bus station         2
+``unit_reset_n``            ``reduce_invert``           2
+==========================  ==========================  ==========
+
+A beat taken at the first transfer edge (edge 2) is on the symbol bus at edge 4 and in
+the partitions at edge 6, and the first update can start in ``reduce_invert`` at edge 5
+at the earliest.
+
 The resets' effects and minimum lengths are given in interface section 7.
 
 The modes are ``func`` and ``shift``. Scan is full, with one chain per clock domain and

@@ -12,10 +12,19 @@ module bus_station #(
     output reg [WIDTH-1:0] data_out
 );
 
+    // Each station takes the core reset through a register at its own site,
+    // so that the reset synchronizer drives one flip-flop per station and not
+    // every station register along the strip.
+    reg station_reset_n;
+
+    always @(posedge core_clk) begin
+        station_reset_n <= reset_n;
+    end
+
     // Bits set in RESET_MASK are control bits (valids) and clear in reset.
     // The other bits are datapath and pass unchanged.
     always @(posedge core_clk) begin
-        if (!reset_n)
+        if (!station_reset_n)
             data_out <= data_in & ~RESET_MASK;
         else
             data_out <= data_in;

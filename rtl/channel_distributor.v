@@ -36,23 +36,23 @@ module channel_distributor (
 
     // The engine may see chan_ready one cycle late, so a beat is taken while
     // chan_ready is high or was high in either of the two cycles before.
-    reg        port_valid;
-    reg        port_first;
-    reg [63:0] port_data;
+    reg        port_chan_valid;
+    reg        port_chan_first;
+    reg [63:0] port_chan_data;
     reg        port_window;
     reg        ready_delayed;
     reg        ready_delayed_twice;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            port_valid <= 1'b0;
-            port_first <= 1'b0;
+            port_chan_valid <= 1'b0;
+            port_chan_first <= 1'b0;
             port_window <= 1'b0;
             ready_delayed <= 1'b0;
             ready_delayed_twice <= 1'b0;
         end else begin
-            port_valid <= chan_valid;
-            port_first <= chan_first;
+            port_chan_valid <= chan_valid;
+            port_chan_first <= chan_first;
             port_window <= chan_ready || ready_delayed || ready_delayed_twice;
             ready_delayed <= chan_ready;
             ready_delayed_twice <= ready_delayed;
@@ -60,10 +60,10 @@ module channel_distributor (
     end
 
     always @(posedge core_clk) begin
-        port_data <= chan_data;
+        port_chan_data <= chan_data;
     end
 
-    wire port_take = port_valid && port_window;
+    wire port_take = port_chan_valid && port_window;
 
     // -------------------------------------------------------------------------
     // Update framing at the buffer input
@@ -77,16 +77,16 @@ module channel_distributor (
     reg        next_taken;
 
     wire mid_update  = in_update && beat_count != 14'd0 && beat_count != UPDATE_BEATS;
-    wire take_first  = port_take && port_first;
-    wire take_beat   = port_take && !port_first && in_update && beat_count != UPDATE_BEATS;
-    wire beat_error  = port_take && !port_first && in_update && beat_count == UPDATE_BEATS;
+    wire take_first  = port_take && port_chan_first;
+    wire take_beat   = port_take && !port_chan_first && in_update && beat_count != UPDATE_BEATS;
+    wire beat_error  = port_take && !port_chan_first && in_update && beat_count == UPDATE_BEATS;
     wire push        = take_first || take_beat;
     wire push_last   = take_beat && beat_count == UPDATE_BEATS - 14'd1;
     wire push_restart = take_first && mid_update;
 
     // Entry: {restart, first, antenna[2:0], data[63:0]}
     wire [68:0] push_entry = {push_restart, take_first,
-                              take_first ? 3'd0 : beat_count[5:3], port_data};
+                              take_first ? 3'd0 : beat_count[5:3], port_chan_data};
 
     wire pop;
     wire pop_restart;

@@ -15,7 +15,7 @@ module control_registers (
 
     input      [4:0] status_set,
     input      [7:0] loop_max,
-    output           loop_clear,
+    output reg       loop_clear,
     input      [7:0] update_count,
     input      [3:0] gain_state,
     output reg [4:0] control_shift
@@ -31,7 +31,15 @@ module control_registers (
 
     wire write_access = access_request && access_write;
 
-    assign loop_clear = write_access && access_address == ADDRESS_LOOP_MAX;
+    // The clear is registered here, next to the ring node, because the
+    // address under it is bundled data from the ring clock and the monitor
+    // stands at the centre of the strip.
+    always @(posedge core_clk) begin
+        if (!reset_n)
+            loop_clear <= 1'b0;
+        else
+            loop_clear <= write_access && access_address == ADDRESS_LOOP_MAX;
+    end
 
     // A status bit set by hardware in the same cycle as a write-one-to-clear
     // stays set, so that no event is lost.

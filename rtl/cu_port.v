@@ -35,27 +35,27 @@ module cu_port (
     // Coefficient messages in
     // -------------------------------------------------------------------------
 
-    reg        in_valid;
-    reg [31:0] in_data;
+    reg        port_cu_valid;
+    reg [31:0] port_cu_data;
     reg        in_ready;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            in_valid <= 1'b0;
+            port_cu_valid <= 1'b0;
             in_ready <= 1'b0;
             cu_in_ready <= 1'b0;
         end else begin
-            in_valid <= cu_in_valid;
+            port_cu_valid <= cu_in_valid;
             in_ready <= cu_in_ready;
             cu_in_ready <= !set_waiting;
         end
     end
 
     always @(posedge core_clk) begin
-        in_data <= cu_in_data;
+        port_cu_data <= cu_in_data;
     end
 
-    wire in_take = in_valid && in_ready;
+    wire in_take = port_cu_valid && in_ready;
 
     // message framing
     reg        in_message;
@@ -72,10 +72,10 @@ module cu_port (
             message_error <= 1'b0;
             eta_valid <= 1'b0;
         end else begin
-            message_error <= in_take && !in_message && in_data[31:24] != COEFFICIENT_HEADER;
+            message_error <= in_take && !in_message && port_cu_data[31:24] != COEFFICIENT_HEADER;
             eta_valid <= set_done;
 
-            if (in_take && !in_message && in_data[31:24] == COEFFICIENT_HEADER) begin
+            if (in_take && !in_message && port_cu_data[31:24] == COEFFICIENT_HEADER) begin
                 in_message <= 1'b1;
                 word_count <= 3'd0;
             end else if (word_take) begin
@@ -96,7 +96,7 @@ module cu_port (
     );
 
     always @(posedge assembly_clock) begin
-        assembly <= {in_data, assembly[223:32]};
+        assembly <= {port_cu_data, assembly[223:32]};
     end
 
     // newest complete set
@@ -110,7 +110,7 @@ module cu_port (
     );
 
     always @(posedge eta_clock) begin
-        eta_set <= {in_data, assembly};
+        eta_set <= {port_cu_data, assembly};
     end
 
     // -------------------------------------------------------------------------

@@ -72,7 +72,9 @@ module precoder (
         .reset_out_n (ring_reset_n)
     );
 
-    // The partitions' reset leaves from the bus source stage and takes the
+    // The synchronizer output resets the port units at the west end and
+    // feeds one reset register in each station and in reduce_invert. The
+    // partitions' reset leaves from the bus source stage and takes the
     // symbol stations, so all eight leave reset on the same edge.
     always @(posedge core_clk) begin
         bus_reset_n <= core_reset_n;
@@ -231,7 +233,8 @@ module precoder (
     wire        register_known;
 
     ring_node #(
-        .NODE_ID (8'h50)
+        .NODE_ID      (8'h50),
+        .READ_LATENCY (2)
     ) u_ring_node (
         .ring_clk        (ring_clk),
         .ring_reset_n    (ring_reset_n),
@@ -287,7 +290,7 @@ module precoder (
         .RESET_MASK (SYMBOL_CONTROL)
     ) u_station_symbol_west (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  (symbol_bus),
         .data_out (symbol_west)
     );
@@ -297,7 +300,7 @@ module precoder (
         .RESET_MASK (SYMBOL_CONTROL)
     ) u_station_symbol_east (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  (symbol_bus),
         .data_out (symbol_east)
     );
@@ -313,7 +316,7 @@ module precoder (
         .RESET_MASK (CHANNEL_CONTROL)
     ) u_station_channel_west (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  ({channel_first, channel_valid[3:0], channel_data}),
         .data_out (channel_west)
     );
@@ -323,7 +326,7 @@ module precoder (
         .RESET_MASK (CHANNEL_CONTROL)
     ) u_station_channel_east (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  ({channel_first, channel_valid[7:4], channel_data}),
         .data_out (channel_east)
     );
@@ -336,7 +339,7 @@ module precoder (
         .RESET_MASK (4'b1111)
     ) u_station_credit_west (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  (partition_credit[3:0]),
         .data_out (channel_credit[3:0])
     );
@@ -346,7 +349,7 @@ module precoder (
         .RESET_MASK (4'b1111)
     ) u_station_credit_east (
         .core_clk (core_clk),
-        .reset_n  (bus_reset_n),
+        .reset_n  (core_reset_n),
         .data_in  (partition_credit[7:4]),
         .data_out (channel_credit[7:4])
     );

@@ -36,6 +36,19 @@ module reduce_invert (
     integer position;
 
     // ========================================================================
+    // Reset
+    // ========================================================================
+
+    // The unit stands at the centre of the strip, so the core reset is taken
+    // through a register of its own there. It leaves reset one cycle after
+    // the port units, well before its first input can arrive.
+    reg unit_reset_n;
+
+    always @(posedge core_clk) begin
+        unit_reset_n <= reset_n;
+    end
+
+    // ========================================================================
     // Arithmetic functions
     // ========================================================================
 
@@ -138,7 +151,7 @@ module reduce_invert (
     reg         start_in;
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             gram_valid_in <= 8'd0;
             start_in <= 1'b0;
         end else begin
@@ -177,21 +190,23 @@ module reduce_invert (
     reg [7:0] gram_beat;
     reg [7:0] second_beat;
     reg [7:0] done_beat;
-    reg       expecting_gram;
     reg       live_beat;
+
+    // Whether a partition still owes Gram beats is kept in a register, so
+    // that no count compare stands in front of the group sums.
+    reg [7:0] expecting;
 
     always @(*) begin
         for (partition = 0; partition < 8; partition = partition + 1) begin
-            expecting_gram = update_pair[8] && (gram_count[partition] != GRAM_BEATS);
             live_beat = gram_valid_in[partition] && !partition_done[partition] && (phase == PHASE_GRAM);
-            gram_beat[partition] = live_beat && expecting_gram;
-            second_beat[partition] = live_beat && expecting_gram && gram_count[partition][0];
-            done_beat[partition] = live_beat && !expecting_gram;
+            gram_beat[partition] = live_beat && expecting[partition];
+            second_beat[partition] = live_beat && expecting[partition] && gram_count[partition][0];
+            done_beat[partition] = live_beat && !expecting[partition];
         end
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n || start_in) begin
+        if (!unit_reset_n || start_in) begin
             for (partition = 0; partition < 8; partition = partition + 1)
                 gram_count[partition] <= 9'd0;
             partition_done <= 8'd0;
@@ -203,12 +218,24 @@ module reduce_invert (
         end
     end
 
+    always @(posedge core_clk) begin
+        if (!unit_reset_n) begin
+            expecting <= 8'd0;
+        end else if (start_in) begin
+            expecting <= {8{next_pair[8]}};
+        end else begin
+            for (partition = 0; partition < 8; partition = partition + 1)
+                if (gram_beat[partition] && gram_count[partition] == GRAM_BEATS - 9'd1)
+                    expecting[partition] <= 1'b0;
+        end
+    end
+
     // ------------------------------------------------------------------------
     // Phase
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             phase <= PHASE_IDLE;
             update_pair <= 9'd0;
             energy_count <= 3'd0;
@@ -260,13 +287,17 @@ module reduce_invert (
     // ========================================================================
 
     // Gram beats of different partitions never overlap, so the one live
-    // beat is picked by an AND-OR and summed in one accumulator.
+    // beat is picked by an AND-OR and summed in one accumulator. The pick
+    // uses registers alone. A done beat can come beside another partition's
+    // Gram beat, so expecting masks it.
+    reg [7:0]  gram_pick;
     reg [63:0] gram_word;
 
     always @(*) begin
+        gram_pick = gram_valid_in & expecting;
         gram_word = 64'd0;
         for (partition = 0; partition < 8; partition = partition + 1)
-            gram_word = gram_word | (gram_data_in[64 * partition +: 64] & {64{gram_beat[partition]}});
+            gram_word = gram_word | (gram_data_in[64 * partition +: 64] & {64{gram_pick[partition]}});
     end
 
     wire any_gram = |gram_beat;
@@ -285,7 +316,7 @@ module reduce_invert (
     wire [34:0] last_im = (group_first ? 35'd0 : sum_im) + {{3{gram_word[63]}}, gram_word[63:32]};
 
     always @(posedge core_clk) begin
-        if (!reset_n || start_in)
+        if (!unit_reset_n || start_in)
             group_partitions <= 3'd0;
         else if (any_second)
             group_partitions <= group_partitions + 3'd1;
@@ -352,7 +383,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n)
+        if (!unit_reset_n)
             group_valid <= 1'b0;
         else
             group_valid <= group_last;
@@ -394,7 +425,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n)
+        if (!unit_reset_n)
             energy_load <= 1'b0;
         else
             energy_load <= energy_accept;
@@ -545,7 +576,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             operand_y <= 1'b0;
             operand_coef <= 1'b0;
             operand_b <= 1'b0;
@@ -553,6 +584,50 @@ module reduce_invert (
             operand_y <= load_column_a || load_column_b;
             operand_coef <= load_coef;
             operand_b <= load_column_b || (load_coef && newton_b);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Partial products
+    // ------------------------------------------------------------------------
+
+    // Each 18 x 18 product takes two cycles: the operand times the high and
+    // the low half of the other operand, then their sum.
+    reg [26:0] partial_high_0;
+    reg [26:0] partial_high_1;
+    reg [26:0] partial_high_2;
+    reg [27:0] partial_low_0;
+    reg [27:0] partial_low_1;
+    reg [27:0] partial_low_2;
+    reg        partial_det;
+    reg        partial_y;
+    reg        partial_coef;
+    reg        partial_b;
+    reg        partial_zero;
+    reg [5:0]  partial_base;
+
+    always @(posedge core_clk) begin
+        partial_high_0 <= $signed(operand_0_a) * $signed(operand_0_b[17:9]);
+        partial_high_1 <= $signed(operand_1_a) * $signed(operand_1_b[17:9]);
+        partial_high_2 <= $signed(operand_2_a) * $signed(operand_2_b[17:9]);
+        partial_low_0 <= $signed(operand_0_a) * $signed({1'b0, operand_0_b[8:0]});
+        partial_low_1 <= $signed(operand_1_a) * $signed({1'b0, operand_1_b[8:0]});
+        partial_low_2 <= $signed(operand_2_a) * $signed({1'b0, operand_2_b[8:0]});
+        partial_zero <= operand_zero;
+        partial_base <= operand_base;
+    end
+
+    always @(posedge core_clk) begin
+        if (!unit_reset_n) begin
+            partial_det <= 1'b0;
+            partial_y <= 1'b0;
+            partial_coef <= 1'b0;
+            partial_b <= 1'b0;
+        end else begin
+            partial_det <= group_valid;
+            partial_y <= operand_y;
+            partial_coef <= operand_coef;
+            partial_b <= operand_b;
         end
     end
 
@@ -570,24 +645,24 @@ module reduce_invert (
     reg [5:0]  product_base;
 
     always @(posedge core_clk) begin
-        product_0 <= $signed(operand_0_a) * $signed(operand_0_b);
-        product_1 <= $signed(operand_1_a) * $signed(operand_1_b);
-        product_2 <= $signed(operand_2_a) * $signed(operand_2_b);
-        product_zero <= operand_zero;
-        product_base <= operand_base;
+        product_0 <= {partial_high_0, 9'd0} + {{8{partial_low_0[27]}}, partial_low_0};
+        product_1 <= {partial_high_1, 9'd0} + {{8{partial_low_1[27]}}, partial_low_1};
+        product_2 <= {partial_high_2, 9'd0} + {{8{partial_low_2[27]}}, partial_low_2};
+        product_zero <= partial_zero;
+        product_base <= partial_base;
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             product_det <= 1'b0;
             product_y <= 1'b0;
             product_coef <= 1'b0;
             product_b <= 1'b0;
         end else begin
-            product_det <= group_valid;
-            product_y <= operand_y;
-            product_coef <= operand_coef;
-            product_b <= operand_b;
+            product_det <= partial_det;
+            product_y <= partial_y;
+            product_coef <= partial_coef;
+            product_b <= partial_b;
         end
     end
 
@@ -613,7 +688,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n)
+        if (!unit_reset_n)
             det_valid <= 1'b0;
         else
             det_valid <= product_det;
@@ -644,7 +719,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             root_input_valid <= 1'b0;
             root_input_column <= 1'b0;
             root_input_b <= 1'b0;
@@ -681,7 +756,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             root_norm_valid <= 1'b0;
             root_norm_column <= 1'b0;
             root_norm_b <= 1'b0;
@@ -727,7 +802,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             root_seed_valid <= 1'b0;
             root_seed_column <= 1'b0;
             root_seed_b <= 1'b0;
@@ -759,7 +834,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             newton_valid <= 1'b0;
             newton_column <= 1'b0;
             newton_b <= 1'b0;
@@ -794,7 +869,7 @@ module reduce_invert (
     assign done_nu = nu_bank;
 
     always @(posedge core_clk) begin
-        if (!reset_n || phase == PHASE_ENERGY)
+        if (!unit_reset_n || phase == PHASE_ENERGY)
             root_count <= 5'd0;
         else if (nu_write)
             root_count <= root_count + 5'd1;
@@ -832,7 +907,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             round_valid <= 1'b0;
             round_b <= 1'b0;
         end else begin
@@ -858,7 +933,7 @@ module reduce_invert (
     // ========================================================================
 
     always @(posedge core_clk) begin
-        if (!reset_n)
+        if (!unit_reset_n)
             inv_valid <= 1'b0;
         else
             inv_valid <= round_valid || send_request || send_pair;
@@ -878,7 +953,7 @@ module reduce_invert (
     // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             pair_sent <= 1'b0;
             update_done <= 1'b0;
             next_pair <= 9'd0;
@@ -906,7 +981,7 @@ module reduce_invert (
     wire       loop_end = loop_running && round_valid && round_b;
 
     always @(posedge core_clk) begin
-        if (!reset_n) begin
+        if (!unit_reset_n) begin
             loop_running <= 1'b0;
             loop_count <= 8'd0;
         end else if (group_last) begin
@@ -921,7 +996,7 @@ module reduce_invert (
     end
 
     always @(posedge core_clk) begin
-        if (!reset_n || loop_clear)
+        if (!unit_reset_n || loop_clear)
             loop_max <= 8'd0;
         else if (loop_end && loop_measure > loop_max)
             loop_max <= loop_measure;

@@ -3,7 +3,8 @@
 // =============================================================================
 
 module ring_node #(
-    parameter [7:0] NODE_ID = 8'h00
+    parameter [7:0] NODE_ID      = 8'h00,
+    parameter       READ_LATENCY = 1
 ) (
     input            ring_clk,
     input            ring_reset_n,
@@ -37,8 +38,8 @@ module ring_node #(
     localparam [1:0] CODE_RESET    = 2'd2;
     localparam [1:0] CODE_UNKNOWN  = 2'd3;
 
-    reg       input_valid;
-    reg [7:0] input_data;
+    reg       port_ring_valid;
+    reg [7:0] port_ring_data;
     reg [1:0] byte_count;
     reg       addressed;
     reg [2:0] state;
@@ -54,19 +55,19 @@ module ring_node #(
     reg  [7:0] response_data;
     reg        response_known;
 
-    wire [6:0] hop_count = input_data[6:0];
-    wire       hop_done  = input_data[7];
+    wire [6:0] hop_count = port_ring_data[6:0];
+    wire       hop_done  = port_ring_data[7];
 
     // input register
     always @(posedge ring_clk) begin
         if (!ring_reset_n)
-            input_valid <= 1'b0;
+            port_ring_valid <= 1'b0;
         else
-            input_valid <= ring_in_valid;
+            port_ring_valid <= ring_in_valid;
     end
 
     always @(posedge ring_clk) begin
-        input_data <= ring_in_data;
+        port_ring_data <= ring_in_data;
     end
 
     // handshake synchronizers
@@ -98,16 +99,16 @@ module ring_node #(
 
             case (state)
                 STATE_RECEIVE: begin
-                    if (input_valid) begin
+                    if (port_ring_valid) begin
                         byte_count <= byte_count + 2'd1;
 
                         if (byte_count == 2'd0) begin
                             addressed <= !hop_done && hop_count == 7'd0;
                             ring_out_valid <= hop_done || hop_count != 7'd0;
-                            ring_out_data <= hop_done ? input_data : {1'b0, hop_count - 7'd1};
+                            ring_out_data <= hop_done ? port_ring_data : {1'b0, hop_count - 7'd1};
                         end else if (!addressed) begin
                             ring_out_valid <= 1'b1;
-                            ring_out_data <= input_data;
+                            ring_out_data <= port_ring_data;
                         end else if (byte_count == 2'd3) begin
                             state <= STATE_START;
                         end
@@ -167,13 +168,13 @@ module ring_node #(
 
     // frame contents
     always @(posedge ring_clk) begin
-        if (state == STATE_RECEIVE && input_valid && addressed && byte_count == 2'd1) begin
-            frame_write <= input_data[7];
-            frame_address <= input_data[6:0];
+        if (state == STATE_RECEIVE && port_ring_valid && addressed && byte_count == 2'd1) begin
+            frame_write <= port_ring_data[7];
+            frame_address <= port_ring_data[6:0];
         end
 
-        if (state == STATE_RECEIVE && input_valid && addressed && byte_count == 2'd2)
-            frame_data <= input_data;
+        if (state == STATE_RECEIVE && port_ring_valid && addressed && byte_count == 2'd2)
+            frame_data <= port_ring_data;
 
         if (state == STATE_START && frame_address == 7'd0) begin
             frame_data <= NODE_ID;
@@ -196,6 +197,7 @@ module ring_node #(
     wire request_core;
     reg  armed;
     reg  accessing;
+    wire responding;
 
     sync_2ff u_sync_request (
         .clock    (core_clk),
@@ -206,7 +208,7 @@ module ring_node #(
 
     // The address, write bit and data are held by the ring side for the whole
     // handshake, so they cross as bundled data under the request.
-    assign core_request    = request_core && armed && !acknowledge && !accessing;
+    assign core_request    = request_core && armed && !acknowledge && !accessing && !responding;
     assign core_write      = frame_write;
     assign core_address    = frame_address;
     assign core_write_data = frame_data;
@@ -223,16 +225,35 @@ module ring_node #(
             if (!request_core) begin
                 armed <= 1'b1;
                 acknowledge <= 1'b0;
-            end else if (accessing) begin
+            end else if (responding) begin
                 acknowledge <= 1'b1;
             end
         end
     end
 
-    // Take the read data one cycle after the access, so that it holds the
-    // register's value after a write.
+    // Take the read data READ_LATENCY cycles after the access, so that it
+    // holds the register's value after a write. The top level uses two,
+    // because its LOOP_MAX clear is registered before it reaches the
+    // monitor at the centre.
+    generate
+        if (READ_LATENCY > 1) begin : g_late_read
+            reg read_delayed;
+
+            always @(posedge core_clk) begin
+                if (!core_reset_n)
+                    read_delayed <= 1'b0;
+                else
+                    read_delayed <= accessing;
+            end
+
+            assign responding = read_delayed;
+        end else begin : g_early_read
+            assign responding = accessing;
+        end
+    endgenerate
+
     always @(posedge core_clk) begin
-        if (accessing) begin
+        if (responding) begin
             response_data <= core_read_data;
             response_known <= core_known;
         end

@@ -43,22 +43,22 @@ module symbol_scaler (
     // North port registers (edge 0)
     // -------------------------------------------------------------------------
 
-    reg        port_valid;
-    reg        port_first;
-    reg [63:0] port_data;
+    reg        port_sym_valid;
+    reg        port_sym_first;
+    reg [63:0] port_sym_data;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
-            port_valid <= 1'b0;
-            port_first <= 1'b0;
+            port_sym_valid <= 1'b0;
+            port_sym_first <= 1'b0;
         end else begin
-            port_valid <= sym_valid;
-            port_first <= sym_first;
+            port_sym_valid <= sym_valid;
+            port_sym_first <= sym_first;
         end
     end
 
     always @(posedge core_clk) begin
-        port_data <= sym_data;
+        port_sym_data <= sym_data;
     end
 
     // -------------------------------------------------------------------------
@@ -69,10 +69,10 @@ module symbol_scaler (
     reg [2:0]  beat_count;
     reg [11:0] tone_count;
 
-    wire take_first  = port_valid && port_first && (!symbol_active || beat_count == 3'd0);
-    wire take_beat   = port_valid && !port_first && symbol_active;
-    wire error_first = port_valid && port_first && symbol_active && beat_count != 3'd0;
-    wire error_extra = port_valid && !port_first && symbol_finished;
+    wire take_first  = port_sym_valid && port_sym_first && (!symbol_active || beat_count == 3'd0);
+    wire take_beat   = port_sym_valid && !port_sym_first && symbol_active;
+    wire error_first = port_sym_valid && port_sym_first && symbol_active && beat_count != 3'd0;
+    wire error_extra = port_sym_valid && !port_sym_first && symbol_finished;
     wire last_beat   = take_beat && tone_count == LAST_TONE && beat_count == 3'd7;
 
     reg  [2:0] next_beat_count;
@@ -439,43 +439,106 @@ module symbol_scaler (
     wire [39:0] waiting_low_next = stage5_valid ? waiting_table[59:20] : waiting_table[39:0];
     wire [39:0] active_low_next  = swap ? waiting_table[39:0] : active_table[39:0];
     reg  [39:0] first_gain;
-    reg         first_select;
+    reg         port_sym_first_select;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
             first_gain <= 40'd0;
-            first_select <= 1'b0;
+            port_sym_first_select <= 1'b0;
         end else begin
             first_gain <= waiting_ready_next ? waiting_low_next : active_low_next;
-            first_select <= sym_first;
+            port_sym_first_select <= sym_first;
         end
     end
 
-    wire [39:0] gain = first_select ? first_gain : beat_gain;
+    wire [39:0] gain = port_sym_first_select ? first_gain : beat_gain;
 
     // -------------------------------------------------------------------------
     // Scaler products (edge 1)
     // -------------------------------------------------------------------------
 
-    // Each product is kept as four partial products, one for each nibble of
-    // the mantissa, and summed in the next stage. The gain select in front of
-    // the multipliers leaves too little of the cycle for a 16 x 8 product.
+    // Each product is left in carry-save form, a sum and a carry vector of
+    // 32 bits, with the rounding half already added in. Every sum is kept
+    // modulo 2^32, which holds a 16 x 16 product and its rounding exactly.
     reg                stage_valid;
     reg                stage_first;
     reg         [7:0]  stage_exponent;
-    reg  signed [20:0] partial [0:15];
+    reg         [31:0] stage_sum [0:3];
+    reg         [31:0] stage_carry [0:3];
 
     wire        [15:0] symbol_part [0:3];
     wire        [15:0] mantissa [0:3];
 
-    assign symbol_part[0] = port_data[15:0];
-    assign symbol_part[1] = port_data[31:16];
-    assign symbol_part[2] = port_data[47:32];
-    assign symbol_part[3] = port_data[63:48];
+    assign symbol_part[0] = port_sym_data[15:0];
+    assign symbol_part[1] = port_sym_data[31:16];
+    assign symbol_part[2] = port_sym_data[47:32];
+    assign symbol_part[3] = port_sym_data[63:48];
     assign mantissa[0]    = gain[15:0];
     assign mantissa[1]    = gain[15:0];
     assign mantissa[2]    = gain[35:20];
     assign mantissa[3]    = gain[35:20];
+
+    // full adder on each bit: {carry, sum}
+    function [63:0] compress;
+        input [31:0] first;
+        input [31:0] second;
+        input [31:0] third;
+        begin
+            compress[31:0] = first ^ second ^ third;
+            compress[63:32] = {(first[30:0] & second[30:0]) | (first[30:0] & third[30:0]) | (second[30:0] & third[30:0]), 1'b0};
+        end
+    endfunction
+
+    // The mantissa is recoded in radix 4 (digits -2 to 2), which gives nine
+    // rows and four levels of full adders. The symbol arrives late from the
+    // port register, so only a select and an inversion stand in front of the
+    // adders. A negative row's +1 and the rounding half sit in free low bits
+    // of the next row.
+    function [63:0] scale_carry_save;
+        input [15:0] symbol;
+        input [15:0] gain_mantissa;
+        reg   [18:0] digits;
+        reg   [31:0] single;
+        reg   [31:0] double;
+        reg   [31:0] magnitude;
+        reg   [8:0]  negative;
+        reg   [287:0] rows;
+        reg   [191:0] level_1;
+        reg   [127:0] level_2;
+        reg   [95:0]  level_3;
+        integer       row;
+        begin
+            digits = {2'b00, gain_mantissa, 1'b0};
+            single = {{16{symbol[15]}}, symbol};
+            double = {{15{symbol[15]}}, symbol, 1'b0};
+            for (row = 0; row < 9; row = row + 1) begin
+                if (digits[2 * row +: 3] == 3'b001 || digits[2 * row +: 3] == 3'b010
+                        || digits[2 * row +: 3] == 3'b101 || digits[2 * row +: 3] == 3'b110)
+                    magnitude = single;
+                else if (digits[2 * row +: 3] == 3'b011 || digits[2 * row +: 3] == 3'b100)
+                    magnitude = double;
+                else
+                    magnitude = 32'd0;
+                negative[row] = digits[2 * row + 2];
+                rows[32 * row +: 32] = (magnitude ^ {32{negative[row]}}) << (2 * row);
+            end
+            for (row = 1; row < 8; row = row + 1)
+                rows[32 * row + 2 * row - 2] = negative[row - 1];
+            rows[256 + 14] = !negative[7];
+            rows[256 + 15] = negative[7];
+
+            for (row = 0; row < 3; row = row + 1)
+                level_1[64 * row +: 64] = compress(rows[96 * row +: 32], rows[96 * row + 32 +: 32], rows[96 * row + 64 +: 32]);
+
+            for (row = 0; row < 2; row = row + 1)
+                level_2[64 * row +: 64] = compress(level_1[96 * row +: 32], level_1[96 * row + 32 +: 32], level_1[96 * row + 64 +: 32]);
+
+            level_3[0 +: 64] = compress(level_2[0 +: 32], level_2[32 +: 32], level_2[64 +: 32]);
+            level_3[64 +: 32] = level_2[96 +: 32];
+
+            scale_carry_save = compress(level_3[0 +: 32], level_3[32 +: 32], level_3[64 +: 32]);
+        end
+    endfunction
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -488,39 +551,29 @@ module symbol_scaler (
     end
 
     integer part;
-    integer nibble;
 
     always @(posedge core_clk) begin
         stage_exponent <= {gain[39:36], gain[19:16]};
-        for (part = 0; part < 4; part = part + 1) begin
-            for (nibble = 0; nibble < 4; nibble = nibble + 1) begin
-                partial[4*part+nibble] <= $signed(symbol_part[part]) * $signed({1'b0, mantissa[part][4*nibble +: 4]});
-            end
-        end
+        for (part = 0; part < 4; part = part + 1)
+            {stage_carry[part], stage_sum[part]} <= scale_carry_save(symbol_part[part], mantissa[part]);
     end
 
     // -------------------------------------------------------------------------
     // Round, saturate: bus source register (edge 2)
     // -------------------------------------------------------------------------
 
+    // The rounded value is bits 31 to 15 of the total, and it lies outside
+    // 16 bits exactly when bits 31 and 30 differ.
     function [15:0] round_saturate;
-        input signed [20:0] nibble_0;
-        input signed [20:0] nibble_1;
-        input signed [20:0] nibble_2;
-        input signed [20:0] nibble_3;
-        reg   signed [33:0] rounded;
+        input [31:0] sum;
+        input [31:0] carry;
+        reg   [31:0] total;
         begin
-            rounded = ($signed({{13{nibble_0[20]}}, nibble_0})
-                     + $signed({{9{nibble_1[20]}}, nibble_1, 4'd0})
-                     + $signed({{5{nibble_2[20]}}, nibble_2, 8'd0})
-                     + $signed({nibble_3[20], nibble_3, 12'd0})
-                     + 34'sd16384) >>> 15;
-            if (rounded > 34'sd32767)
-                round_saturate = 16'h7FFF;
-            else if (rounded < -34'sd32768)
-                round_saturate = 16'h8000;
+            total = sum + carry;
+            if (total[31] == total[30])
+                round_saturate = total[30:15];
             else
-                round_saturate = rounded[15:0];
+                round_saturate = total[31] ? 16'h8000 : 16'h7FFF;
         end
     endfunction
 
@@ -542,10 +595,10 @@ module symbol_scaler (
 
     always @(posedge core_clk) begin
         bus_exponent <= stage_exponent;
-        bus_data[15:0] <= round_saturate(partial[0], partial[1], partial[2], partial[3]);
-        bus_data[31:16] <= round_saturate(partial[4], partial[5], partial[6], partial[7]);
-        bus_data[47:32] <= round_saturate(partial[8], partial[9], partial[10], partial[11]);
-        bus_data[63:48] <= round_saturate(partial[12], partial[13], partial[14], partial[15]);
+        bus_data[15:0] <= round_saturate(stage_sum[0], stage_carry[0]);
+        bus_data[31:16] <= round_saturate(stage_sum[1], stage_carry[1]);
+        bus_data[47:32] <= round_saturate(stage_sum[2], stage_carry[2]);
+        bus_data[63:48] <= round_saturate(stage_sum[3], stage_carry[3]);
     end
 
 endmodule

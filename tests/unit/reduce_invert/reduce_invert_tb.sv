@@ -7,6 +7,7 @@
 module reduce_invert_tb;
 
     localparam integer LOOP_LIMIT = 23;
+    localparam integer LOOP_CYCLES = 18;
     localparam integer TIMEOUT = 20000;
 
     reg core_clk = 1'b0;
@@ -351,6 +352,8 @@ module reduce_invert_tb;
             fail($sformatf("%0d inv beats, expected %0d", inv_index, config_words[1]));
         if (loop_max != loop_seen_max)
             fail($sformatf("loop_max %0d, measured %0d", loop_max, loop_seen_max));
+        if (loop_seen_max != LOOP_CYCLES)
+            fail($sformatf("group loop %0d cycles, expected %0d", loop_seen_max, LOOP_CYCLES));
 
         $display("updates %0d, coefficient beats %0d, inv beats %0d, group loop %0d cycles (loop_max %0d)",
                  updates, 2 * groups_checked, inv_index, loop_seen_max, loop_max);

@@ -7,6 +7,7 @@
 module tb_ring_node;
 
     parameter [7:0] EXPECTED_ID = 8'h50;
+    parameter integer READ_LATENCY = 2;
 
     localparam integer CORE_HALF = 452;
     localparam integer RING_HALF = 5000;
@@ -32,7 +33,8 @@ module tb_ring_node;
     always #RING_HALF ring_clk = !ring_clk;
 
     ring_node #(
-        .NODE_ID (8'h50)
+        .NODE_ID      (8'h50),
+        .READ_LATENCY (READ_LATENCY)
     ) u_node (
         .ring_clk        (ring_clk),
         .ring_reset_n    (ring_reset_n),
