@@ -109,7 +109,7 @@ No.   Severity  Failing case                                Fix                 
                 samples before the first update.                                                          ``update_pause``
 21    medium    The group loop cannot be seen at the        The top measures every group's loop and       bench ``workload``
                 ports, so the bench cannot measure it.      keeps the longest in LOOP_MAX.
-22    low       conj(h) of a Q value of -1.0 is +1.0,       The conjugate is folded into the products,    no directed test yet
+22    low       conj(h) of a Q value of -1.0 is +1.0,       The conjugate is folded into the products,    bench ``write_wait``
                 which does not fit 16 bits.                 which are exact.
 23    medium    A ZF read on every beat keeps the ZF        The ZF word is read once a tone, at beat 0.   bench ``update_pause``
                 memory busy for a whole symbol at full

@@ -26,11 +26,16 @@ module precoder_tb;
     localparam int PROMPT = 0;
     localparam int LATE   = 1;
     localparam int HELD   = 2;
+    localparam int GAPPED = 3;
 
     // Symbol descriptor flags
     localparam int SINGLE_USER = 1;
     localparam int ZERO        = 2;
     localparam int POWER       = 4;
+    localparam int MINUS_ONE   = 8;
+
+    // Q1.15 -1.0 in I and Q
+    localparam logic [31:0] NEGATIVE_ONE = 32'h8000_8000;
 
     // Registers
     localparam int TOP          = 0;
@@ -259,9 +264,12 @@ module precoder_tb;
             row[32*copy +: 32] = complex_word(i, q);
         end
 
-        for (int k = 0; k < USERS; k++)
+        for (int k = 0; k < USERS; k++) begin
+            if (group % 4 == 1 && (update_word(index, 3) & (1 << (16 + k))))
+                row[32*k +: 32] = NEGATIVE_ONE;
             if (update_word(index, 3) & (1 << k))
                 row[32*k +: 32] = '0;
+        end
         return row;
     endfunction
 
@@ -277,6 +285,8 @@ module precoder_tb;
             row[32*k +: 32] = draw(state, (flags >> 4) & 15);
             if ((flags & SINGLE_USER) && k != tone % USERS)
                 row[32*k +: 32] = '0;
+            if ((flags & MINUS_ONE) && tone % 4 == 1 && k == (tone / 4) % USERS)
+                row[32*k +: 32] = NEGATIVE_ONE;
         end
         return row;
     endfunction
@@ -682,7 +692,8 @@ module precoder_tb;
     // Sends beats first..last-1 of update index, called at a core negedge.
     // PROMPT raises chan_valid only with chan_ready, LATE uses chan_ready as
     // seen one cycle late and counts every beat, HELD holds the first beat
-    // until chan_ready and then goes on as PROMPT.
+    // until chan_ready and then goes on as PROMPT, GAPPED is PROMPT with an
+    // idle cycle before every seventh beat.
     task automatic send_update(int index, int first, int last, int mode = PROMPT, bit with_first = 1'b1);
         logic [31:0]      state;
         logic [16*32-1:0] row;
@@ -693,11 +704,13 @@ module precoder_tb;
         bit               ready_seen;
         bit               drive;
         bit               taken;
+        bit               idle;
         int               stalled;
 
         state = update_word(index, 0);
         beat = first;
         stalled = 0;
+        idle = 1'b0;
         chan_sent = first;
         ready_seen = chan_ready;
         for (int step = 0; step <= first / PAIRS; step++)
@@ -709,8 +722,10 @@ module precoder_tb;
             case (mode)
                 LATE:    drive = ready_seen;
                 HELD:    drive = 1'b1;
+                GAPPED:  drive = chan_ready && !(beat % 7 == 3 && !idle);
                 default: drive = chan_ready;
             endcase
+            idle = (mode == GAPPED) && chan_ready && !drive;
             taken = drive && (mode == LATE || chan_ready);
             stalled = taken ? 0 : stalled + 1;
             if (stalled == STALL_LIMIT) begin
@@ -1405,7 +1420,8 @@ module precoder_tb;
         check_passing_frame(8'h85, 8'h01, 8'h77, 8'h01, 8'h85);
         ring_expect(TOP, 1'b0, 8'h06, 0, CODE_REGISTER);
         ring_expect(TOP, 1'b1, 8'h7F, 8'h55, CODE_REGISTER);
-        ring_expect(5, 1'b0, 8'h02, 0, CODE_REGISTER);
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, node % 2, 8'h01 + node, 0, CODE_REGISTER);
         ring_expect(TOP, 1'b1, LOOP_MAX, 8'hFF, CODE_DONE, 8'h00);
         ring_expect(TOP, 1'b0, LOOP_MAX, 0, CODE_DONE, 8'h00);
 
@@ -1414,8 +1430,10 @@ module precoder_tb;
         begin_core_reset();
         ring_expect(TOP, 1'b0, CONTROL, 0, CODE_RESET);
         ring_expect(TOP, 1'b0, ID, 0, CODE_DONE, 8'h50);
-        ring_expect(4, 1'b0, PART_STATUS, 0, CODE_RESET);
-        ring_expect(4, 1'b0, ID, 0, CODE_DONE, 8'hA0);
+        for (int node = 1; node <= ANTENNAS; node++) begin
+            ring_expect(node, 1'b0, PART_STATUS, 0, CODE_RESET);
+            ring_expect(node, 1'b0, ID, 0, CODE_DONE, 8'hA0);
+        end
         @(negedge core_clk);
         end_core_reset();
         ring_expect(TOP, 1'b0, GAIN_STATE, 0, CODE_DONE, 8'h00);
@@ -1575,6 +1593,115 @@ module precoder_tb;
         sweep_resets(SWEEP_BOTH);
     endtask
 
+    // -------------------------------------------------------------------------
+    // Seventeen updates with gaps, the first before any eta set
+    // -------------------------------------------------------------------------
+
+    // A short symbol, ended by a framing error on its last tone
+    task automatic short_symbol(int index);
+        send_symbol(index, 0, symbol_word(index, 2), 1'b1, symbol_word(index, 2) - 1);
+    endtask
+
+    task automatic run_update_series();
+        int value;
+        int symbol;
+        int eta;
+
+        fork
+            start_ring();
+            begin
+                start_core();
+                send_update(0, 0, UPDATE_BEATS, GAPPED);
+            end
+        join
+        @(negedge core_clk);
+        wait_completion();
+
+        // No eta set yet, so no set is formed
+        ring_read_value(TOP, GAIN_STATE, value);
+        check(value == 8'h08, $sformatf("GAIN_STATE %02h after an update without eta", value));
+        @(negedge core_clk);
+        short_symbol(0);
+        send_eta(0);
+        wait_cycles(40);
+        ring_read_value(TOP, GAIN_STATE, value);
+        check(value == 8'h0E, $sformatf("GAIN_STATE %02h after the first eta set", value));
+        @(negedge core_clk);
+        short_symbol(1);
+
+        // A set from every update, a new eta set after every fourth
+        symbol = 2;
+        eta = 1;
+        for (int index = 1; index < case_words[2]; index++) begin
+            send_update(index, 0, UPDATE_BEATS, GAPPED);
+            wait_completion();
+            short_symbol(symbol);
+            symbol++;
+            if (index % 4 == 2) begin
+                send_eta(eta);
+                eta++;
+            end
+        end
+        ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, case_words[2]);
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Channel writes held by reads in every partition, restart behind them
+    // -------------------------------------------------------------------------
+
+    task automatic run_write_wait();
+        int value;
+
+        start_with_update();
+        wait_completion();
+
+        // The short symbols read memory 0, where the beats in flight go
+        chan_sent = 0;
+        fork
+            send_update(1, 0, UPDATE_BEATS);
+            for (int symbol = 0; symbol < ANTENNAS; symbol++) begin
+                wait (chan_sent >= symbol_word(symbol, 6));
+                @(negedge core_clk);
+                short_symbol(symbol);
+            end
+        join
+        wait_completion();
+        for (int node = 1; node <= ANTENNAS; node++) begin
+            ring_read_value(node, PART_STATUS, value);
+            check(value[0], $sformatf("partition %0d: no channel write held, STATUS %02h", node - 1, value));
+            ring_expect(node, 1'b1, PART_STATUS, 8'h00, CODE_DONE, value);
+            ring_expect(node, 1'b1, PART_STATUS, 8'h03, CODE_DONE, 8'h00);
+        end
+
+        // The rows that waited, groups 2 to 9
+        @(negedge core_clk);
+        short_symbol(ANTENNAS);
+
+        // The restarting beat comes with a symbol, so the beats before it
+        // are still held when it reaches the head of the port buffer
+        chan_sent = 0;
+        fork
+            begin
+                send_update(2, 0, update_word(2, 5));
+                send_update(3, 0, UPDATE_BEATS);
+            end
+            begin
+                wait (chan_sent >= symbol_word(ANTENNAS + 1, 6));
+                @(negedge core_clk);
+                short_symbol(ANTENNAS + 1);
+            end
+        join
+        wait_completion();
+
+        // Values of -1.0, with the output shift raised to keep them unsaturated
+        ring_expect(TOP, 1'b1, CONTROL, 17, CODE_DONE, 17);
+        @(negedge core_clk);
+        send_symbol(ANTENNAS + 2, 0, symbol_word(ANTENNAS + 2, 2), 1'b1);
+        drain_tones();
+        check_reports_done();
+    endtask
+
     task automatic run_test();
         void'($value$plusargs("sweep_step=%d", sweep_step));
         case (test_name)
@@ -1587,6 +1714,8 @@ module precoder_tb;
             "reset_core":     run_reset_core();
             "reset_ring":     run_reset_ring();
             "reset_sweep":    run_reset_sweep();
+            "update_series":  run_update_series();
+            "write_wait":     run_write_wait();
             default:          fail($sformatf("no run named %s", test_name));
         endcase
     endtask
@@ -1625,7 +1754,8 @@ module precoder_tb;
     initial begin
         #1;
         if (watchdog_us == 0)
-            watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 : 250;
+            watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 :
+                          (test_name == "update_series") ? 400 : 250;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));
         finish_run();

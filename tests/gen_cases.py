@@ -12,7 +12,7 @@ sys.path.insert(0, os.path.join(HERE, "..", "model"))
 
 from precoder_model import (ANTENNAS, GROUPS, PAIRS, TONES, TONES_PER_GROUP,  # noqa: E402
                             USERS, pack_complex)
-from cases import UPDATE_BEATS, CasePrecoder  # noqa: E402
+from cases import BEATS_PER_GROUP, UPDATE_BEATS, CasePrecoder  # noqa: E402
 
 CASE_DIR = os.path.join(HERE, "cases")
 MAGIC = 0x50524331
@@ -22,6 +22,10 @@ FULL_SCALE = 32768.0
 SINGLE_USER = 1 << 0
 ZERO = 1 << 1
 POWER = 1 << 2
+MINUS_ONE = 1 << 3
+
+# Q1.15 -1.0 in I and Q, whose conjugate needs 17 bits
+NEGATIVE_ONE = (-32768, -32768)
 
 
 # -----------------------------------------------------------------------------
@@ -57,12 +61,14 @@ def rotate_in(check, word):
 
 
 class Profile:
-    """Per-user channel level: attenuation in bits, silent users, a copy."""
+    """Per-user channel level: attenuation in bits, silent users, a copy,
+    and users held at -1.0 in every fourth group (g % 4 == 1)."""
 
-    def __init__(self, shifts, silent=(), copy=None, original=None, period=3):
+    def __init__(self, shifts, silent=(), copy=None, original=None, period=3, negative=()):
         assert len(shifts) == USERS
         self.shifts = list(shifts)
         self.silent = set(silent)
+        self.negative = set(negative)
         self.copy = copy
         self.original = original
         self.period = period
@@ -70,7 +76,7 @@ class Profile:
     def words(self):
         low = sum(self.shifts[k] << (4 * k) for k in range(8))
         high = sum(self.shifts[8 + k] << (4 * k) for k in range(8))
-        mask = sum(1 << k for k in self.silent)
+        mask = sum(1 << k for k in self.silent) | sum(1 << (16 + k) for k in self.negative)
         if self.copy is None:
             follow = 0xFF
         else:
@@ -92,6 +98,9 @@ def channel_set(seed, profile):
                 noise = words[profile.copy]
                 users[profile.copy] = ((source[0] >> 1) + (noise & 7) - 4,
                                        (source[1] >> 1) + ((noise >> 16) & 7) - 4)
+            if group % 4 == 1:
+                for k in profile.negative:
+                    users[k] = NEGATIVE_ONE
             for k in profile.silent:
                 users[k] = (0, 0)
             channels[antenna][group] = users
@@ -110,6 +119,8 @@ def symbol_set(seed, shift, flags):
         users = [draw_complex(generator.next(), shift) for _ in range(USERS)]
         if flags & SINGLE_USER:
             users = [users[k] if k == tone % USERS else (0, 0) for k in range(USERS)]
+        if flags & MINUS_ONE and tone % 4 == 1:
+            users[(tone // 4) % USERS] = NEGATIVE_ONE
         tones.append(users)
         for pair in range(PAIRS):
             check = rotate_in(check, pack_complex(users[2 * pair]))
@@ -232,6 +243,8 @@ def spread(strong, levels):
 NORMAL_LEVELS = [2, 3, 1, 2, 3, 2, 1, 3]
 DEFAULT_ETA = [6000 + 700 * k for k in range(USERS)]
 SECOND_ETA = [14000 - 600 * k for k in range(USERS)]
+HIGH_ETA = [65535 - 300 * k for k in range(USERS)]
+LOW_ETA = [90 + 400 * k for k in range(USERS)]
 
 
 def full_update(case, profile):
@@ -457,8 +470,79 @@ def reset_sweep():
     return case
 
 
+def update_series():
+    case = Case("update_series", 113)
+    model = case.model
+
+    # An update completes before any eta set, so no set is formed
+    full_update(case, spread((3, 10), NORMAL_LEVELS))
+    model.symbol_first()
+    case.symbol(tones=25, checked=24, flags=ZERO)
+    model.receive_eta(case.eta(DEFAULT_ETA))
+    model.symbol_first()
+    case.symbol(tones=25, checked=24)
+
+    # Sixteen more, with weak users over the range of gain exponents
+    weak = [0, 9, 1, 10, 2, 11, 3, 12, 13, 4, 14, 5, 8, 6, 14, 7]
+    etas = [HIGH_ETA, LOW_ETA, SECOND_ETA, HIGH_ETA]
+    exponents = set()
+    for index in range(16):
+        if index % 2:
+            profile = Profile(weak[index:] + weak[:index])
+        else:
+            profile = spread((index, 15 - index), NORMAL_LEVELS)
+        full_update(case, profile)
+        model.symbol_first()
+        case.symbol(tones=121, checked=120)
+        exponents |= {gain[1] for gain in model.active[0]}
+        if index % 4 == 1:
+            model.receive_eta(case.eta(etas[index // 4]))
+    assert model.updates == 17
+    assert exponents == set(range(15)), sorted(exponents)
+    return case
+
+
+def write_wait():
+    case = Case("write_wait", 127)
+    model = case.model
+    eta = [40000 if k in (6, 9) else 6000 + 700 * k for k in range(USERS)]
+    model.receive_eta(case.eta(eta))
+    full_update(case, spread((3, 10), NORMAL_LEVELS))
+
+    # A symbol at pair 4 of each antenna holds the beats in flight
+    channels = case.update(spread((6, 9), NORMAL_LEVELS))
+    model.begin_update(channels)
+    for antenna in range(ANTENNAS):
+        event = (2 + antenna) * BEATS_PER_GROUP + antenna * PAIRS + 4
+        model.deliver(event)
+        model.symbol_first()
+        case.symbol(tones=25, checked=24, event=event)
+    model.deliver(UPDATE_BEATS)
+    model.finish()
+    pair = model.next_pair
+    assert pair[2] and pair[0] in (6, 9)
+    model.symbol_first()
+    case.symbol(tones=241, checked=240)
+
+    # Restart while beats for partitions 0 and 1 wait behind the reads
+    stop = 3 * BEATS_PER_GROUP + PAIRS + 1
+    channels = case.update(spread((1, 2), NORMAL_LEVELS), stop=stop)
+    model.begin_update(channels)
+    model.deliver(stop)
+    model.symbol_first()
+    case.symbol(tones=25, checked=24, event=stop - 1)
+    model.abandon()
+
+    # Channels and symbols of -1.0 in I and Q
+    full_update(case, Profile(spread((4, 13), NORMAL_LEVELS).shifts, negative=(pair[0], 10)))
+    model.write_shift(17)
+    model.symbol_first()
+    case.symbol(flags=MINUS_ONE, tones=240, checked=240)
+    return case
+
+
 RUNS = [workload, update_pause, update_edges, update_restart, gains, framing,
-        reset_core, reset_ring, reset_sweep]
+        reset_core, reset_ring, reset_sweep, update_series, write_wait]
 
 
 def main():
