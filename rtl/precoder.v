@@ -123,6 +123,7 @@ module precoder (
     wire         update_done;
     wire [8:0]   done_pair;
     wire [351:0] done_nu;
+    wire         nu_busy;
     wire [8:0]   next_pair;
     wire [559:0] energies;
     wire [7:0]   loop_max;
@@ -140,6 +141,7 @@ module precoder (
         .eta_valid            (eta_valid),
         .eta_set              (eta_set),
         .update_done          (update_done),
+        .nu_busy              (nu_busy),
         .done_pair            (done_pair),
         .done_nu              (done_nu),
         .control_shift        (control_shift),
@@ -211,6 +213,7 @@ module precoder (
         .pair_sent    (pair_sent),
         .update_done  (update_done),
         .done_pair    (done_pair),
+        .nu_busy      (nu_busy),
         .done_nu      (done_nu),
         .next_pair    (next_pair),
         .energies     (energies),

@@ -13,6 +13,7 @@ module reduce_invert (
     output reg         pair_sent,
     output reg         update_done,
     output reg [8:0]   done_pair,
+    output             nu_busy,
     output     [351:0] done_nu,
     output reg [8:0]   next_pair,
     output     [559:0] energies,
@@ -867,6 +868,11 @@ module reduce_invert (
     end
 
     assign done_nu = nu_bank;
+
+    // The bank shifts in the next update's values from the energy phase on,
+    // so gains must not be formed from it until update_done.
+    assign nu_busy = (phase == PHASE_ENERGY) || (phase == PHASE_ROOTS) || (phase == PHASE_DRAIN)
+                  || (phase == PHASE_PAIR) || (phase == PHASE_DONE);
 
     always @(posedge core_clk) begin
         if (!unit_reset_n || phase == PHASE_ENERGY)

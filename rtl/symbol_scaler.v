@@ -14,6 +14,7 @@ module symbol_scaler (
     input              eta_valid,
     input      [255:0] eta_set,
     input              update_done,
+    input              nu_busy,
     input      [8:0]   done_pair,
     input      [351:0] done_nu,
     input      [4:0]   control_shift,
@@ -135,9 +136,12 @@ module symbol_scaler (
     reg  [8:0]   waiting_pair;
     reg  [319:0] waiting_table;
 
-    wire form_start = (eta_valid || update_done)
+    // An eta set that arrives while the nu bank is being rewritten is formed
+    // at update_done instead, so that no set mixes two updates' nu values.
+    wire form_start = (update_done || (eta_valid && !nu_busy))
                    && (have_eta || eta_valid)
                    && (have_update || update_done);
+    wire form_stop  = nu_busy && !update_done;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
@@ -171,6 +175,10 @@ module symbol_scaler (
             stage0_valid <= 1'b0;
         end else if (form_start) begin
             forming <= 1'b1;
+            form_index <= 4'd0;
+            stage0_valid <= 1'b0;
+        end else if (form_stop) begin
+            forming <= 1'b0;
             form_index <= 4'd0;
             stage0_valid <= 1'b0;
         end else begin
@@ -318,7 +326,7 @@ module symbol_scaler (
 
     // pipeline valids
     always @(posedge core_clk) begin
-        if (!reset_n || form_start) begin
+        if (!reset_n || form_start || form_stop) begin
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
@@ -354,7 +362,7 @@ module symbol_scaler (
     always @(*) begin
         if (form_start)
             waiting_ready_next = 1'b0;
-        else if (stage5_valid && result_count == 5'd15)
+        else if (stage5_valid && result_count == 5'd15 && !form_stop)
             waiting_ready_next = 1'b1;
         else if (swap)
             waiting_ready_next = 1'b0;
@@ -369,11 +377,11 @@ module symbol_scaler (
             waiting_pair <= 9'd0;
         end else begin
             waiting_ready <= waiting_ready_next;
-            if (form_start)
+            if (form_start || form_stop)
                 result_count <= 5'd0;
             else if (stage5_valid)
                 result_count <= result_count + 5'd1;
-            if (!form_start && stage5_valid && result_count == 5'd15)
+            if (!form_start && !form_stop && stage5_valid && result_count == 5'd15)
                 waiting_pair <= done_pair;
         end
     end

@@ -47,6 +47,7 @@ module tb_symbol_scaler;
         .eta_valid            (eta_valid),
         .eta_set              (eta_set),
         .update_done          (update_done),
+        .nu_busy              (1'b0),
         .done_pair            (done_pair),
         .done_nu              (done_nu),
         .control_shift        (control_shift),
