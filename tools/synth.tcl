@@ -18,8 +18,15 @@ foreach lib [kit_libs SS] {
     read_liberty $lib
 }
 read_liberty $kit_memory_lib
+
+# The top needs the placed partition's views beside its own output folder;
+# without them the partition would be taken as an empty box.
 if {$level eq "precoder"} {
-    read_liberty [file dirname $out_dir]/antenna_partition/views/antenna_partition_slow.lib
+    set partition_lib [file dirname $out_dir]/antenna_partition/views/antenna_partition_slow.lib
+    if {![file exists $partition_lib]} {
+        error "synth: no partition timing view at $partition_lib"
+    }
+    read_liberty $partition_lib
 }
 
 read_lef $kit_tech_lef

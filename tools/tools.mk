@@ -32,7 +32,7 @@ $(FLOW)/%/2_floorplan.odb: $(FLOW)/%/1_synth.v $(FLOW_TCL) $$(wildcard flow/$$*/
 
 $(FLOW)/%/3_global.odb: $(FLOW)/%/2_floorplan.odb
 	$(STAGE) FLOW_STOP=global $(PNR) flow/common/place.tcl > $(@D)/global.log 2>&1 || (tail -30 $(@D)/global.log; exit 1)
-	cat $(@D)/place_report.txt
+	cat $(@D)/global_report.txt
 
 $(FLOW)/%/3_place.odb: $(FLOW)/%/2_floorplan.odb
 	$(STAGE) FLOW_STOP=none $(PNR) flow/common/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; exit 1)
