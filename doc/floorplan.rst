@@ -2,9 +2,9 @@
 .. floorplan.rst: floorplan, power, bus and clock plan of the precoder
 .. ============================================================================
 
-=====================================
+=================================
 Sandstone-PRC precoder: floorplan
-=====================================
+=================================
 
 1 Design
 ========
@@ -141,6 +141,25 @@ east bus stations                                       0.56 to 0.62  above P4, 
 The east stations stand west of the P4 and P5 boundary so that the leg from the west
 quarter and the leg to P7 are both under 500 um.
 
+Every north port register stands in a band under its own pins, 2.16 um (eight rows)
+high and 2 um wider than the pins on each side. The band of an interface holds the
+registers within one gate of its pins and the gates between them. The bands are given
+in the following table.
+
+================  ===========  ================================================
+Band              Ports        Cells
+================  ===========  ================================================
+``symbol_port``   ``sym_*``    symbol port registers
+``channel_port``  ``chan_*``   channel port registers, ``chan_ready`` register
+``central_port``  ``cu_*``     central-unit port registers in both directions
+================  ===========  ================================================
+
+Legalization treats every region as a fence, and the buffers that repair adds belong
+to no region. Left in place, the regions pushed the port buffers and repeaters of the
+west quarter out to x = 290 um, east of the last region there, and back. The regions
+therefore serve global placement and the first legalization only, and are released
+before the scan chains, the port buffers and repair.
+
 3.3 Pins
 --------
 
@@ -240,8 +259,9 @@ its own station, so every partition sees every stage on the same edge.
 
 Each budget gives the partition what the top's leg leaves of the period. A station
 serves four partitions within 250 um, and ``reduce_invert`` reaches the far partitions
-over about 500 um, at about 0.9 ps/um of repeated wire at SS. The budgets are given in
-the following table, against the mean clock arrival at the partition's registers.
+over about 500 um, at about 0.9 ps/um of repeated wire at SS. A scan flop takes about
+90 ps from clock to output and 32 ps of setup at SS. The budgets are given in the
+following table, against the mean clock arrival at the partition's registers.
 
 =================================================  ===========  ============  ==============
 Ports                                              Input (ps)   Output (ps)   Clock
@@ -255,10 +275,28 @@ Ports                                              Input (ps)   Output (ps)   Cl
 ``ring_*``, ``scan_in[4]``, ``scan_out[4]``        0 to 4,000   0 to 4,000    ``ring_clk``
 =================================================  ===========  ============  ==============
 
+The following table derives each budget from the top's leg. The leg's need includes
+the 5% late derate, and the partition's share is the period less the uncertainty and
+the budget.
+
+=========================  ============================================  ==========  ==========  ===========
+Ports                      Top's leg                                     Need (ps)   Budget      Share (ps)
+=========================  ============================================  ==========  ==========  ===========
+station inputs             station clock to output, 250 um               331         in 450      427
+``chan_credit``            250 um, credit station setup                  270         out 600     277
+``gram_*``                 500 um, ``reduce_invert`` setup               506         out 700     177
+``inv_*``                  return register clock to output, 500 um       567         in 650      227
+``sample_*``               0.6 um to the die edge, top budget of 320     350         out 400     477
+``scan_out[3:0]``          4.4 um channel, next partition's input        5           out 600     277
+``scan_in[3:0]``           previous partition's share, channel hop       282         in 300      577
+ring and its chain         one channel hop at 10 ns                      5           4,000       5,973
+=========================  ============================================  ==========  ==========  ===========
+
 Every input of the partition is registered at its pin and every output comes from a
-register next to its pin, so the partition's own share is short: 427 ps for the
-station inputs and 177 ps (clock to output and a port buffer) for the Gram outputs.
-Every port has the driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
+register next to its pin, so each share holds a port buffer, at most one gate and a
+flop. At P0 the core chains come from the top's west pins, whose input delay is
+therefore 290 ps rather than the 400 ps of the top's own chain 5. Every port has the
+driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
 
 6 Clock plan
 ============
@@ -297,10 +335,13 @@ balance beyond its 4 ns budgets.
 Synthesis maps every flop to DFFHQNx1 to x3, and the floorplan stage replaces each by
 the scan flop SDFHx1 to x3 of the same size, with SE on ``scan_en``. The four
 reset-synchronizer flops of the top have an asynchronous clear and no scan twin.
-After global placement the chains are stitched by location: flops of one clock are
-shared out in horizontal bands of equal count and threaded through 4 um columns,
-serpentine, from ``scan_in`` on the west edge to ``scan_out`` on the east edge. No
-chain ends on the first stage of a synchronizer. The chains are given in the
+After global placement and the first legalization the chains are stitched by the
+legal locations: flops of one clock are shared out in horizontal bands of equal count
+and threaded through 4 um columns, serpentine, from ``scan_in`` on the west edge to
+``scan_out`` on the east edge. The scan input's setup is timed in the functional mode
+too, with ``scan_en`` held low, so every hop is kept short rather than excepted. No
+chain ends on the first stage of a synchronizer, which is found by the register name
+of ``sync_2ff`` or by a driving flop of another clock. The chains are given in the
 following table.
 
 =====  ===========  =========  ==========================
@@ -308,7 +349,7 @@ Chain  Clock        Flops      Level
 =====  ===========  =========  ==========================
 0-3    core_clk     857 each   every partition
 4      ring_clk     47         every partition
-5      core_clk     6,580      top
+5      core_clk     6,709      top
 6      ring_clk     47         top
 =====  ===========  =========  ==========================
 
@@ -325,22 +366,21 @@ The placement results are given in the following table (SS, 0.63 V, 100 C, 5% OC
 =======================  ================  ================
 Figure                   Partition         Top
 =======================  ================  ================
-synthesized cells        25,446            31,105
-placed cells             26,729            50,438
-SLVT share               22.7%             19.9%
+synthesized cells        25,446            31,495
+placed cells             26,730            43,134
+SLVT share               25.5%             7.3%
 utilization              47.3%             22% of the strip
-worst setup slack        +42.0 ps          -69.4 ps
-total negative slack     0                 -1,243 ps
+worst setup slack        +35.5 ps          +41.0 ps
+total negative slack     0                 0
 =======================  ================  ================
 
-The top's slack moves by up to 100 ps between runs on slightly different netlists.
-Its worst endpoints are the product stages of ``reduce_invert`` and stage 2 of
-``symbol_scaler``, which carry about 25 levels of logic at SS, the channel port's
-first and valid registers, and scan inputs of the ring node, whose chain hops are
-timed in the functional mode too. Every bus leg meets at placement.
+The top's worst endpoints are the product stages of ``reduce_invert`` and
+``symbol_scaler``. Every bus leg meets at placement with at least 128 ps, and every
+north port register lies within 2.6 um of the north edge. The top's slack moves by
+about 15 ps between runs on slightly different netlists. The top's synthesized netlist
+of 31,495 cells is under the 32,000 of its limit, and repeaters and timing repair add
+about 11,600 at placement.
 
 The top is placed against views of the placed partition, written under ideal
 clocks, so the top sees no insertion delay inside the partition. Clock tree
-synthesis, routing and extraction have not been run. The top's placed cell count is
-over the 32,000 of its limit: synthesis gives 31,105 cells, and repeaters and timing
-repair add about 19,000.
+synthesis, routing and extraction have not been run.

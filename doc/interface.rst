@@ -62,7 +62,7 @@ Port                        Dir    Width   Clock     Edge
 
 The north-edge pins follow the fronthaul engine's pin order. Counting from the west
 end, the pins stand in the following order, each bus from bit 0 upwards, at a pitch of
-0.576 um (three M5 tracks).
+0.576 um (12 tracks of the 0.048 um M5 grid).
 
 ===========  =================================================================
 Position     Pins

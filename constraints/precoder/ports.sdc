@@ -63,10 +63,16 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # Core scan chains
 # ----------------------------------------------------------------------------
 
-set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[5]}]
+# Chains 0 to 3 go straight into P0, whose own budget is 300 ps at its pins;
+# the hop from the west edge takes a few picoseconds of that.
+set partition_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set_input_delay  {*}$core -max 290 $partition_scan_in
+set_input_delay  {*}$core -min 0   $partition_scan_in
+
+set_input_delay  {*}$core -max 400 [get_ports {scan_in[5]}]
+set_input_delay  {*}$core -min 0   [get_ports {scan_in[5]}]
+
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[5]}]
-set_input_delay  {*}$core -max 400 $core_scan_in
-set_input_delay  {*}$core -min 0   $core_scan_in
 set_output_delay {*}$core -max 320 $core_scan_out
 set_output_delay {*}$core -min 0   $core_scan_out
 

@@ -34,6 +34,22 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # ----------------------------------------------------------------------------
 
 global_placement -timing_driven -density $place_density
+
+# Regions act as fences in legalization, and the buffers that the resizer
+# adds join no group, so every later buffer would be pushed out of them, far
+# from the cells that it serves. The regions are therefore released once
+# their members are legal; later steps move cells only locally.
+detailed_placement
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    odb::dbGroup_destroy $group
+    if {$region ne "NULL"} {
+        odb::dbRegion_destroy $region
+    }
+}
+
+# Chains are threaded by the legal locations.
 source flow/common/scan_stitch.tcl
 buffer_ports
 detailed_placement
@@ -42,6 +58,7 @@ estimate_parasitics -placement
 source flow/common/checks.tcl
 
 if {$stop_after eq "global"} {
+    set report_stage global
     source flow/common/report.tcl
     write_db  $out_dir/3_global.odb
     write_def $out_dir/3_global.def
@@ -61,6 +78,7 @@ source flow/common/vt_limit.tcl
 detailed_placement
 estimate_parasitics -placement
 
+set report_stage place
 source flow/common/report.tcl
 if {[file exists flow/$level/buses.tcl]} {
     source flow/$level/buses.tcl

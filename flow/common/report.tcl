@@ -31,7 +31,7 @@ set utilization [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_ar
 with_output_to_variable worst { report_worst_slack -max -digits 1 }
 with_output_to_variable total { report_tns -max -digits 1 }
 
-set report [open $out_dir/place_report.txt w]
+set report [open $out_dir/${report_stage}_report.txt w]
 foreach line [list \
     [format "cells             %d" $cells] \
     [format "slvt_share_pct    %.1f" [expr {100.0 * $slvt / $cells}]] \
@@ -46,7 +46,7 @@ foreach line [list \
 }
 close $report
 
-report_checks -path_delay max -group_path_count 5 -format end > $out_dir/place_paths.txt
-report_checks -path_delay max -digits 1 >> $out_dir/place_paths.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/place_paths.txt
-check_setup -verbose >> $out_dir/place_paths.txt
+report_checks -path_delay max -group_path_count 5 -format end > $out_dir/${report_stage}_paths.txt
+report_checks -path_delay max -digits 1 >> $out_dir/${report_stage}_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out_dir/${report_stage}_paths.txt
+check_setup -verbose >> $out_dir/${report_stage}_paths.txt

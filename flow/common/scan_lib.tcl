@@ -34,9 +34,14 @@ proc clock_root {iterm} {
     return ""
 }
 
-# A first synchronizer stage: a flop whose D comes, through at most three
-# gates, from a flop of another clock.
+# A first synchronizer stage: the first register of a sync_2ff, or a flop
+# whose D comes, through at most three gates, from a flop of another clock.
+# The name is needed because a port of the other clock, such as the core
+# reset into the ring node, leaves no flop to find.
 proc is_first_stage {flop} {
+    if {[string match *.first_stage* [$flop getName]]} {
+        return 1
+    }
     set own [clock_root [$flop findITerm CLK]]
     set nets [list [[$flop findITerm D] getNet]]
     for {set level 0} {$level < 4} {incr level} {

@@ -170,6 +170,71 @@ set_io_pin_constraint -region right:* -pin_names [get_ports {ring_out_* scan_out
 place_pins -hor_layers $pin_layer_side -ver_layers $pin_layer_north
 
 # ----------------------------------------------------------------------------
+# Port registers under their pins
+# ----------------------------------------------------------------------------
+
+# Each north interface gets a band under its own pins. The band holds the
+# registers within one gate of those pins and the gates between them.
+proc port_cells {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[$bterm getIoType] eq "INPUT" && [$iterm isInputSignal]} {
+            lappend found $inst
+            if {[string match DFF* [[$inst getMaster] getName]]} continue
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+                foreach load [[$output getNet] getITerms] {
+                    set next [$load getInst]
+                    if {[$load isInputSignal] && [string match DFF* [[$next getMaster] getName]]} {
+                        lappend found $next
+                    }
+                }
+            }
+        } elseif {[$bterm getIoType] eq "OUTPUT" && [$iterm isOutputSignal]} {
+            lappend found $inst {*}[source_registers $net 1]
+        }
+    }
+    return $found
+}
+
+foreach {name pattern} $port_regions {
+    set members {}
+    set west ""
+    set east ""
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        set box [$bterm getBBox]
+        if {$west eq "" || [$box xMin] < $west} {
+            set west [$box xMin]
+        }
+        if {$east eq "" || [$box xMax] > $east} {
+            set east [$box xMax]
+        }
+        foreach inst [port_cells $bterm] {
+            dict set members [$inst getName] $inst
+        }
+    }
+    set margin [expr {int($port_band_margin * $dbu)}]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [expr {$west - $margin}] [expr {int(($strip_top - $port_band_height) * $dbu)}] \
+        [expr {$east + $margin}] [expr {int($strip_top * $dbu)}]
+    set group [odb::dbGroup_create $region $name]
+    dict for {member_name inst} $members {
+        if {[$inst getGroup] ne "NULL"} {
+            [$inst getGroup] removeInst $inst
+        }
+        $group addInst $inst
+    }
+    puts "floorplan: region $name holds [dict size $members] port cells"
+}
+
+# ----------------------------------------------------------------------------
 # Taps
 # ----------------------------------------------------------------------------
 

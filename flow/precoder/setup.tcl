@@ -82,6 +82,15 @@ set source_regions {
     return_sources   {u_partition_*/inv_*}  0.48 0.52
 }
 
+# Bands under the north pins for the port registers: interface, port pattern
+set port_regions {
+    symbol_port   sym_*
+    channel_port  chan_*
+    central_port  cu_*
+}
+set port_band_height 2.16
+set port_band_margin 2.0
+
 # ----------------------------------------------------------------------------
 # Scan chains: index, clock
 # ----------------------------------------------------------------------------
@@ -97,10 +106,7 @@ set scan_chains {
 
 set place_effort  normal
 
-# The core reset leaves its synchronizer at the west edge for registers all
-# along the strip; the placer copies the synchronizer's last stage beside
-# each group of them.
-set place_copy_registers reset
+set place_copy_registers off
 set place_area_per_period 1
 # Repeaters on long wires every 120 um, as the bus plan assumes
 set max_wire_length 120
