@@ -14,7 +14,7 @@ TOP       = $(FLOW)/precoder
 CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
 .PHONY: synth place-partition place-top views
-.PHONY: ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
+.PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
 
 # ----------------------------------------------------------------------------
 # Layout
@@ -35,6 +35,10 @@ $(TOP)/2_floorplan.odb: $(PARTITION)/views/antenna_partition.lef
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+
+# The test command: every step below and the function checks, with a tally
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 ci-flow: $(PARTITION)/3_global.odb
 
