@@ -21,5 +21,27 @@ bar. The survivors over all modules are listed below.
   never held that entry while other beats passed.
 - symbol_scaler: the gain-forming trigger with the eta strobe inverted.
 
-Each survivor asks for a better test, and the bench was extended for them (record to
-follow with the new scores).
+Each survivor asked for a better test. Two runs were added (``update_series``, 17
+updates with reports, gain states and a wide range of gain exponents, and
+``write_wait``, channel writes held behind reads in every partition, a restart while
+buffers hold beats, and -1.0 channels and symbols), and ``framing`` now checks codes 2
+and 3 at every ring node. The scores on commit d71a5dc, from the CI steps, are given in
+the following table.
+
+====================  ===================  ===================  ======
+Level, draw           Before (94a7df1)     After (d71a5dc)      Needed
+====================  ===================  ===================  ======
+top, all              24 of 30             27 of 30             26
+top, control          14 of 20             14 of 20             14
+partition, all        26 of 30             27 of 30             26
+partition, control    14 of 20             17 of 20             14
+====================  ===================  ===================  ======
+
+Some survivors change nothing that any input can reach. At the top, the gain-forming
+length only acts when eta times K times u is below 2^25, which cannot happen because
+u is at least 32,768 whenever E > 0; c1 is never negative, so its negative saturation
+constant is never used; and the scaler's new stop condition repeats a term that
+update_done already implies. Others are reachable and are listed as weaknesses until
+a test reaches them: a partition's STATUS bit 1 is set in no run, so bit 1 of the ring
+response is never seen at a partition, and no core-reset sweep crosses a partition's
+register access.
