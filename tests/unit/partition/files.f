@@ -1,3 +1,6 @@
+// =============================================================================
+// files.f: sources of the partition unit test
+// =============================================================================
 tb/models/fakeram_256x64.v
 tb/models/ICGx1_ASAP7_75t_R.v
 rtl/sram_256x64.v
