@@ -1,0 +1,101 @@
+.. ============================================================================
+.. integration.rst: notes for chip integration of the precoder
+.. ============================================================================
+
+=========================================
+Sandstone-PRC precoder: integration notes
+=========================================
+
+1 Design
+========
+
+The precoder is a hard block of 1,033.29 x 174.15 um that sits between the fronthaul
+engine on its north edge and the eight antenna chains (IFFT and front end) on its
+south edge. Its ports, transfers and registers are specified in doc/interface.rst and
+its floorplan, power plan and clock plan in doc/floorplan.rst. This note collects
+what each neighbour must agree with. The block is not signed off yet: the figures
+below are the specification's targets or come from the placed block (runs R07 and
+R08), as each row says.
+
+2 Neighbours
+============
+
+The neighbours and what they share with the precoder are listed in the following
+table.
+
+======================  ================================  =================================================
+Neighbour               Ports                             Agreement
+======================  ================================  =================================================
+fronthaul engine        ``sym_*``, ``chan_*``             north edge, west quarter, in the pin order of
+                                                          interface section 2.1; 400 ps input delay and
+                                                          320 ps output delay against the agreed clock
+central unit            ``cu_in_*``, ``cu_out_*``         north edge, routed across the fronthaul engine;
+                                                          450 ps input delay, 320 ps output delay
+antenna chain p         ``sample<p>_*``                   south edge under partition p; 320 ps output
+                                                          delay; all eight ports give a tone on the same
+                                                          cycle, 10 cycles after its last north beat
+register ring master    ``ring_in_*``, ``ring_out_*``     west and east edges, ``ring_clk`` domain, 4 ns
+                                                          budgets both ways
+test controller         ``scan_en``, ``scan_in``,         west and east edges, seven chains
+                        ``scan_out``                      (interface section 2.2)
+clock and reset         ``core_clk``, ``ring_clk``,       west edge; resets asserted asynchronously,
+                        ``core_rst_n``, ``ring_rst_n``    released synchronously inside
+======================  ================================  =================================================
+
+3 Clock latency
+===============
+
+The port budgets count from the mean clock arrival at the precoder's port registers,
+so both neighbours must launch and capture on a clock that arrives with the same
+latency. The targets at the port registers are given in the following table. They are
+the targets of the clock plan (doc/floorplan.rst section 6). No clock tree has been
+built yet, so they are not measured.
+
+==========  ==============================  ==========================
+Corner      Insertion at port registers     Tolerance
+==========  ==============================  ==========================
+SS          450 ps                          +/- 30 ps
+TT          340 ps                          +/- 25 ps
+FF          270 ps                          +/- 20 ps
+==========  ==============================  ==========================
+
+A neighbour whose own tree differs from these must change its budget by the
+difference, because the precoder's budgets are met only against this latency.
+
+4 Resets
+========
+
+The first transfer that a port takes after a reset is the one at the third rising edge
+of its clock after the edge at which the reset pin is seen high (interface section 7).
+The symbol port and the ring input have no ready, so the fronthaul engine and the ring
+master must wait for that edge. ``core_rst_n`` must stay low for at least 64
+``core_clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 4
+``ring_clk`` cycles and 8 ``core_clk`` cycles.
+
+5 Power
+=======
+
+The block uses M1 to M7 for signals and M8 and M9 for power. The partitions use M1 to
+M6. The static IR drop limit of 3% per rail is shared: 0.5% inside a partition and 2.5%
+at the top. The top is fed at bump sites on the M9 straps, whose places the flow writes
+for sign-off (build/flow/precoder/power_sources.toml). Each memory is taken as 2.5 mW,
+an estimate.
+
+6 Views and status
+==================
+
+The views that ``make`` builds are listed in the following table, with their status.
+
+=====================  ===================================================  ====================
+View                   Source                                               Status
+=====================  ===================================================  ====================
+netlist                build/flow/<level>/3_place.v                         placed, scan stitched
+LEF, Liberty           build/flow/antenna_partition/views/                  placed partition,
+                                                                            ideal clocks
+DEF                    build/flow/<level>/3_place.def                       placed
+GDS, SPEF              none yet                                             not routed
+SDC                    constraints/<level>/func.sdc and shift.sdc           final form
+=====================  ===================================================  ====================
+
+The memory model is typical-only, so every timing figure that involves a memory is an
+estimate.
