@@ -239,7 +239,10 @@ Addr     Name         Access  Reset       Contents
                                           ``[1]`` ZF write held by a read
 =======  ===========  ======  ==========  ==================================================
 
-An access to any other address answers code 3 and changes nothing.
+An access to any other address answers code 3 and changes nothing. A STATUS bit that
+hardware sets in the same cycle as a write clears it stays set. A group loop that ends
+in the cycle in which a LOOP_MAX write takes effect is not counted. A write to a
+read-only register answers code 1 and changes nothing.
 
 5 Timing at the ports
 =====================
