@@ -70,7 +70,8 @@
       "+test=reset_ring",
       "+test=reset_sweep",
       "+test=update_series",
-      "+test=write_wait"
+      "+test=write_wait",
+      "+test=eta_window"
     ],
     "timescale": "1ns/1ps"
   },

@@ -115,7 +115,7 @@ No.   Severity  Failing case                                Fix                 
                 memory busy for a whole symbol at full
                 rate, so ZF writes of a paused update
                 wait a symbol.
-24    medium    An eta set that arrives while the next      Gains are not formed while the nu bank is     no directed test yet
+24    medium    An eta set that arrives while the next      Gains are not formed while the nu bank is     bench ``eta_window``
                 update's nu values are being written forms  rewritten. Such an eta set is formed at the
                 a set from two updates' nu, which a         update's completion, and forming in progress
                 ``sym_first`` just before completion        is stopped.

@@ -289,7 +289,10 @@ never precoded with two sets.
 A new set is formed when a complete eta set has arrived or an update has completed, from
 the newest eta set and the newest completed update. It holds the completed update's own
 strong pair. After reset, every gain is zero until both an eta set and an update have
-completed. A set that is still being formed at a ``sym_first`` waits for the next one.
+completed. A set that is still being formed at a ``sym_first`` waits for the next one. From the
+moment the top requests an update's energies until that update completes, no set is
+formed: an eta set that completes in that window, and a set being formed when it opens,
+are formed again at the update's completion, so no set mixes two updates' nu values.
 While a formed set waits, ``cu_in_ready`` is low. A second update that completes before
 the swap replaces the waiting set.
 

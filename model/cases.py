@@ -88,3 +88,15 @@ class CasePrecoder(Precoder):
     def abandon(self):
         self.open_channels = None
         self.delivered = 0
+
+    # -------------------------------------------------------------------------
+    # Another set live
+    # -------------------------------------------------------------------------
+
+    def precode_with(self, live, tone, symbols):
+        """Samples of one tone as if live (gains, pair) were the active set."""
+        active = self.active
+        self.active = live
+        samples = self.precode_tone(tone, symbols)
+        self.active = active
+        return samples

@@ -18,6 +18,7 @@ module precoder_tb;
     localparam int UPDATE_BEATS = 8768;
     localparam int LATENCY      = 10;
     localparam int COMPLETION   = 256;
+    localparam int SWAP_DELAY   = 30;
     localparam int STALL_LIMIT  = 64000;
     localparam int CASE_WORDS   = 1 << 18;
     localparam int MAGIC        = 32'h5052_4331;
@@ -338,7 +339,8 @@ module precoder_tb;
     // =========================================================================
 
     // A tone record per taken tone: the edge of its last beat, where its
-    // expected samples are (-1 for zero, -2 for unchecked), and its name.
+    // expected samples are (-1 for zero, -2 for unchecked, -3 for kept in
+    // captured until the live set is known), and its name.
     longint tone_taken [$];
     int     tone_base [$];
     int     tone_symbol [$];
@@ -348,6 +350,7 @@ module precoder_tb;
     longint tone_last_seen [$];
     int     next_tone [ANTENNAS];
     logic [31:0] held_sample [ANTENNAS];
+    logic [31:0] captured [ANTENNAS * TONES];
 
     int     worst_latency = 0;
     int     worst_spread = 0;
@@ -412,7 +415,9 @@ module precoder_tb;
         if (int'(tone_last_seen[index] - tone_first_seen[index]) > worst_spread)
             worst_spread = int'(tone_last_seen[index] - tone_first_seen[index]);
 
-        if (tone_base[index] != -2) begin
+        if (tone_base[index] == -3)
+            captured[ANTENNAS * tone_number[index] + p] = got;
+        else if (tone_base[index] != -2) begin
             expected = (tone_base[index] == -1) ? 32'h0 : case_words[tone_base[index] + p];
             check(got === expected,
                   $sformatf("MISMATCH port %0d symbol %0d tone %0d: expected %08h got %08h",
@@ -648,7 +653,14 @@ module precoder_tb;
                 if (tone == TONES - 1 && beat == PAIRS - 1 && taken)
                     chan_stall_to = cycle + 1;
                 if (beat == PAIRS - 1 && taken) begin
-                    base = (flags & ZERO) ? -1 : (tone < checked) ? sample_base(index) + ANTENNAS * tone : -2;
+                    if (flags & ZERO)
+                        base = -1;
+                    else if (tone >= checked)
+                        base = -2;
+                    else if (symbol_word(index, 7) > 0)
+                        base = -3;
+                    else
+                        base = sample_base(index) + ANTENNAS * tone;
                     user = (flags & POWER) ? tone % USERS : -1;
                     if (user >= 0) begin
                         sent = power_of(row[32*user +: 32]) * (real'(eta_value(0, user)) / 32768.0) ** 2;
@@ -1051,36 +1063,50 @@ module precoder_tb;
         ring_expect(TOP, 1'b1, CONTROL, written, CODE_DONE, written, 1'b1);
     endtask
 
-    // A CONTROL write at node 0, with a reset of the given kind asserted
-    // offset core cycles after the frame's first byte, for every offset
-    // from 0 to the end of an undisturbed transfer.
-    task automatic sweep_resets(int kind);
+    // A write with a reset of the given kind asserted offset core cycles
+    // after the frame's first byte, for every offset from 0 to the end of an
+    // undisturbed transfer. At node 0 the write goes to CONTROL. At a
+    // partition node, where only a core reset is swept, it clears STATUS.
+    task automatic sweep_resets(int kind, int node = TOP);
         longint     start;
         int         span;
+        int         address;
         int         written;
+        int         done_value;
         int         value;
         int         steps;
         logic [7:0] response [4];
         bit         received;
 
-        // The handshake lies between the frame's last byte reaching node 0
-        // and the extra time a core register takes over the ring's ID.
+        address = (node == TOP) ? CONTROL : PART_STATUS;
+
+        // The handshake lies between the frame's last byte reaching the node
+        // and the extra time a core register takes over the ring's ID. A
+        // frame passes nine nodes, so each hop to a partition node adds at
+        // most a ninth of the ID read's time.
         @(negedge ring_clk);
         start = cycle;
-        ring_expect(TOP, 1'b0, ID, 0, CODE_DONE, 8'h50, 1'b1);
-        span = -int'(cycle - start);
+        ring_expect(node, 1'b0, ID, 0, CODE_DONE, (node == TOP) ? 8'h50 : 8'hA0, 1'b1);
+        span = -int'(cycle - start) + node * int'(cycle - start) / (ANTENNAS + 1);
         @(negedge ring_clk);
         start = cycle;
-        ring_expect(TOP, 1'b1, CONTROL, 8'h0F, CODE_DONE, 8'h0F, 1'b1);
+        if (node == TOP)
+            ring_expect(node, 1'b1, address, 8'h0F, CODE_DONE, 8'h0F, 1'b1);
+        else
+            ring_expect(node, 1'b1, address, 8'h03, CODE_DONE, 8'h00, 1'b1);
         span += int'(cycle - start) + int'(6 * 10.0 / core_period_ns);
         steps = 0;
         for (int offset = 0; offset < span; offset += sweep_step) begin
-            written = (kind == SWEEP_RING) ? 8'h0F : 8'h10 + steps % 15;
+            if (node != TOP)
+                written = 8'h03;
+            else
+                written = (kind == SWEEP_RING) ? 8'h0F : 8'h10 + steps % 15;
+            done_value = (node == TOP) ? written : 8'h00;
             steps++;
             fork
                 begin
                     @(negedge ring_clk);
-                    ring_access(TOP, 1'b1, CONTROL, written, response, received, 1'b1);
+                    ring_access(node, 1'b1, address, written, response, received, 1'b1);
                 end
                 begin
                     @(negedge ring_clk);
@@ -1103,19 +1129,24 @@ module precoder_tb;
 
             // A core reset alone leaves the ring running
             if (kind == SWEEP_CORE) begin
-                check(received, $sformatf("core reset %0d cycles into a transfer: frame lost", offset));
+                check(received, $sformatf("core reset %0d cycles into a transfer to node %0d: frame lost",
+                                          offset, node));
                 if (received) begin
                     check(response[0] == 8'h80 && (response[3] == CODE_DONE || response[3] == CODE_RESET),
-                          $sformatf("core reset %0d cycles into a transfer: response %02h %02h %02h %02h",
-                                    offset, response[0], response[1], response[2], response[3]));
+                          $sformatf("core reset %0d cycles into a transfer to node %0d: response %02h %02h %02h %02h",
+                                    offset, node, response[0], response[1], response[2], response[3]));
                     if (response[3] == CODE_DONE)
-                        check(response[2] == 8'(written),
-                              $sformatf("core reset %0d cycles into a transfer: value %02h, wrote %02h",
-                                        offset, response[2], written));
+                        check(response[2] == 8'(done_value),
+                              $sformatf("core reset %0d cycles into a transfer to node %0d: value %02h, expected %02h",
+                                        offset, node, response[2], done_value));
                 end
             end
-            ring_read_value(TOP, CONTROL, value);
-            if (kind == SWEEP_CORE && received && response[3] == CODE_DONE)
+            ring_read_value(node, address, value);
+            if (node != TOP)
+                check(value == 8'h00,
+                      $sformatf("core reset %0d cycles into a transfer to node %0d: STATUS %02h after",
+                                offset, node, value));
+            else if (kind == SWEEP_CORE && received && response[3] == CODE_DONE)
                 check(value == 8'h0F || value == written,
                       $sformatf("core reset %0d cycles into a transfer: CONTROL %02h after", offset, value));
             else if (kind == SWEEP_CORE)
@@ -1126,7 +1157,7 @@ module precoder_tb;
                       $sformatf("reset %0d cycles into a transfer: CONTROL %02h after the frame was sent again",
                                 offset, value));
         end
-        $display("%s: %0d resets over the first %0d cycles of a transfer", test_name, steps, span);
+        $display("%s: %0d resets over the first %0d cycles of a transfer to node %0d", test_name, steps, span, node);
     endtask
 
     // =========================================================================
@@ -1306,7 +1337,8 @@ module precoder_tb;
             end
         join
         send_update(3, 0, update_word(3, 5));
-        send_update(4, 0, UPDATE_BEATS);
+        send_update(4, 0, update_word(4, 5));
+        send_update(5, 0, UPDATE_BEATS);
         wait_completion();
 
         // A formed set waits: cu_in_ready low until sym_first
@@ -1591,6 +1623,7 @@ module precoder_tb;
 
         sweep_resets(SWEEP_CORE);
         sweep_resets(SWEEP_BOTH);
+        sweep_resets(SWEEP_CORE, 1);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1699,6 +1732,115 @@ module precoder_tb;
         @(negedge core_clk);
         send_symbol(ANTENNAS + 2, 0, symbol_word(ANTENNAS + 2, 2), 1'b1);
         drain_tones();
+
+        // A framing error ends that symbol, so that the next update can start
+        send_stray_beats(4, 1'b1);
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, 1'b1, PART_STATUS, 8'h03, CODE_DONE, 8'h00);
+
+        // A ZF row is written a fixed time after its group's last beat, and
+        // the ZF memory is read at beat 0 of every tone. Of eight symbols
+        // started 0 to 7 cycles after a group's last beat, one therefore
+        // holds that group's ZF write. The beats in flight go to channel
+        // memory 1 and the symbols read memory 0, so no channel write waits.
+        @(negedge core_clk);
+        chan_sent = 0;
+        fork
+            send_update(4, 0, UPDATE_BEATS);
+            for (int step = 0; step < PAIRS; step++) begin
+                wait (chan_sent >= symbol_word(ANTENNAS + 3 + step, 6));
+                wait_cycles(step);
+                short_symbol(ANTENNAS + 3 + step);
+            end
+        join
+        wait_completion();
+        for (int node = 1; node <= ANTENNAS; node++) begin
+            ring_expect(node, 1'b0, PART_STATUS, 0, CODE_DONE, 8'h02);
+            ring_expect(node, 1'b1, PART_STATUS, 8'h02, CODE_DONE, 8'h00);
+            ring_expect(node, 1'b0, PART_STATUS, 0, CODE_DONE, 8'h00);
+        end
+        check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Eta sets completed while the nu values of an update are formed
+    // -------------------------------------------------------------------------
+
+    // The candidate set, in the symbol's sample blocks, that its captured
+    // samples match, or -1 for none
+    function automatic int live_set(int index);
+        int checked;
+        int base;
+        bit same;
+
+        checked = symbol_word(index, 3);
+        for (int set = 0; set < symbol_word(index, 7); set++) begin
+            base = sample_base(index) + set * ANTENNAS * checked;
+            same = 1'b1;
+            for (int i = 0; i < ANTENNAS * checked; i++)
+                if (captured[i] !== case_words[base + i])
+                    same = 1'b0;
+            if (same)
+                return set;
+        end
+        return -1;
+    endfunction
+
+    // Each step completes an eta set at its own offset from an update's last
+    // beat and sends sym_first SWAP_DELAY cycles later, long enough for a set
+    // formed from that eta set to be waiting. The symbol may show the set that
+    // was live (A), the new eta set with the previous update (B) or with this
+    // update (C), and never a set that mixes two updates. A symbol well after
+    // completion then shows C.
+    task automatic run_eta_window();
+        int     steps;
+        int     window;
+        int     block;
+        int     chosen;
+        int     offset;
+        string  outcome;
+
+        start_with_update();
+        wait_completion();
+        short_symbol(0);
+        drain_tones();
+
+        steps = (int'(case_words[6]) - 1) / 2;
+        outcome = "";
+        for (int step = 1; step <= steps; step++) begin
+            window = 2 * step - 1;
+            fork
+                send_update(1 + (step - 1) % 2, 0, UPDATE_BEATS);
+                send_eta(step % 2, 0, 7);
+            join
+            wait_until_cycle(chan_last_edge + symbol_word(window, 6) - 1);
+            send_eta(step % 2, 8, 8);
+            offset = int'(cycle - chan_last_edge);
+            wait_cycles(SWAP_DELAY - 1);
+            for (int i = 0; i < ANTENNAS * TONES; i++)
+                captured[i] = 32'hxxxx_xxxx;
+            short_symbol(window);
+            drain_tones();
+
+            chosen = live_set(window);
+            block = ANTENNAS * symbol_word(window, 3);
+            check(chosen >= 0,
+                  $sformatf("eta set %0d cycles after the last beat: symbol %0d is no whole set (port 0 tone 0 %08h, sets A B C %08h %08h %08h)",
+                            offset, window, captured[0], case_words[sample_base(window)],
+                            case_words[sample_base(window) + block], case_words[sample_base(window) + 2 * block]));
+            outcome = {outcome, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
+
+            // The window symbol came after the last beat, so allow twice the bound
+            wait_until_cycle(chan_last_edge + 2 * COMPLETION);
+            short_symbol(window + 1);
+            drain_tones();
+        end
+        $display("%s: live set by eta offset:%s", test_name, outcome);
+
+        // The window symbols start after the update's last ZF row is written,
+        // so no write may have waited for their reads.
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, 1'b0, PART_STATUS, 0, CODE_DONE, 8'h00);
         check_reports_done();
     endtask
 
@@ -1716,6 +1858,7 @@ module precoder_tb;
             "reset_sweep":    run_reset_sweep();
             "update_series":  run_update_series();
             "write_wait":     run_write_wait();
+            "eta_window":     run_eta_window();
             default:          fail($sformatf("no run named %s", test_name));
         endcase
     endtask
@@ -1755,6 +1898,7 @@ module precoder_tb;
         #1;
         if (watchdog_us == 0)
             watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 :
+                          (test_name == "eta_window") ? 800 :
                           (test_name == "update_series") ? 400 : 250;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));

@@ -3,6 +3,8 @@
 # gen_cases.py: testbench case files from the reference model
 # =============================================================================
 
+import copy
+import itertools
 import math
 import os
 import sys
@@ -180,6 +182,25 @@ class Case:
         self.symbols.append([seed, flags | (shift << 4), tones, checked, offset, check, event, 0])
         return users
 
+    def symbol_choice(self, sets, event, tones=25, checked=24, shift=2):
+        """A symbol that any one of sets may precode, one block of samples each."""
+        seed = self.next_seed()
+        users, check = symbol_set(seed, shift, 0)
+        offset = len(self.samples)
+        blocks = []
+        for live in sets:
+            block = []
+            for tone in range(checked):
+                samples = self.model.precode_with(live, tone, users[tone])
+                block.extend(pack_complex(x) for x in samples)
+            blocks.append(block)
+        for first, second in itertools.combinations(blocks, 2):
+            assert first != second, "two sets give the same samples"
+        for block in blocks:
+            self.samples.extend(block)
+        self.symbols.append([seed, shift << 4, tones, checked, offset, check, event, len(sets)])
+        return users
+
     def power_report(self, users, offset, checked):
         gains, _ = self.model.active
         eta = self.model.eta
@@ -347,6 +368,13 @@ def update_restart():
     # Restart after group 50 antenna 3
     stop = 50 * 64 + 4 * 8
     channels = case.update(spread((0, 1), NORMAL_LEVELS), stop=stop)
+    model.begin_update(channels)
+    model.deliver(stop)
+    model.abandon()
+
+    # Restart again in group 5, with partition 4 three beats into its eight
+    stop = 5 * 64 + 4 * 8 + 3
+    channels = case.update(spread((8, 9), NORMAL_LEVELS), stop=stop)
     model.begin_update(channels)
     model.deliver(stop)
     model.abandon()
@@ -538,11 +566,57 @@ def write_wait():
     model.write_shift(17)
     model.symbol_first()
     case.symbol(flags=MINUS_ONE, tones=240, checked=240)
+
+    # Symbols started 0 to 7 cycles after the last beat of groups 40 to 54
+    channels = case.update(spread((7, 14), NORMAL_LEVELS))
+    model.begin_update(channels)
+    for step in range(PAIRS):
+        event = (41 + 2 * step) * BEATS_PER_GROUP
+        model.deliver(event)
+        model.symbol_first()
+        case.symbol(tones=25, checked=24, event=event)
+    model.deliver(UPDATE_BEATS)
+    model.finish()
+    return case
+
+
+# The nu values are rewritten from about 36 to 72 cycles after an update's
+# last beat. Eta sets from 8 to 51 cycles after it, each followed by a
+# sym_first 30 cycles later, start forming before, during and after that.
+ETA_OFFSETS = range(8, 52)
+
+
+def eta_window():
+    case = Case("eta_window", 139)
+    model = case.model
+    etas = [case.eta(DEFAULT_ETA), case.eta(SECOND_ETA)]
+    model.receive_eta(etas[0])
+    full_update(case, spread((1, 7), NORMAL_LEVELS))
+    model.symbol_first()
+    case.symbol(tones=25, checked=24)
+
+    # Two channel sets in turn, so that consecutive updates differ in nu.
+    # Each window symbol may show the set that was live, the new eta set
+    # with the previous update, or the new eta set with this update.
+    channels = [case.update(spread((3, 10), NORMAL_LEVELS)),
+                case.update(Profile([k % 4 for k in range(USERS)]))]
+    for step, offset in enumerate(ETA_OFFSETS, start=1):
+        eta = etas[step % 2]
+        model.begin_update(channels[(step - 1) % 2])
+        model.deliver(UPDATE_BEATS)
+        live = model.active
+        early = copy.deepcopy(model)
+        early.receive_eta(eta)
+        model.finish()
+        model.receive_eta(eta)
+        case.symbol_choice([live, early.pending, model.pending], event=offset)
+        model.symbol_first()
+        case.symbol(tones=25, checked=24)
     return case
 
 
 RUNS = [workload, update_pause, update_edges, update_restart, gains, framing,
-        reset_core, reset_ring, reset_sweep, update_series, write_wait]
+        reset_core, reset_ring, reset_sweep, update_series, write_wait, eta_window]
 
 
 def main():
