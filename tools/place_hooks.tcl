@@ -1,5 +1,5 @@
 # ============================================================================
-# place_hooks.tcl: laypnr's own settings for the placement stage
+# place_hooks.tcl: laypnr's own settings for placement and clock tree
 # ============================================================================
 
 # Effort, register copies and the price of area against period
@@ -11,4 +11,18 @@ proc hook_place_settings {} {
 # scan_en is held by case analysis, so its tree needs -case_ports.
 proc hook_repair_design {} {
     repair_design -case_ports -max_wire_length $::max_wire_length
+}
+
+# Tree of bounded skew, built without non-default rules, because repair after
+# the tree stops on ruled clock nets (ODB-0445).
+proc hook_clock_tree {} {
+    clock_tree_synthesis -buf_list $::clock_buffers -root_buf $::clock_root_buffer \
+        -max_skew $::clock_max_skew -apply_ndr none
+}
+
+# Setup and hold repair on extracted wires, routed again after each round
+proc hook_routed_repair {} {
+    repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+        -extract_args [list -ext_model_file $::kit_rc_rules] \
+        -route_args [list -output_drc $::out_dir/route_drc.rpt]
 }

@@ -43,10 +43,59 @@ $(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb flow/common/image.tcl
 	mv $(@D)/$*.png $@
 
 # ----------------------------------------------------------------------------
+# Clock tree, routing and fill
+# ----------------------------------------------------------------------------
+
+# Stages after placement repair setup at SS and hold at FF in one session.
+ROUTE_STAGE = $(STAGE) FLOW_CORNERS="SS FF"
+
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb flow/common/cts.tcl
+	$(ROUTE_STAGE) $(PNR) flow/common/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
+	cat $(@D)/cts_report.txt
+
+$(FLOW)/%/5_1_grt.odb: $(FLOW)/%/4_cts.odb flow/common/global_route.tcl
+	$(ROUTE_STAGE) $(PNR) flow/common/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -30 $(@D)/global_route.log; exit 1)
+	cat $(@D)/global_route_report.txt
+
+$(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_grt.odb flow/common/detail_route.tcl
+	$(ROUTE_STAGE) $(PNR) flow/common/detail_route.tcl > $(@D)/detail_route.log 2>&1 || (tail -30 $(@D)/detail_route.log; exit 1)
+	grep -E "DRT-|violation" $(@D)/detail_route.log | tail -5
+
+$(FLOW)/%/6_final.odb: $(FLOW)/%/5_2_route.odb flow/common/final.tcl
+	$(ROUTE_STAGE) $(PNR) flow/common/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
+	cat $(@D)/final_report.txt
+
+$(FLOW)/%/routed.png: $(FLOW)/%/6_final.odb flow/common/image.tcl
+	$(STAGE) FLOW_IMAGE_DEF=$(FLOW)/$*/6_final.def $(IMAGE) flow/common/image.tcl > $(@D)/routed_image.log 2>&1
+	convert $(@D)/$*.png -colors 32 PNG8:$@
+	rm $(@D)/$*.png
+
+# ----------------------------------------------------------------------------
+# Layout merge
+# ----------------------------------------------------------------------------
+
+KIT_DIR  = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+           $(KIT_DIR)/lef/fakeram_256x64.lef
+KIT_GDS  = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+MERGE    = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds.py
+
+$(FLOW)/antenna_partition/6_final.gds: $(FLOW)/antenna_partition/6_final.odb flow/common/gds.py
+	$(MERGE) -rd layout_def=$(<:.odb=.def) -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd blocks="" \
+	    -rd empty="fakeram.*" -rd top=antenna_partition -rd out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	tail -1 $(@D)/gds.log
+
+$(FLOW)/precoder/6_final.gds: $(FLOW)/precoder/6_final.odb $(FLOW)/antenna_partition/6_final.gds flow/common/gds.py
+	$(MERGE) -rd layout_def=$(<:.odb=.def) -rd lefs="$(KIT_LEFS) $(PARTITION)/views/antenna_partition.lef" \
+	    -rd cells="$(KIT_GDS)" -rd blocks=$(PARTITION)/6_final.gds -rd empty="fakeram.*" -rd top=precoder -rd out=$@ \
+	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
+	tail -1 $(@D)/gds.log
+
+# ----------------------------------------------------------------------------
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-$(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition/3_place.odb flow/antenna_partition/views.tcl
+$(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition/6_final.odb flow/antenna_partition/views.tcl constraints/antenna_partition/views.sdc
 	for corner in SS TT FF; do \
 	    FLOW_LEVEL=antenna_partition FLOW_OUT=$(FLOW)/antenna_partition FLOW_CORNER=$$corner THREADS=$(THREADS) \
 	        $(PNR) flow/antenna_partition/views.tcl > $(FLOW)/antenna_partition/views_$$corner.log 2>&1 \
@@ -57,6 +106,12 @@ $(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition
 # Equivalence of the CI netlist against the RTL
 # ----------------------------------------------------------------------------
 
-$(FLOW)/%/eqcheck/pass: $(FLOW)/%/3_global.odb tools/eqcheck.sh
-	THREADS=$(THREADS) tools/eqcheck.sh $* $(FLOW)/$*/3_global.v $(FLOW)/$*/eqcheck $(RTL_FILES)
+$(FLOW)/%/equivalence/pass: $(FLOW)/%/3_global.odb tools/eqcheck.sh
+	THREADS=$(THREADS) tools/eqcheck.sh $* $(FLOW)/$*/3_global.v $(FLOW)/$*/equivalence $(RTL_FILES)
 	touch $@
+
+# ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+
+include tools/checks.mk
