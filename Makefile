@@ -13,7 +13,7 @@ TOP       = $(FLOW)/precoder
 
 CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: synth place-partition place-top views
+.PHONY: synth place-partition place-top views route-partition route-top
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
 
 # ----------------------------------------------------------------------------
@@ -27,6 +27,10 @@ place-partition: $(PARTITION)/3_place.odb $(PARTITION)/picture.png
 views: $(PARTITION)/views/antenna_partition.lef
 
 place-top: $(TOP)/3_place.odb $(TOP)/picture.png
+
+route-partition: $(PARTITION)/6_final.gds $(PARTITION)/routed.png
+
+route-top: $(TOP)/6_final.gds $(TOP)/routed.png
 
 # The top is synthesized and placed against the placed partition's views.
 $(TOP)/1_synth.v: $(PARTITION)/views/antenna_partition.lef
@@ -42,9 +46,10 @@ ci:
 
 ci-flow: $(PARTITION)/3_global.odb
 
-ci-equivalence: $(PARTITION)/eqcheck/pass
+ci-equivalence: $(PARTITION)/equivalence/pass
 
-ci-early: $(PARTITION)/3_global.odb $(TOP)/1_synth.v
+# The top's configuration reads the bump feed points that its floorplan writes.
+ci-early: $(PARTITION)/3_global.odb $(TOP)/1_synth.v $(TOP)/2_floorplan.odb
 	signoff run signoff/antenna_partition.toml --early $(PARTITION)/3_global.def
 	signoff run signoff/precoder.toml --early $(TOP)/1_synth.v
 
@@ -68,3 +73,218 @@ test-flow-checks: $(PARTITION)/2_floorplan.odb
 	grep -q "checks: macro: .*overlaps" $(PARTITION)/check_flow_faults.log
 	grep -q "checks: supply:" $(PARTITION)/check_flow_faults.log
 	grep -E "^checks" $(PARTITION)/check_flow_faults.log
+
+# ============================================================================
+# Own checks: scan shift, four-state reset, SLVT share, flat timing,
+# outline and port skew, each with a failing case
+# ============================================================================
+
+CHECKS        = build/checks
+CHECK_LEVELS  = antenna_partition precoder
+CHECK_STAGES  = 3_global 3_place 4_cts 5_1_grt 5_2_route 6_final
+TREE_STAGES   = 4_cts 5_1_grt 5_2_route 6_final
+CELL_DIR      = build/checks/cells
+
+# The newest saved stage of a level, and whether both levels have a tree
+newest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,$(CHECK_STAGES),$(FLOW)/$(1)/$(stage).odb)))))
+clock_tree   = $(if $(and $(filter $(TREE_STAGES),$(call newest_stage,antenna_partition)),$(filter $(TREE_STAGES),$(call newest_stage,precoder))),1,0)
+stage_read   = antenna_partition $(call newest_stage,antenna_partition), precoder $(call newest_stage,precoder)
+
+# Parasitics: a whole sign-off run's extraction, else the routed stage's
+# own, else estimated from the placement
+signoff_spef    = $(and $(wildcard build/signoff/$(1)/parasitics/SS.spef),$(wildcard build/signoff/$(1)/layout/final.v))
+flat_netlist    = $(if $(call signoff_spef,$(1)),build/signoff/$(1)/layout/final.v,$(CHECKS)/$(1)/netlist.v)
+flat_parasitics = $(if $(call signoff_spef,$(1)),build/signoff/$(1)/parasitics/CORNER.spef,$(if $(filter 6_final,$(call newest_stage,$(1))),$(FLOW)/$(1)/6_final.spef,$(CHECKS)/$(1)/estimated.spef))
+parasitics_read = $(if $(call signoff_spef,$(1)),extracted by sign-off,$(if $(filter 6_final,$(call newest_stage,$(1))),extracted by the router,estimated from placement))
+FLAT = CHECK_OUT=$(CHECKS)/flat CHECK_CLOCK_TREE=$(clock_tree) \
+       CHECK_PARTITION_NETLIST=$(call flat_netlist,antenna_partition) CHECK_TOP_NETLIST=$(call flat_netlist,precoder) \
+       CHECK_PARTITION_PARASITICS=$(call flat_parasitics,antenna_partition) \
+       CHECK_TOP_PARASITICS=$(call flat_parasitics,precoder)
+
+chain_plusargs = $$(awk '{printf "+length%d=%d +inversions%d=%d ", $$1, $$2, $$1, $$3}' $(1))
+chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
+
+.PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew
+.PHONY: check-scan-fault check-reset-x-fault check-outline-fault
+.PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
+
+checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew
+
+test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
+
+# ----------------------------------------------------------------------------
+# Netlists and cell models
+# ----------------------------------------------------------------------------
+
+# Every check reads the newest saved stage of each level, written out anew.
+check-export:
+	@for level in $(CHECK_LEVELS); do \
+	    stage=$$(for name in $(CHECK_STAGES); do test -f $(FLOW)/$$level/$$name.odb && echo $$name; done | tail -1); \
+	    test -n "$$stage" || { echo "check-export: FAIL no saved stage of $$level in $(FLOW)/$$level"; exit 1; }; \
+	    mkdir -p $(CHECKS)/$$level; \
+	    CHECK_LEVEL=$$level CHECK_OUT=$(CHECKS)/$$level CHECK_ODB=$(FLOW)/$$level/$$stage.odb \
+	        $(CHECK_TIMER) scripts/check_export.tcl > $(CHECKS)/$$level/export.log 2>&1 \
+	        || { tail -20 $(CHECKS)/$$level/export.log; echo "check-export: FAIL $$level $$stage"; exit 1; }; \
+	    echo "check-export: $$level from $$stage"; \
+	done
+
+check-cells:
+	scripts/cell_models.sh $(CELL_DIR)
+
+# ----------------------------------------------------------------------------
+# Scan shift through every chain
+# ----------------------------------------------------------------------------
+
+# Arguments: level, chains, simulator options, netlists, output folder
+define scan_shift
+	mkdir -p $(5)
+	tclsh scripts/scan_trace.tcl $(1) $(2) $(5)/chains.txt $(4) > $(5)/trace.log 2>&1 \
+	    || { tail -5 $(5)/trace.log; echo "check-scan: FAIL $(1): chains could not be traced"; exit 1; }
+	$(call check_gates,$(3),$(4) scripts/scan_shift_tb.sv,scan_shift_tb) \
+	    $(call chain_plusargs,$(5)/chains.txt) > $(5)/scan.log 2>&1 \
+	    && grep -q "scan_shift: PASS" $(5)/scan.log \
+	    || { grep -E "scan_shift|rror" $(5)/scan.log | head -20; echo "check-scan: FAIL $(1)"; exit 1; }
+endef
+
+check-scan: check-export check-cells
+	$(call scan_shift,antenna_partition,5,,$(CHECKS)/antenna_partition/netlist.v,$(CHECKS)/antenna_partition)
+	$(call scan_shift,precoder,7,$(CHECK_TOP_LEVEL),$(CHECKS)/antenna_partition/netlist.v $(CHECKS)/precoder/netlist.v,$(CHECKS)/precoder)
+	@echo "check-scan: PASS, $(stage_read); partition chains $(call chain_lengths,$(CHECKS)/antenna_partition/chains.txt);" \
+	    "top chains $(call chain_lengths,$(CHECKS)/precoder/chains.txt) flops"
+
+# One scan flop of the partition has SE tied low, so its chain must fail.
+test-check-scan: check-export check-cells
+	mkdir -p $(CHECKS)/scan_fault
+	sed -f tests/cases/scan_enable_open.sed $(CHECKS)/antenna_partition/netlist.v > $(CHECKS)/scan_fault/netlist.v
+	! $(MAKE) --no-print-directory check-scan-fault > $(CHECKS)/scan_fault/check.log 2>&1
+	grep -q "scan_shift: chain [0-4] fails" $(CHECKS)/scan_fault/scan.log
+	grep -E "check-scan: FAIL|chain [0-4]:" $(CHECKS)/scan_fault/check.log
+
+check-scan-fault:
+	$(call scan_shift,antenna_partition,5,,$(CHECKS)/scan_fault/netlist.v,$(CHECKS)/scan_fault)
+
+# ----------------------------------------------------------------------------
+# Four-state reset from an unknown start
+# ----------------------------------------------------------------------------
+
+# Arguments: simulator run, log, label
+define reset_x
+	$(1) > $(2) 2>&1 \
+	    && grep -q "four_state_reset: PASS" $(2) \
+	    || { grep -E "four_state_reset|rror" $(2) | head -20; echo "check-reset-x: FAIL $(3)"; exit 1; }
+endef
+
+check-reset-x: check-export check-cells
+	mkdir -p $(CHECKS)/reset_x
+	$(call reset_x,$(call check_rtl,rtl,scripts/reset_x_tb.sv,reset_x_tb),$(CHECKS)/reset_x/rtl.log,on the RTL)
+	$(call reset_x,$(call check_gates,,$(CHECKS)/antenna_partition/netlist.v $(CHECKS)/precoder/netlist.v scripts/reset_x_tb.sv,reset_x_tb),$(CHECKS)/reset_x/netlist.log,on the netlists)
+	@echo "check-reset-x: PASS on the RTL and the netlists ($(stage_read)):" \
+	    "$$(sed -n 's/^four_state_reset: PASS, //p' $(CHECKS)/reset_x/netlist.log)"
+
+# cu_port keeps cu_in_ready through reset, so it must be seen unknown.
+test-check-reset-x:
+	rm -rf $(CHECKS)/reset_x_fault
+	mkdir -p $(CHECKS)/reset_x_fault
+	cp -r rtl $(CHECKS)/reset_x_fault/rtl
+	sed -i -f tests/cases/reset_x_unreset.sed $(CHECKS)/reset_x_fault/rtl/cu_port.v
+	! cmp -s rtl/cu_port.v $(CHECKS)/reset_x_fault/rtl/cu_port.v
+	! $(MAKE) --no-print-directory check-reset-x-fault > $(CHECKS)/reset_x_fault/check.log 2>&1
+	grep -q "cu_in_ready unknown" $(CHECKS)/reset_x_fault/check.log
+	grep -E "check-reset-x: FAIL|FAIL, " $(CHECKS)/reset_x_fault/check.log
+
+check-reset-x-fault:
+	$(call reset_x,$(call check_rtl,$(CHECKS)/reset_x_fault/rtl,scripts/reset_x_tb.sv,reset_x_tb),$(CHECKS)/reset_x_fault/rtl.log,on the faulty RTL)
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check-slvt: check-export
+	@tclsh scripts/slvt_share.tcl \
+	    antenna_partition $(call newest_stage,antenna_partition) $(CHECKS)/antenna_partition/netlist.v \
+	    precoder $(call newest_stage,precoder) $(CHECKS)/precoder/netlist.v
+
+# Every RVT cell of the partition made SLVT must exceed the share.
+test-check-slvt: check-export
+	mkdir -p $(CHECKS)/slvt_fault
+	sed -f tests/cases/slvt_heavy.sed $(CHECKS)/antenna_partition/netlist.v > $(CHECKS)/slvt_fault/netlist.v
+	! tclsh scripts/slvt_share.tcl antenna_partition slvt_heavy $(CHECKS)/slvt_fault/netlist.v > $(CHECKS)/slvt_fault/check.log 2>&1
+	grep -q "check-slvt: FAIL" $(CHECKS)/slvt_fault/check.log
+	cat $(CHECKS)/slvt_fault/check.log
+
+# ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+check-flat: check-export
+	mkdir -p $(CHECKS)/flat
+	@status=0; \
+	for mode in func shift; do \
+	    $(FLAT) CHECK_MODE=$$mode $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.log 2>&1 || status=1; \
+	    grep "^flat_timing" $(CHECKS)/flat/$$mode.log; \
+	    grep -q "flat_timing: $$mode *hold *FF *WNS" $(CHECKS)/flat/$$mode.log \
+	        || { tail -5 $(CHECKS)/flat/$$mode.log; echo "check-flat: FAIL $$mode: the timer did not finish"; exit 1; }; \
+	done; \
+	awk -v status=$$status -v read="$(stage_read); parasitics $(call parasitics_read,antenna_partition) (partition), $(call parasitics_read,precoder) (top); clocks $(if $(filter 1,$(clock_tree)),propagated,ideal)" \
+	    '/ WNS / { kind = $$3; if (!(kind in worst) || $$6 + 0 < worst[kind]) { worst[kind] = $$6 + 0; where[kind] = $$2 " " $$4 } } \
+	     END { printf "check-flat: %s, setup WNS %.1f ps (%s), hold WNS %.1f ps (%s); %s\n", \
+	           status ? "FAIL" : "PASS", worst["setup"], where["setup"], worst["hold"], where["hold"], read }' \
+	    $(CHECKS)/flat/func.log $(CHECKS)/flat/shift.log; \
+	exit $$status
+
+# 400 ps of setup uncertainty on core_clk must give negative slack.
+test-check-flat: check-export
+	mkdir -p $(CHECKS)/flat_fault
+	! $(FLAT) CHECK_OUT=$(CHECKS)/flat_fault CHECK_MODE=func CHECK_SDC=tests/cases/flat_late_capture.sdc \
+	    $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_fault/func.log 2>&1
+	grep -q "flat_timing: func  setup SS  WNS *-" $(CHECKS)/flat_fault/func.log
+	grep "WNS" $(CHECKS)/flat_fault/func.log
+
+# ----------------------------------------------------------------------------
+# Outline: utilization, channels, strip aspect
+# ----------------------------------------------------------------------------
+
+# Utilization is read from the floorplan check's own line, whatever its
+# verdict on the other items, which ci-floorplan judges.
+define outline
+	mkdir -p $(4)
+	test -f $(1) && test -f $(2)
+	-CHECK_LEVEL=antenna_partition CHECK_DEF=$(1) $(CHECK_DEF_READER) scripts/check_floorplan.tcl > $(4)/floorplan.log 2>&1
+	tclsh scripts/check_outline.tcl $(3) $(4)/floorplan.log $(1) $(2)
+endef
+
+check-outline:
+	$(call outline,$(FLOW)/antenna_partition/$(call newest_stage,antenna_partition).def,$(FLOW)/precoder/$(call newest_stage,precoder).def,$(call newest_stage,antenna_partition),$(CHECKS)/outline)
+
+# P7 is moved 98 um east of P6, so the channel check must fail.
+test-check-outline:
+	mkdir -p $(CHECKS)/outline_fault
+	sed -f tests/cases/outline_wide_channel.sed $(FLOW)/precoder/$(call newest_stage,precoder).def > $(CHECKS)/outline_fault/precoder.def
+	! $(MAKE) --no-print-directory check-outline-fault > $(CHECKS)/outline_fault/check.log 2>&1
+	grep -q "FAIL channel u_partition_6 to u_partition_7" $(CHECKS)/outline_fault/check.log
+	grep "check-outline: FAIL" $(CHECKS)/outline_fault/check.log
+
+check-outline-fault:
+	$(call outline,$(FLOW)/antenna_partition/$(call newest_stage,antenna_partition).def,$(CHECKS)/outline_fault/precoder.def,$(call newest_stage,antenna_partition),$(CHECKS)/outline_fault)
+
+# ----------------------------------------------------------------------------
+# Insertion delay and skew at the port registers
+# ----------------------------------------------------------------------------
+
+check-port-skew: check-export
+	@test "$(clock_tree)" = 1 || { echo "check-port-skew: FAIL no clock tree to measure ($(stage_read))"; exit 1; }
+	mkdir -p $(CHECKS)/flat
+	$(FLAT) CHECK_MODE=func $(CHECK_TIMER) scripts/port_skew.tcl > $(CHECKS)/flat/port_skew.log 2>&1; \
+	    status=$$?; grep "^port_skew: [SFT]" $(CHECKS)/flat/port_skew.log; \
+	    grep -q "^port_skew: verdict" $(CHECKS)/flat/port_skew.log \
+	    || { tail -5 $(CHECKS)/flat/port_skew.log; echo "check-port-skew: FAIL, the timer did not finish"; exit 1; }; \
+	    echo "check-port-skew: $$(sed -n 's/^port_skew: verdict //p' $(CHECKS)/flat/port_skew.log) ($(stage_read))"; exit $$status
+
+# The late source latency moves every port register off its target, with
+# or without a tree, so the measurement is forced on.
+test-check-port-skew: check-export
+	mkdir -p $(CHECKS)/port_skew_fault
+	! $(FLAT) CHECK_OUT=$(CHECKS)/port_skew_fault CHECK_CLOCK_TREE=1 CHECK_MODE=func \
+	    CHECK_SDC=tests/cases/port_skew_late_clock.sdc $(CHECK_TIMER) scripts/port_skew.tcl > $(CHECKS)/port_skew_fault/check.log 2>&1
+	grep -q "port_skew: SS .* [1-9][0-9]* outside" $(CHECKS)/port_skew_fault/check.log
+	grep "^port_skew" $(CHECKS)/port_skew_fault/check.log

@@ -90,6 +90,16 @@ stage  = "layout"
 reason = "the floorplan stage swaps every flop for its scan twin and the chains are stitched by location after global placement"
 
 # -----------------------------------------------------------------------------
+# Unread inputs
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["inv_data[53]", "inv_data[54]", "inv_data[55]", "inv_data[56]", "inv_data[57]",
+          "inv_data[58]", "inv_data[59]", "inv_data[60]", "inv_data[61]"]
+reason = "no beat kind of the coefficient return uses bits 61 to 53, which the top sends as 0 (interface, coefficient, request and pair beats)"
+
+# -----------------------------------------------------------------------------
 # Crossings between core_clk and ring_clk
 # -----------------------------------------------------------------------------
 

@@ -2,7 +2,7 @@
 # precoder.toml: precoder top-level sign-off configuration
 # -----------------------------------------------------------------------------
 
-include = "signoff/precoder.limits.toml"
+include = ["signoff/precoder.limits.toml", "build/flow/precoder/power_sources.toml"]
 design  = "designs/precoder.json"
 patience = 4
 
@@ -31,9 +31,11 @@ sdc  = ["constraints/precoder/shift.sdc"]
 name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.v"]
 
+# Views of the routed partition
 [[macro]]
 name  = "antenna_partition"
 lef   = "build/flow/antenna_partition/views/antenna_partition.lef"
+gds   = "build/flow/antenna_partition/6_final.gds"
 lib   = { slow = "build/flow/antenna_partition/views/antenna_partition_slow.lib", typical = "build/flow/antenna_partition/views/antenna_partition_typical.lib", fast = "build/flow/antenna_partition/views/antenna_partition_fast.lib" }
 
 # -----------------------------------------------------------------------------

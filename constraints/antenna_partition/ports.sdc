@@ -18,7 +18,13 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock ports undriven, because the model would
+# add that driver's delay to every arc.
+if {[info exists views_without_clock_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -83,5 +89,7 @@ set_output_delay {*}$core -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[
 # not apply.
 set_max_delay -ignore_clock_latency 904 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 904 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Hold is not checked across the handshake, whose data is held stable.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

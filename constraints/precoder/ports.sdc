@@ -98,5 +98,7 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # and hold does not apply.
 set_max_delay -ignore_clock_latency 904 -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 904 -from [get_clocks core_clk] -to [get_clocks ring_clk]
+
+# Hold is not checked across the handshake, whose data is held stable.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -55,6 +55,32 @@ set place_area_per_period 1
 # Repeaters on long wires every 120 um, as the bus plan assumes
 set max_wire_length 120
 set place_density 0.60
+set place_routability 0
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair after it
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_memory_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew      20
+set setup_margin        5
+# Hold inside the partition reads 4 to 6 ps worse in flat timing than in
+# the partition alone, so repair keeps that much in hand.
+set hold_margin         6
+set routed_repair       0
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment    0.25
+# Each threshold voltage's implant needs fillers of its own.
+set fill_cells {}
+foreach vt $kit_vts {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # ----------------------------------------------------------------------------
 # Targets held by the floorplan check

@@ -1,5 +1,5 @@
 # ============================================================================
-# image.tcl: picture of a placed level
+# image.tcl: picture of a placed or routed level
 # ============================================================================
 
 source flow/common/kit.tcl
@@ -14,6 +14,10 @@ read_lef $kit_memory_lef
 if {$level eq "precoder"} {
     read_lef [file dirname $out_dir]/antenna_partition/views/antenna_partition.lef
 }
-read_def $out_dir/3_place.def
+set layout_def $out_dir/3_place.def
+if {[info exists ::env(FLOW_IMAGE_DEF)]} {
+    set layout_def $::env(FLOW_IMAGE_DEF)
+}
+read_def $layout_def
 
 save_image -width 800 $out_dir/$level.png

@@ -33,7 +33,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
+set placement_options {}
+if {$place_routability} {
+    lappend placement_options -routability_driven
+}
+global_placement -timing_driven {*}$placement_options -density $place_density
 
 # Regions act as fences in legalization, and the buffers that the resizer
 # adds join no group, so every later buffer would be pushed out of them, far

@@ -35,7 +35,7 @@ foreach item [lsort -real -increasing -index 1 $cells] {
     lassign $item inst slack base vt
     if {$slack >= 0 || $fast >= $allowed} break
     if {$vt eq "SL"} continue
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */${base}_ASAP7_75t_SL]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
     incr fast
     incr promoted
 }
@@ -45,7 +45,7 @@ foreach item [lsort -real -decreasing -index 1 $cells] {
     lassign $item inst slack base vt
     if {$fast <= $allowed} break
     if {$vt ne "SL"} continue
-    replace_cell [get_cells [$inst getName]] [get_lib_cells */${base}_ASAP7_75t_L]
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
     incr fast -1
     incr demoted
 }

@@ -43,6 +43,7 @@ set block [ord::get_db_block]
 set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 set die   [$block getDieArea]
 set sources [open $out_dir/power_sources.toml w]
+puts $sources "\[power\]"
 foreach {net offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
     set straps {}
     foreach wire [[$block findNet $net] getSWires] {

@@ -55,18 +55,15 @@ set north_pin_order {
 # Strip regions: instance pattern, west and east edge as shares of the width
 # ----------------------------------------------------------------------------
 
-# Port logic and the symbol scaler in the west quarter, and reduce_invert
-# over the P3 and P4 boundary. The west stations stand over the P1 and P2 boundary, amid the
-# partitions that they feed; the east stations over P4, west of the P4 and
-# P5 boundary, so that neither the leg from the port logic nor the leg to P7
-# passes 500 um.
+# Port logic in the west quarter. The west stations stand over the P1 and
+# P2 boundary, amid the partitions that they feed; the east stations over
+# P4, west of the P4 and P5 boundary, so that neither the leg from the port
+# logic nor the leg to P7 passes 500 um. The symbol scaler and reduce_invert
+# have no region, because held in a sixth of the strip their wires overflow
+# its horizontal tracks.
 set strip_regions {
     port_logic     {u_channel_distributor.* u_cu_port.* u_ring_node.* u_control_registers.* u_core_reset_sync.* u_ring_reset_sync.*}
                    0.00 0.11
-    symbol_scaler  {u_symbol_scaler.*}
-                   0.11 0.24
-    reduce_invert  {u_reduce_invert.*}
-                   0.42 0.58
     station_west   {u_station_*_west.*}
                    0.22 0.28
     station_east   {u_station_*_east.*}
@@ -111,6 +108,36 @@ set place_area_per_period 1
 # Repeaters on long wires every 120 um, as the bus plan assumes
 set max_wire_length 120
 set place_density 0.50
+# The strip has horizontal tracks over 30 um only, so placement leaves room
+# for routes.
+set place_routability 1
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair after it
+# ----------------------------------------------------------------------------
+
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer   BUFx12f_ASAP7_75t_L
+set clock_memory_buffer BUFx4_ASAP7_75t_L
+set clock_max_skew      30
+# Routed setup came out 26 ps under the global route's estimate, so repair
+# aims that much higher and runs again on the extracted route.
+set setup_margin        25
+set hold_margin         2
+set routed_repair       1
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# The partitions block M1 to M6, so the top's horizontal wires all run in
+# the strip, and the router gets every track there.
+set route_adjustment    0.0
+# Each threshold voltage's implant needs fillers of its own.
+set fill_cells {}
+foreach vt $kit_vts {
+    lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 
 # ----------------------------------------------------------------------------
 # Targets held by the floorplan check

@@ -1,0 +1,130 @@
+# ============================================================================
+# cts.tcl: clock tree and repair at both corners
+# ============================================================================
+
+source flow/common/setup.tcl
+
+read_db $out_dir/3_place.odb
+read_sdc constraints/$level/func.sdc
+source $platform/setRC.tcl
+if {[llength $estimate_layers]} {
+    set_wire_rc -signal -layers $estimate_layers
+}
+# Clock wires run on M5 and above, well under the platform's average.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $kit_dont_use
+source $::env(FLOW_HOOKS)
+hook_place_settings
+
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Memories off the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the memories on a macro tree of their own, clocked
+# well before the registers. Their clock pins are taken off before the tree.
+# Afterwards each memory gets a buffer of its own beside the leaf buffer of
+# the nearest register, so that it sees the registers' insertion delay
+# without loading their leaf net.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
+    set pin [$inst findITerm clk]
+    set net [$pin getNet]
+    dict set memory_clocks [$inst getName] [$net getName]
+    $pin disconnect
+}
+
+# Registers that share the memories' clock net, by name
+set memory_neighbours {}
+foreach net_name [lsort -unique [dict values $memory_clocks]] {
+    foreach iterm [[$block findNet $net_name] getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+            lappend memory_neighbours [$inst getName]
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------------
+
+hook_clock_tree
+
+foreach memory_name [dict keys $memory_clocks] {
+    set memory [$block findInst $memory_name]
+    set pin_box [[$memory findITerm clk] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    set best ""
+    foreach name $memory_neighbours {
+        set flop [$block findInst $name]
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < $best} {
+            set best $distance
+            set nearest $flop
+        }
+    }
+    set leaf [[$nearest findITerm CLK] getNet]
+    set parent ""
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set parent [[[$iterm getInst] findITerm A] getNet]
+        }
+    }
+    [$memory findITerm clk] connect $parent
+    insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins $memory_name/clk] \
+        -buffer_name memory_clock -net_name memory_clock \
+        -location [list [expr {$x / $dbu - 2.0}] [expr {$y / $dbu}]]
+    puts "cts: $memory_name clocked beside the leaf buffer on [$parent getName], near [$nearest getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Constraints against the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the registers' mean arrival.
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew > $out_dir/cts_skew.txt
+report_clock_skew -hold >> $out_dir/cts_skew.txt
+
+# ----------------------------------------------------------------------------
+# Repair: setup at SS, hold at FF
+# ----------------------------------------------------------------------------
+
+hook_repair_design
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+
+# A port net that joins a partition pin keeps the partition's own port
+# buffer as its only driver for setup, but it may take hold buffers.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+        unset_dont_touch [get_nets [$net getName]]
+    }
+}
+repair_timing -hold -hold_margin $hold_margin
+source flow/common/vt_limit.tcl
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+set report_stage cts
+source flow/common/report.tcl
+report_checks -path_delay min -digits 1 -group_path_count 5 -format end >> $out_dir/cts_paths.txt
+report_worst_slack -min -digits 1 >> $out_dir/cts_paths.txt
+
+write_db  $out_dir/4_cts.odb
+write_def $out_dir/4_cts.def

@@ -1,0 +1,49 @@
+# ============================================================================
+# global_route.tcl: global routing and repair on its wires
+# ============================================================================
+
+source flow/common/setup.tcl
+
+read_db $out_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/$level/func.sdc
+set_propagated_clock [all_clocks]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_dont_use $kit_dont_use
+source $::env(FLOW_HOOKS)
+hook_place_settings
+
+# ----------------------------------------------------------------------------
+# Route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
+estimate_parasitics -global_routing
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ----------------------------------------------------------------------------
+# Repair on routed wires
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+hook_repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+source flow/common/vt_limit.tcl
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+
+set report_stage global_route
+source flow/common/report.tcl
+report_worst_slack -min -digits 1 >> $out_dir/global_route_paths.txt
+report_tns -min -digits 1 >> $out_dir/global_route_paths.txt
+
+write_db  $out_dir/5_1_grt.odb
+write_def $out_dir/5_1_grt.def
