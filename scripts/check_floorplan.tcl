@@ -133,7 +133,7 @@ set cell_area 0.0
 set tap_area  0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} continue
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $area}]
