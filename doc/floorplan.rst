@@ -123,20 +123,24 @@ nm) give 36.5 horizontal tracks a micron, so at half of them 490 wires take 27 u
 -----------------
 
 The top's units are synthesized as whole modules so that each cell carries its
-unit's name, and each unit is held in a region of the strip. The regions are given in
-the following table, as shares of the die width.
+unit's name, and the units that set the bus legs are held in regions of the strip.
+The regions are given in the following table, as shares of the die width.
 
 ======================================================  ============  =============================
 Cells                                                   Span          Reason
 ======================================================  ============  =============================
 channel distributor, CU port, ring node, resets         0.00 to 0.11  north ports, west edge pins
-``symbol_scaler``                                       0.11 to 0.24  north ports
 registers that feed the bus stations                    0.19 to 0.25  start of the east leg
 west bus stations (symbols, channels, credits)          0.22 to 0.28  above the P1 and P2 boundary
-``reduce_invert``                                       0.42 to 0.58  above the P3 and P4 boundary
 coefficient return registers                            0.48 to 0.52  equal legs to P0 and P7
 east bus stations                                       0.56 to 0.62  above P4, west of P4 and P5
 ======================================================  ============  =============================
+
+``symbol_scaler`` and ``reduce_invert`` have no region. Held in 0.11 to 0.24 and 0.42
+to 0.58 of the width, their own wires overflowed the strip's horizontal tracks at
+global routing (up to 171% of a gcell's tracks), because the partitions block M1 to
+M6 and the strip's 30 um carry every horizontal wire. The top is placed
+routability-driven, and timing-driven placement keeps each unit together (run R10).
 
 The east stations stand west of the P4 and P5 boundary so that the leg from the west
 quarter and the leg to P7 are both under 500 um.
@@ -229,26 +233,30 @@ straps under each pad to build/flow/precoder/power_sources.toml in sign-off's
 5.1 Buses
 ---------
 
-The first bus plan is given in the following table. Slacks are the worst of each leg
-at placement, at SS with 5% derates and 27 ps of uncertainty, with estimated wires
-and ideal clocks.
+The bus plan is given in the following table. Slacks are the worst of each leg at
+SS with 5% derates and 27 ps of uncertainty, first at placement with estimated wires
+and ideal clocks (R08), then on the routed top with extracted wires and the built
+tree (R10). The routed top carries signals on M2 to M7, and no bus needs a
+feedthrough pin in a partition, because every leg reaches its partitions' pins from
+the strip.
 
-========================  =======  ===============================  ========  ==========
-Bus                       Width    Leg                              Stations  Slack (ps)
-========================  =======  ===============================  ========  ==========
-scaled symbols            90       scaler to station                1         119
-scaled symbols            90       station to four partitions       1         151
-channels                  69 x 2   distributor to station           1         43
-channels                  69 x 2   station to four partitions       1         167
-credits                   4 x 2    partition to station             1         151
-credits                   4 x 2    station to distributor           1         3
-core reset                1        station to partition             1         116
-Gram gather               8 x 65   partition to ``reduce_invert``   none      38
-coefficient return        65       ``reduce_invert`` to all eight   none      2
-samples                   8 x 33   partition to south pins          none      325
-ring                      9        P(n) east to P(n+1) west, M4     none      10 ns clock
-scan chains 0 to 4        5        P(n) east to P(n+1) west, M4     none      10 ns clock
-========================  =======  ===============================  ========  ==========
+========================  =======  ===============================  ========  ===========  ===========
+Bus                       Width    Leg                              Stations  Placed       Routed
+                                                                              slack (ps)   slack (ps)
+========================  =======  ===============================  ========  ===========  ===========
+scaled symbols            90       scaler to station                1         119          126.2
+scaled symbols            90       station to four partitions       1         151          74.4
+channels                  69 x 2   distributor to station           1         43           73.8
+channels                  69 x 2   station to four partitions       1         167          34.7
+credits                   4 x 2    partition to station             1         151          223.5
+credits                   4 x 2    station to distributor           1         3            129.9
+core reset                1        station to partition             1         116          150.5
+Gram gather               8 x 65   partition to ``reduce_invert``   none      38           82.3
+coefficient return        65       ``reduce_invert`` to all eight   none      2            9.6
+samples                   8 x 33   partition to south pins          none      325          60.8
+ring                      9        P(n) east to P(n+1) west, M4     none      10 ns clock  10 ns clock
+scan chains 0 to 4        5        P(n) east to P(n+1) west, M4     none      10 ns clock  10 ns clock
+========================  =======  ===============================  ========  ===========  ===========
 
 The symbol bus carries 64 data bits, 8 exponent bits, the output shift (5), the pair
 (9), live, first and valid, and the core reset rides with it. Each half of the die has
@@ -301,12 +309,11 @@ driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
 6 Clock plan
 ============
 
-``core_clk`` enters the west edge at the strip's middle and runs east along the strip
-as a trunk on M6 and M7, with a tap above each partition's ``core_clk`` pin at the
-middle of its north edge. The tree balances the top's registers and every
-partition's clock pin to the far end, so that the north port registers and the eight
-sample registers see the same insertion delay. The targets are given in the following
-table. They are targets for clock tree synthesis, which has not been run.
+``core_clk`` enters the west edge at the strip's middle and runs east along the strip,
+with a branch down to each partition's ``core_clk`` pin at the middle of its north
+edge. The tree balances the top's registers and every partition's clock pin to the
+far end, so that the north port registers and the eight sample registers see the
+same insertion delay. The targets are given in the following table.
 
 ==========  ===================  ==================  =========================
 Corner      Insertion at port    Tolerance at port   Sample output margin (ps)
@@ -316,6 +323,30 @@ SS          450                  +/- 30              457
 TT          340                  +/- 25
 FF          270                  +/- 20
 ==========  ===================  ==================  =========================
+
+The tree builder makes the tree, with a skew bound of 30 ps at the top and 20 ps in
+the partition, and clock wires estimated on M5. Inside the partition the six
+memories are taken off the tree while it is built, and each then gets a buffer of its
+own beside the leaf buffer of its nearest register. At the top each partition's clock
+pin is a sink whose own insertion delay is read from the partition's timing views.
+The measured figures of the routed levels are given in the following table. The
+top's figures are for the 465 port registers (scripts/port_skew.tcl), and the
+partition's cover every register and memory clock pin of its timing views, derates
+included.
+
+==========  =======================  =================  ==============================
+Corner      Top port registers,      Top port register  Partition, insertion range
+            mean insertion (ps)      skew (ps)          (ps)
+==========  =======================  =================  ==============================
+SS          608.5                    33.0               139.1 to 213.3
+TT          470.1                    24.2               105.2 to 157.8
+FF          391.9                    19.0               85.5 to 126.9
+==========  =======================  =================  ==============================
+
+The skew at the port registers is near its tolerance, but the mean insertion is
+about 160 ps over the target at SS, so the port budgets hold only because they count
+from the mean arrival. The memories arrive last in the partition, up to 74 ps after
+the earliest register at SS.
 
 The insertion splits into about 300 ps of trunk to P7 (1,000 um) and 150 ps inside a
 partition, at SS. The sample ports have 904 - 27 - 320 = 557 ps from the mean clock
@@ -381,6 +412,32 @@ about 15 ps between runs on slightly different netlists. The top's synthesized n
 of 31,495 cells is under the 32,000 of its limit, and repeaters and timing repair add
 about 11,600 at placement.
 
-The top is placed against views of the placed partition, written under ideal
-clocks, so the top sees no insertion delay inside the partition. Clock tree
-synthesis, routing and extraction have not been run.
+These placement figures are those of R07 and R08, against views of the placed
+partition under ideal clocks. The top is now placed against the routed partition's
+views.
+
+9 Results after routing
+=======================
+
+The routed results are given in the following table (SS, 0.63 V, 100 C, 5% OCV,
+27 ps setup uncertainty, extracted wires). Hold is the worst over SS and FF with
+8 ps uncertainty. Utilization counts cells, taps and memories (partition) or
+partitions (top) over the core.
+
+=======================  ================  ================
+Figure                   Partition (R09)   Top (R10)
+=======================  ================  ================
+cells                    28,268            48,996
+SLVT share               16.5%             27.0%
+utilization              48.3%             82.4%
+worst setup slack        +12.7 ps          +9.6 ps
+total negative slack     0                 0
+worst hold slack         +4.7 ps           +4.5 ps
+global route overflow    0                 0
+router violations        0                 0
+=======================  ================  ================
+
+The partition's sign-off timing, on its own extraction, gives a setup slack of
++23.6 ps at SS, +97.5 ps at TT and +113.4 ps at FF, and a hold slack of +21.2, +11.6
+and +6.1 ps. Its static drop is 0.35% against its share of 0.5%. Every figure that
+involves a memory rests on its typical-only model and is an estimate.

@@ -1,0 +1,35 @@
+name,figure,value
+antenna_partition,bench_group_loop_cycles,18
+antenna_partition,bench_tone_cycles,8
+antenna_partition,bench_tone_latency_cycles,10
+antenna_partition,bench_tone_latency_spread_cycles,0
+antenna_partition,cell_area_um2,4050.15
+antenna_partition,core_area_um2,17228.3
+antenna_partition,die_area_um2,17513.5
+antenna_partition,excepted_endpoints,60
+antenna_partition,exceptions,6
+antenna_partition,hold_slack_ns,0.0061
+antenna_partition,max_delays_ns,0.904
+antenna_partition,period_ns,0.90422
+antenna_partition,power_mw,43.2769
+antenna_partition,setup_slack_ns,0.023565
+antenna_partition,synth_cells,25440
+antenna_partition,timed_endpoints,15038
+antenna_partition,wire_length_um,181652
+precoder,bench_group_loop_cycles,18
+precoder,bench_tone_cycles,8
+precoder,bench_tone_latency_cycles,10
+precoder,bench_tone_latency_spread_cycles,0
+precoder,cell_area_um2,6954.91
+precoder,core_area_um2,31214
+precoder,die_area_um2,179947
+precoder,excepted_endpoints,176
+precoder,exceptions,8
+precoder,hold_slack_ns,0.006178
+precoder,max_delays_ns,0.904
+precoder,period_ns,0.90422
+precoder,power_mw,362.1
+precoder,setup_slack_ns,0.028162
+precoder,synth_cells,31091
+precoder,timed_endpoints,31256
+precoder,wire_length_um,895395
