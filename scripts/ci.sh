@@ -35,8 +35,6 @@ step() {
 
 step model python3 model/precoder_model.py selftest
 
-step function_precoder signoff run signoff/precoder.toml \
-    --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_precoder
 step function_antenna_partition signoff run signoff/antenna_partition.toml \
     --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_antenna_partition
 
@@ -47,6 +45,11 @@ step function_antenna_partition signoff run signoff/antenna_partition.toml \
 step flow make THREADS="$threads" ci-flow
 step equivalence make THREADS="$threads" ci-equivalence
 step early make THREADS="$threads" ci-early
+
+# The top's configuration reads the bump feed points that its floorplan
+# writes, so its function checks follow the early step.
+step function_precoder signoff run signoff/precoder.toml \
+    --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_precoder
 step floorplan make THREADS="$threads" ci-floorplan
 step floorplan_check_fails make THREADS="$threads" test-floorplan-check
 step flow_checks_fail make THREADS="$threads" test-flow-checks
