@@ -102,5 +102,11 @@ case write_wait on the RTL while the bench was being changed, and the last run
 passed it.
 
 The kit has no antenna rules and no LVS deck, so the antenna check does not apply and
-LVS traces metal and vias only. Every figure that involves a memory rests on its
+LVS traces metal and vias only.
+
+The last whole run then failed gate-level simulation of update_restart on both
+netlists from every start state, while the RTL passed it. That run too had compiled
+the bench while the case was being regenerated. Gate-level simulation alone, run again
+on the same netlists with the committed bench, passed all 26 items; the whole run has
+not been repeated. Every figure that involves a memory rests on its
 typical-only model and is an estimate.
