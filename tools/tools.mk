@@ -7,7 +7,28 @@ RTL_DIR ?= rtl
 THREADS ?= 8
 
 RTL_FILES = $(wildcard $(RTL_DIR)/*.v)
-FLOW_TCL  = $(wildcard flow/common/*.tcl)
+
+# ----------------------------------------------------------------------------
+# Inputs by content
+# ----------------------------------------------------------------------------
+
+# A stage is redone when the content of an input changes, not its date: each
+# input stands in a digest file under $(STAMPS), which is rewritten only when
+# the digest differs, so a fresh checkout of the same files redoes nothing.
+STAMPS = $(FLOW)/.stamps
+digest = $(addprefix $(STAMPS)/,$(addsuffix .md5,$(1)))
+
+$(STAMPS)/%.md5: % FORCE
+	@mkdir -p $(@D)
+	@md5sum $< | cmp -s - $@ || md5sum $< > $@
+
+.PHONY: FORCE
+FORCE:
+
+# What every stage of a level reads: kit, level settings, constraints, hooks
+STAGE_BASE = flow/common/setup.tcl flow/common/kit.tcl flow/common/report.tcl flow/$$*/setup.tcl \
+             constraints/$$*/func.sdc constraints/$$*/ports.sdc tools/place_hooks.tcl
+stage_inputs = $$(call digest,$(STAGE_BASE) $(1))
 
 SYNTH   = THREADS=$(THREADS) gatesyn tools/synth.tcl
 PNR     = laypnr -threads $(THREADS) -no_splash -exit
@@ -18,7 +39,7 @@ STAGE   = FLOW_LEVEL=$* FLOW_OUT=$(FLOW)/$* THREADS=$(THREADS) FLOW_HOOKS=tools/
 # Synthesis
 # ----------------------------------------------------------------------------
 
-$(FLOW)/%/1_synth.v: $(RTL_FILES) constraints/%/func.sdc constraints/%/ports.sdc tools/synth.tcl flow/common/kit.tcl
+$(FLOW)/%/1_synth.v: $(call digest,$(RTL_FILES) constraints/%/func.sdc constraints/%/ports.sdc tools/synth.tcl flow/common/kit.tcl)
 	mkdir -p $(@D)
 	$(SYNTH) $* $(@D) $(RTL_FILES) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 	grep -E "FLOW-040|^cells|^area|^worst" $(@D)/synth.log
@@ -27,18 +48,22 @@ $(FLOW)/%/1_synth.v: $(RTL_FILES) constraints/%/func.sdc constraints/%/ports.sdc
 # Floorplan, global placement and placement
 # ----------------------------------------------------------------------------
 
-$(FLOW)/%/2_floorplan.odb: $(FLOW)/%/1_synth.v $(FLOW_TCL) $$(wildcard flow/$$*/*.tcl) tools/place_hooks.tcl
+$(FLOW)/%/2_floorplan.odb: $(FLOW)/%/1_synth.v $(call stage_inputs,flow/common/floorplan.tcl flow/common/scan_replace.tcl \
+    flow/common/scan_lib.tcl flow/$$*/floorplan.tcl flow/$$*/power.tcl)
 	$(STAGE) $(PNR) flow/common/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
-$(FLOW)/%/3_global.odb: $(FLOW)/%/2_floorplan.odb
+PLACE_INPUTS = $(call stage_inputs,flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/scan_lib.tcl \
+    flow/common/checks.tcl flow/common/vt_limit.tcl flow/common/port_buffers.tcl $$(wildcard flow/$$*/buses.tcl))
+
+$(FLOW)/%/3_global.odb: $(FLOW)/%/2_floorplan.odb $(PLACE_INPUTS)
 	$(STAGE) FLOW_STOP=global $(PNR) flow/common/place.tcl > $(@D)/global.log 2>&1 || (tail -30 $(@D)/global.log; exit 1)
 	cat $(@D)/global_report.txt
 
-$(FLOW)/%/3_place.odb: $(FLOW)/%/2_floorplan.odb
+$(FLOW)/%/3_place.odb: $(FLOW)/%/2_floorplan.odb $(PLACE_INPUTS)
 	$(STAGE) FLOW_STOP=none $(PNR) flow/common/place.tcl > $(@D)/place.log 2>&1 || (tail -30 $(@D)/place.log; exit 1)
 	cat $(@D)/place_report.txt
 
-$(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb flow/common/image.tcl
+$(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb $(call digest,flow/common/image.tcl)
 	$(STAGE) $(IMAGE) flow/common/image.tcl > $(@D)/image.log 2>&1
 	mv $(@D)/$*.png $@
 
@@ -49,23 +74,23 @@ $(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb flow/common/image.tcl
 # Stages after placement repair setup at SS and hold at FF in one session.
 ROUTE_STAGE = $(STAGE) FLOW_CORNERS="SS FF"
 
-$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb flow/common/cts.tcl
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/common/vt_limit.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
 	cat $(@D)/cts_report.txt
 
-$(FLOW)/%/5_1_grt.odb: $(FLOW)/%/4_cts.odb flow/common/global_route.tcl
+$(FLOW)/%/5_1_grt.odb: $(FLOW)/%/4_cts.odb $(call stage_inputs,flow/common/global_route.tcl flow/common/vt_limit.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -30 $(@D)/global_route.log; exit 1)
 	cat $(@D)/global_route_report.txt
 
-$(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_grt.odb flow/common/detail_route.tcl
+$(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_grt.odb $(call stage_inputs,flow/common/detail_route.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/detail_route.tcl > $(@D)/detail_route.log 2>&1 || (tail -30 $(@D)/detail_route.log; exit 1)
 	grep -E "DRT-|violation" $(@D)/detail_route.log | tail -5
 
-$(FLOW)/%/6_final.odb: $(FLOW)/%/5_2_route.odb flow/common/final.tcl
+$(FLOW)/%/6_final.odb: $(FLOW)/%/5_2_route.odb $(call stage_inputs,flow/common/final.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
 	cat $(@D)/final_report.txt
 
-$(FLOW)/%/routed.png: $(FLOW)/%/6_final.odb flow/common/image.tcl
+$(FLOW)/%/routed.png: $(FLOW)/%/6_final.odb $(call digest,flow/common/image.tcl)
 	$(STAGE) FLOW_IMAGE_DEF=$(FLOW)/$*/6_final.def $(IMAGE) flow/common/image.tcl > $(@D)/routed_image.log 2>&1
 	convert $(@D)/$*.png -colors 32 PNG8:$@
 	rm $(@D)/$*.png
@@ -80,12 +105,12 @@ KIT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT_DIR
 KIT_GDS  = $(foreach vt,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 MERGE    = QT_QPA_PLATFORM=offscreen klayout -zz -r flow/common/gds.py
 
-$(FLOW)/antenna_partition/6_final.gds: $(FLOW)/antenna_partition/6_final.odb flow/common/gds.py
+$(FLOW)/antenna_partition/6_final.gds: $(FLOW)/antenna_partition/6_final.odb $(call digest,flow/common/gds.py)
 	$(MERGE) -rd layout_def=$(<:.odb=.def) -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" -rd blocks="" \
 	    -rd empty="fakeram.*" -rd top=antenna_partition -rd out=$@ > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
 	tail -1 $(@D)/gds.log
 
-$(FLOW)/precoder/6_final.gds: $(FLOW)/precoder/6_final.odb $(FLOW)/antenna_partition/6_final.gds flow/common/gds.py
+$(FLOW)/precoder/6_final.gds: $(FLOW)/precoder/6_final.odb $(FLOW)/antenna_partition/6_final.gds $(call digest,flow/common/gds.py)
 	$(MERGE) -rd layout_def=$(<:.odb=.def) -rd lefs="$(KIT_LEFS) $(PARTITION)/views/antenna_partition.lef" \
 	    -rd cells="$(KIT_GDS)" -rd blocks=$(PARTITION)/6_final.gds -rd empty="fakeram.*" -rd top=precoder -rd out=$@ \
 	    > $(@D)/gds.log 2>&1 || (tail -20 $(@D)/gds.log; exit 1)
@@ -95,7 +120,8 @@ $(FLOW)/precoder/6_final.gds: $(FLOW)/precoder/6_final.odb $(FLOW)/antenna_parti
 # Partition views for the top
 # ----------------------------------------------------------------------------
 
-$(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition/6_final.odb flow/antenna_partition/views.tcl constraints/antenna_partition/views.sdc
+$(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition/6_final.odb \
+    $(call digest,flow/antenna_partition/views.tcl flow/common/setup.tcl flow/common/kit.tcl constraints/antenna_partition/views.sdc)
 	for corner in SS TT FF; do \
 	    FLOW_LEVEL=antenna_partition FLOW_OUT=$(FLOW)/antenna_partition FLOW_CORNER=$$corner THREADS=$(THREADS) \
 	        $(PNR) flow/antenna_partition/views.tcl > $(FLOW)/antenna_partition/views_$$corner.log 2>&1 \
@@ -106,7 +132,7 @@ $(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition
 # Equivalence of the CI netlist against the RTL
 # ----------------------------------------------------------------------------
 
-$(FLOW)/%/equivalence/pass: $(FLOW)/%/3_global.odb tools/eqcheck.sh
+$(FLOW)/%/equivalence/pass: $(FLOW)/%/3_global.odb $(call digest,tools/eqcheck.sh $(RTL_FILES))
 	THREADS=$(THREADS) tools/eqcheck.sh $* $(FLOW)/$*/3_global.v $(FLOW)/$*/equivalence $(RTL_FILES)
 	touch $@
 
