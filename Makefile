@@ -8,17 +8,22 @@
 
 include tools/tools.mk
 
+# Without a target, make builds both levels to GDS.
+.DEFAULT_GOAL := all
+
 PARTITION = $(FLOW)/antenna_partition
 TOP       = $(FLOW)/precoder
 
 CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: synth place-partition place-top views route-partition route-top
+.PHONY: all synth place-partition place-top views route-partition route-top
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
 
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
+
+all: route-partition views route-top
 
 synth: $(PARTITION)/1_synth.v $(TOP)/1_synth.v
 
