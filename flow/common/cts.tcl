@@ -107,14 +107,6 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 
-# A port net that joins a partition pin keeps the partition's own port
-# buffer as its only driver for setup, but it may take hold buffers.
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net ne "NULL" && [$net isDoNotTouch]} {
-        unset_dont_touch [get_nets [$net getName]]
-    }
-}
 repair_timing -hold -hold_margin $hold_margin
 source flow/common/vt_limit.tcl
 detailed_placement

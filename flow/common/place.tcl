@@ -17,18 +17,6 @@ set_dont_use $kit_dont_use
 source $::env(FLOW_HOOKS)
 hook_place_settings
 
-# A net that joins a port to one partition pin alone keeps the partition's
-# own port buffer as its only driver.
-foreach bterm [[ord::get_db_block] getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
-        && [[[[lindex $iterms 0] getInst] getMaster] getName] eq "antenna_partition"} {
-        set_dont_touch [get_nets [$net getName]]
-    }
-}
-
 # ----------------------------------------------------------------------------
 # Global placement and scan chains
 # ----------------------------------------------------------------------------
@@ -56,6 +44,7 @@ foreach group [$block getGroups] {
 # Chains are threaded by the legal locations.
 source flow/common/scan_stitch.tcl
 buffer_ports
+source flow/common/port_buffers.tcl
 detailed_placement
 estimate_parasitics -placement
 
