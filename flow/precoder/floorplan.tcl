@@ -17,7 +17,13 @@ set partition_height [expr {double([$partition getHeight]) / $dbu}]
 # the M4 and M5 tracks, so that their pins land on the top's tracks.
 set step [expr {ceil(($partition_width + $channel_width) / $partition_pitch_grid) * $partition_pitch_grid}]
 set die_width  [expr {ceil((2 * $edge_margin + 7 * $step + $partition_width) / 0.054) * 0.054}]
-set partition_y 0.576
+# The partitions stand on the south band of rows, at a height that keeps
+# their M4 side pins on the top's M4 tracks (0.048 um). The band's rails
+# reach M7 by via stacks, which close their columns to M3 and M5, so a gap
+# of at least 0.4 um above the band's top rail lets each sample route jog
+# round them on M4 to its partition pin.
+set band_top    [expr {$core_margin + $south_band_rows * 0.27}]
+set partition_y [expr {ceil(($band_top + $band_gap) / 0.048 - 1e-9) * 0.048}]
 set strip_low  [expr {$partition_y + $partition_height + $strip_gap}]
 set die_height [expr {ceil(($strip_low + $strip_height + $core_margin) / 0.27) * 0.27}]
 
@@ -238,5 +244,8 @@ foreach {name pattern} $port_regions {
 # Taps
 # ----------------------------------------------------------------------------
 
+# Rows stop short of the partitions' sides, but run on under and over them,
+# outside the band gap: the south band's rows hold the sample ports'
+# buffers.
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
-    -halo_width_x $memory_halo -halo_width_y $memory_halo
+    -halo_width_x $memory_halo -halo_width_y [expr {$band_gap - 0.1}]

@@ -12,24 +12,36 @@ set_voltage_domain -power VDD -ground VSS
 # ----------------------------------------------------------------------------
 
 # The strip's rails reach M7 by via stacks only, so M4 to M6 stay free for
-# the east-west buses.
+# the east-west buses, and each via stack blocks those layers: the strip's
+# M7 straps of each rail stand 10.8 um apart. M8 and M9 carry no signal, so each is filled with
+# straps near the kit's widest (2 um) at the spacing that wide metal needs
+# (1 um): every bump's pad then covers three straps of its rail, and the
+# mesh's resistance is a third of that of 1.6 um straps at 15 um.
 define_pdn_grid -name top -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 15.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 15.0 -offset 2.0
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.04 -pitch 5.68 -offset 2.7
+# Under the partitions the strip's M7 straps reach only the south band's
+# rows, so a thin M8 pair over the band joins them to M9.
+add_pdn_stripe -grid top -layer M8 -width 0.3 -spacing 1.0 -pitch 200 -number_of_straps 1 -offset 0.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.04 -pitch 5.68 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # ----------------------------------------------------------------------------
-# Partitions: M7 straps onto the M6 pins
+# Partitions: dense M7 straps onto the M6 pins
 # ----------------------------------------------------------------------------
 
+# No top signal needs M7 over a partition, so there the M7 straps of each
+# rail stand 5.4 um apart: the partition's current rises into M8 close to
+# where it is drawn, and no M6 pin carries it far.
 define_pdn_grid -name partitions -macro -cells antenna_partition -halo {0 0 0 0}
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch 5.4 -offset 0.5
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 pdngen
 

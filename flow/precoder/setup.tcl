@@ -12,6 +12,11 @@ set edge_margin          2.16
 set core_margin          0.54
 set strip_gap            2.16
 set strip_height         30.24
+# Five rows between the die's south edge and the partitions hold the
+# buffers of the sample ports, right between each partition pin and its die
+# pin, and a gap free of rails separates them from the partitions.
+set south_band_rows      5
+set band_gap             0.4
 set tap_distance         25
 
 # ----------------------------------------------------------------------------
