@@ -8,9 +8,11 @@ proc hook_place_settings {} {
     set_opt_config -copy_registers $::place_copy_registers -area_per_period $::place_area_per_period
 }
 
-# scan_en is held by case analysis, so its tree needs -case_ports.
+# scan_en is held by case analysis, so its tree needs -case_ports. The
+# level's slew_margin keeps that share of each slew and load limit in hand.
 proc hook_repair_design {} {
-    repair_design -case_ports -max_wire_length $::max_wire_length
+    repair_design -case_ports -max_wire_length $::max_wire_length \
+        -slew_margin $::slew_margin -cap_margin $::slew_margin
 }
 
 # Tree of bounded skew, built without non-default rules, because repair after
@@ -24,5 +26,6 @@ proc hook_clock_tree {} {
 proc hook_routed_repair {} {
     repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
         -extract_args [list -ext_model_file $::kit_rc_rules] \
+        -design_args [list -case_ports -slew_margin $::slew_margin -cap_margin $::slew_margin] \
         -route_args [list -output_drc $::out_dir/route_drc.rpt]
 }
