@@ -69,6 +69,8 @@ set setup_margin        5
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than in
 # the partition alone, so repair keeps that much in hand.
 set hold_margin         6
+# Repair holds slews and loads to their limits, which sign-off met (R11).
+set slew_margin         0
 set routed_repair       0
 
 # ----------------------------------------------------------------------------

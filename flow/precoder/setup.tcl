@@ -129,6 +129,10 @@ set clock_max_skew      30
 # aims that much higher and runs again on the extracted route.
 set setup_margin        25
 set hold_margin         2
+# Sign-off's extraction read the far loads of a scan_en repeater at 338 ps
+# against the limit of 320, where the flow's own saw them within (R11), so
+# repair keeps a tenth of each slew and load limit in hand.
+set slew_margin         10
 set routed_repair       1
 
 # ----------------------------------------------------------------------------
