@@ -16,7 +16,7 @@ TOP       = $(FLOW)/precoder
 
 CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all synth place-partition place-top views route-partition route-top
+.PHONY: all signoff signoff-partition signoff-top synth place-partition place-top views route-partition route-top
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
 
 # ----------------------------------------------------------------------------
@@ -24,6 +24,18 @@ CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tc
 # ----------------------------------------------------------------------------
 
 all: route-partition views route-top
+
+# Sign-off of both levels on layouts rebuilt from the committed files, the
+# partition first, since the top's check of its levels reads the partition's
+# verdict; then the own checks on both.
+signoff: signoff-partition signoff-top
+	$(MAKE) -k checks
+
+signoff-partition: route-partition views
+	signoff run signoff/antenna_partition.toml -j $(THREADS)
+
+signoff-top: route-top signoff-partition
+	signoff run signoff/precoder.toml -j $(THREADS)
 
 synth: $(PARTITION)/1_synth.v $(TOP)/1_synth.v
 
@@ -37,9 +49,13 @@ route-partition: $(PARTITION)/6_final.gds $(PARTITION)/routed.png
 
 route-top: $(TOP)/6_final.gds $(TOP)/routed.png
 
-# The top is synthesized and placed against the placed partition's views.
-$(TOP)/1_synth.v: $(PARTITION)/views/antenna_partition.lef
-$(TOP)/2_floorplan.odb: $(PARTITION)/views/antenna_partition.lef
+# The top is synthesized and placed against the routed partition's views,
+# and redone when their content changes. The views' rule writes the three
+# timing views with the LEF.
+VIEWS = $(addprefix $(PARTITION)/views/antenna_partition,.lef _slow.lib _typical.lib _fast.lib)
+$(PARTITION)/views/%.lib: $(PARTITION)/views/antenna_partition.lef ;
+$(TOP)/1_synth.v: $(call digest,$(VIEWS))
+$(TOP)/2_floorplan.odb: $(call digest,$(VIEWS))
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -78,5 +78,9 @@ if missing:
     raise RuntimeError("gds: no layout for " + ", ".join(missing[:20]))
 
 main.top_cell().name = top
-main.write(out)
+# Without timestamps the same layout always gives the same file, so that a
+# rebuilt GDS matches the one that sign-off read.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+main.write(out, save_options)
 print(f"gds: {out}, {len(masters)} masters, {len(masters - known)} left empty")
