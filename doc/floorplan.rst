@@ -107,12 +107,22 @@ following table.
 =====================  ======================  ===========================================
 Item                   Value                   Derivation
 =====================  ======================  ===========================================
-die                    1,033.29 x 174.15 um    2 x 2.16 + 7 x 129.168 + 124.74 wide
-partitions             y = 0.576 um            on the die's south edge
-bus strip              30.24 um, 112 rows      from 143.14 to 173.61 um
-aspect                 5.93 : 1
+die                    1,033.29 x 175.77 um    2 x 2.16 + 7 x 129.168 + 124.74 wide
+die area               181,621 um2
+south band             5 rows, 1.35 um         from 0.54 to 1.89 um, sample port buffers
+partitions             y = 2.304 um            0.4 um over the band, on the M4 track grid
+bus strip              30.24 um, 112 rows      from 144.86 um to the core's top edge
+aspect                 5.88 : 1
 strip utilization      22% placed              cells and taps over the strip's rows
 =====================  ======================  ===========================================
+
+Every port that switches has a buffer of the top's own, as sign-off asks. A sample
+port's buffer stands in the south band, between its partition pin and its die pin.
+The band's rails reach M7 by via stacks, which close their columns to M3 and M5, so
+the partitions stand 0.4 um above the band's top rail: a sample route that meets a
+via stack column under its partition pin jogs round it on M4 in that gap. With the
+partitions right on the band's top rail, global routing found four gcells with no
+track left at partition pins (R12).
 
 The strip height follows from its busiest cut, beside ``reduce_invert``: four Gram
 gather buses of 65 bits, the coefficient return of 65, the east symbol bus of 90, the
@@ -208,21 +218,41 @@ partition       M2     0.018       rows         rails, vias to M5
 partition       M5     0.12        5.4          crosses every memory M4 rail (0.768 um)
 partition       M6     0.288       5.4          partition power pins
 top strip       M1/M2  0.018       rows         via stacks to M7 only, M4 to M6 kept free
-top             M7     0.544       10.8         down to partition M6 pins, cut pitch 0.078
-top             M8     1.6         15.0         to M7 and M9
-top             M9     1.6         15.0         bump feed points, M8 to M9 cut pitch 0.114
+top             M7     0.544       10.8         strip, channels and south band
+partitions      M7     0.544       5.4          macro grid over each partition, down to
+                                                its M6 pins, cut pitch 0.078
+top             M8     1.8         5.68         to M7 and M9
+south band      M8     0.3         one pair     joins the band's M7 stubs to M9
+top             M9     1.8         5.68         bump feed points, M8 to M9 cut pitch 0.114
 ==============  =====  ==========  ===========  ==========================================
 
 The memories' supply pins are M4 rails across the whole macro, so each core M5 strap
 that passes over a memory picks up every rail, and the straps' offset keeps them clear
 of the memory edges.
 
-At the top the drop is dominated by M9. A kit measurement fed at points on the
-straps under a 16 um pad, each rail's bumps 50 um apart at 1.6 W/mm2, read 1.3%. The
-drop of a mesh fed on a square grid grows with the square of the pitch, so the 2.5%
-share allows 50 x sqrt(2.5 / 1.3) = 69 um. The bump pitch is 60 um for each rail,
-which gives about 1.9% and leaves 0.6% for the via stacks and the memory power
-estimate (2.5 mW each). VDD bumps stand at x = 30 + 60i, y = 27 + 60j um, and VSS
+A kit measurement fed at points on the M9 straps under a 16 um pad, each rail's
+bumps 50 um apart at 1.6 W/mm2, read 1.3%. The drop of a mesh fed on a square grid
+grows with the square of the pitch, so the 2.5% share allows 50 x sqrt(2.5 / 1.3) =
+69 um, and the bump pitch is 60 um for each rail.
+
+The first routed top (R10), with 1.6 um M8 and M9 straps at 15 um and M7 at 10.8 um
+everywhere, read 7.10% on VDD and 5.72% on VSS. The top draws 362 mW, of which the
+eight partitions draw 43.3 mW each (their own sign-off's power at the workload), and
+sign-off takes each partition's power at the middle of its M6 supply pins. Each
+partition's 62 mA then rose through the two M7 straps nearest its middle, and the
+worst drop stood at that point in every partition. An estimate in the same solver,
+with the partitions' power alone on the floorplan's grid, gave 6.85% for that grid;
+2.20% with 1.8 um M8 and M9 straps at 5.68 um (the kit's widest, 2 um, less a
+margin, at the 1 um spacing of wide metal); and 1.61% with M7 at 5.4 um over the
+partitions as well. A 40 um bump pitch gave 1.80% with the sparse M7, so the M7 over
+the partitions, not the bumps, set the drop. No top signal needs M7 over a
+partition (R10 routed M7 only at their north edges), so the partitions' macro grid carries the dense
+M7, and the strip keeps 10.8 um, since each strip M7 strap's via stacks close M3 to
+M6 columns: M7 at 5.4 um over the whole die overflowed global routing by 1,336
+(R12). Under the partitions the strip's M7 straps reach only the south band,
+so a thin M8 pair over the band joins them to M9. The routed top reads 0.61% on VDD
+and 0.64% on VSS (R11), worst at clock buffers in the strip, with the memory power
+estimate of 2.5 mW each. VDD bumps stand at x = 30 + 60i, y = 27 + 60j um, and VSS
 bumps half a pitch east, 51 of each. The floorplan writes the feed points on the M9
 straps under each pad to build/flow/precoder/power_sources.toml in sign-off's
 ``[power]`` form.
