@@ -4,7 +4,8 @@
 
 # After the last repair, cells on failing paths go to SLVT of the same size,
 # worst first, while the share allows; then, if the share is exceeded, the
-# SLVT cells with the most setup slack go to LVT until it is met.
+# SLVT cells with the most setup slack go to LVT until it is met. Cells kept
+# from change, such as the port buffers, keep their threshold voltage.
 set vt_limit_share 0.27
 
 set block [ord::get_db_block]
@@ -34,7 +35,7 @@ set promoted 0
 foreach item [lsort -real -increasing -index 1 $cells] {
     lassign $item inst slack base vt
     if {$slack >= 0 || $fast >= $allowed} break
-    if {$vt eq "SL"} continue
+    if {$vt eq "SL" || [$inst isDoNotTouch]} continue
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
     incr fast
     incr promoted
@@ -44,7 +45,7 @@ set demoted 0
 foreach item [lsort -real -decreasing -index 1 $cells] {
     lassign $item inst slack base vt
     if {$fast <= $allowed} break
-    if {$vt ne "SL"} continue
+    if {$vt ne "SL" || [$inst isDoNotTouch]} continue
     replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_L] 0]
     incr fast -1
     incr demoted
