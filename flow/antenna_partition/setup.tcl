@@ -6,8 +6,8 @@
 # Outline
 # ----------------------------------------------------------------------------
 
-set die_width    124.74
-set die_height   140.4
+set die_width    120.42
+set die_height   134.46
 set core_margin  0.54
 
 set memory_halo  2.16
@@ -92,7 +92,7 @@ foreach vt $kit_vts {
 # partition; placed cells still grow by up to routed_growth.
 set utilization_of     core
 set utilization_target 0.53
-set routed_growth      1.24
+set routed_growth      1.05
 
 set pin_edges {
     core_clk      north M5
