@@ -13,6 +13,38 @@ proc hook_place_settings {} {
 proc hook_repair_design {} {
     repair_design -case_ports -max_wire_length $::max_wire_length \
         -slew_margin $::slew_margin -cap_margin $::slew_margin
+    if {$::hold_scan_enable_tree} {
+        hold_scan_enable_tree
+    }
+}
+
+# Under the functional SDC's case analysis the scan enable's nets carry no
+# slew in the timer, so timing repair may rebuffer them with weak buffers,
+# whose slews sign-off reads over the limit. With hold_scan_enable_tree set,
+# the nets of the tree that repair_design builds, from the port through its
+# buffers and inverters, are kept from later repair.
+proc hold_scan_enable_tree {} {
+    set block [ord::get_db_block]
+    set pending [list [[$block findBTerm scan_en] getNet]]
+    set held 0
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[$net isDoNotTouch] && $held > 0} continue
+        $net setDoNotTouch 1
+        incr held
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} continue
+            foreach output [[$iterm getInst] getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [$output getNet]
+                }
+            }
+        }
+    }
+    puts "hold_scan_enable_tree: $held nets of the scan enable tree kept from repair"
 }
 
 # Tree of bounded skew, built without non-default rules, because repair after
