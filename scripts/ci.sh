@@ -35,8 +35,9 @@ step() {
 
 step model python3 model/precoder_model.py selftest
 
+# From RTL freeze on, coverage and mutants run at both levels.
 step function_antenna_partition signoff run signoff/antenna_partition.toml \
-    --only lock,design,bench,mutants -j "$threads" --out build/signoff/ci_antenna_partition
+    --only lock,design,bench,coverage,mutants -j "$threads" --out build/signoff/ci_antenna_partition
 
 # -----------------------------------------------------------------------------
 # Flow through global placement, equivalence, early sign-off, floorplan
