@@ -3,19 +3,19 @@ antenna_partition,bench_group_loop_cycles,18
 antenna_partition,bench_tone_cycles,8
 antenna_partition,bench_tone_latency_cycles,10
 antenna_partition,bench_tone_latency_spread_cycles,0
-antenna_partition,cell_area_um2,4050.15
-antenna_partition,core_area_um2,17228.3
-antenna_partition,die_area_um2,17513.5
+antenna_partition,cell_area_um2,4011.66
+antenna_partition,core_area_um2,15917.6
+antenna_partition,die_area_um2,16191.7
 antenna_partition,excepted_endpoints,60
 antenna_partition,exceptions,6
-antenna_partition,hold_slack_ns,0.0061
+antenna_partition,hold_slack_ns,0.00453
 antenna_partition,max_delays_ns,0.904
 antenna_partition,period_ns,0.90422
-antenna_partition,power_mw,43.2769
-antenna_partition,setup_slack_ns,0.023565
+antenna_partition,power_mw,42.9699
+antenna_partition,setup_slack_ns,0.031488
 antenna_partition,synth_cells,25440
 antenna_partition,timed_endpoints,15038
-antenna_partition,wire_length_um,181652
+antenna_partition,wire_length_um,178375
 precoder,bench_group_loop_cycles,18
 precoder,bench_tone_cycles,8
 precoder,bench_tone_latency_cycles,10
