@@ -9,13 +9,14 @@ Sandstone-PRC precoder: integration notes
 1 Design
 ========
 
-The precoder is a hard block of 1,033.29 x 174.15 um that sits between the fronthaul
+The precoder is a hard block of 998.676 x 169.83 um (169,605 um2, the outline of RTL
+freeze, run R13) that sits between the fronthaul
 engine on its north edge and the eight antenna chains (IFFT and front end) on its
 south edge. Its ports, transfers and registers are specified in doc/interface.rst and
 its floorplan, power plan and clock plan in doc/floorplan.rst. This note collects
-what each neighbour must agree with. The block is not signed off yet: the figures
-below are the specification's targets or come from the placed block (runs R07 and
-R08), as each row says.
+what each neighbour must agree with. The figures below are the specification's
+targets or come from the routed block (run R13), as each row says; the block's
+sign-off status is given in the README.
 
 2 Neighbours
 ============
@@ -48,8 +49,10 @@ clock and reset         ``core_clk``, ``ring_clk``,       west edge; resets asse
 The port budgets count from the mean clock arrival at the precoder's port registers,
 so both neighbours must launch and capture on a clock that arrives with the same
 latency. The targets at the port registers are given in the following table. They are
-the targets of the clock plan (doc/floorplan.rst section 6). No clock tree has been
-built yet, so they are not measured.
+the targets of the clock plan (doc/floorplan.rst section 6). The routed block misses
+them: its measured insertion is given in doc/floorplan.rst section 6 and in
+doc/checks.rst (check-port-skew), and until the tree meets the plan a neighbour must
+take the measured figure.
 
 ==========  ==============================  ==========================
 Corner      Insertion at port registers     Tolerance
@@ -77,9 +80,11 @@ master must wait for that edge. ``core_rst_n`` must stay low for at least 64
 
 The block uses M1 to M7 for signals and M8 and M9 for power. The partitions use M1 to
 M6. The static IR drop limit of 3% per rail is shared: 0.5% inside a partition and 2.5%
-at the top. The top is fed at bump sites on the M9 straps, whose places the flow writes
-for sign-off (build/flow/precoder/power_sources.toml). Each memory is taken as 2.5 mW,
-an estimate.
+at the top. The top is fed at bumps on a 60 um grid for each rail, VDD at x = 30 +
+60i, y = 27 + 60j um and VSS half a pitch east, each feeding the M9 straps under its
+16 um pad; the flow writes the feed points for sign-off
+(build/flow/precoder/power_sources.toml). The package must provide those bumps.
+Each memory is taken as 2.5 mW, an estimate.
 
 6 Views and status
 ==================
@@ -89,11 +94,14 @@ The views that ``make`` builds are listed in the following table, with their sta
 =====================  ===================================================  ====================
 View                   Source                                               Status
 =====================  ===================================================  ====================
-netlist                build/flow/<level>/3_place.v                         placed, scan stitched
-LEF, Liberty           build/flow/antenna_partition/views/                  placed partition,
-                                                                            ideal clocks
-DEF                    build/flow/<level>/3_place.def                       placed
-GDS, SPEF              none yet                                             not routed
+netlist                build/flow/<level>/6_final.v                         routed, scan stitched
+LEF, Liberty           build/flow/antenna_partition/views/                  routed partition,
+                                                                            one corner a session
+DEF                    build/flow/<level>/6_final.def                       routed
+GDS                    build/flow/<level>/6_final.gds                       merged, partitions
+                                                                            placed in the top's
+SPEF                   build/flow/<level>/6_final.spef; sign-off's own in   extracted
+                       build/signoff/<level>/parasitics/
 SDC                    constraints/<level>/func.sdc and shift.sdc           final form
 =====================  ===================================================  ====================
 
