@@ -11,40 +11,28 @@ proc hook_place_settings {} {
 # scan_en is held by case analysis, so its tree needs -case_ports. The
 # level's slew_margin keeps that share of each slew and load limit in hand.
 proc hook_repair_design {} {
-    repair_design -case_ports -max_wire_length $::max_wire_length \
-        -slew_margin $::slew_margin -cap_margin $::slew_margin
-    if {$::hold_scan_enable_tree} {
-        hold_scan_enable_tree
+    with_free_scan_enable {
+        repair_design -case_ports -max_wire_length $::max_wire_length \
+            -slew_margin $::slew_margin -cap_margin $::slew_margin
     }
 }
 
 # Under the functional SDC's case analysis the scan enable's nets carry no
-# slew in the timer, so timing repair may rebuffer them with weak buffers,
-# whose slews sign-off reads over the limit. With hold_scan_enable_tree set,
-# the nets of the tree that repair_design builds, from the port through its
-# buffers and inverters, are kept from later repair.
-proc hold_scan_enable_tree {} {
-    set block [ord::get_db_block]
-    set pending [list [[$block findBTerm scan_en] getNet]]
-    set held 0
-    while {[llength $pending]} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[$net isDoNotTouch] && $held > 0} continue
-        $net setDoNotTouch 1
-        incr held
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set master [[$iterm getInst] getMaster]
-            if {[$master isBlock] || ![regexp {^(BUF|INV)} [$master getName]]} continue
-            foreach output [[$iterm getInst] getITerms] {
-                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [$output getNet]
-                }
-            }
-        }
+# slew in the timer, so no repair sees their slew and load. With the level's
+# free_scan_enable set, the case analysis is lifted around the design
+# repairs and set again after them. scan_en has no input delay, so its paths
+# stay unconstrained meanwhile.
+proc with_free_scan_enable {script} {
+    if {!$::free_scan_enable} {
+        uplevel 1 $script
+        return
     }
-    puts "hold_scan_enable_tree: $held nets of the scan enable tree kept from repair"
+    unset_case_analysis [get_ports scan_en]
+    set failed [catch {uplevel 1 $script} message options]
+    set_case_analysis 0 [get_ports scan_en]
+    if {$failed} {
+        return -options $options $message
+    }
 }
 
 # Tree of bounded skew, built without non-default rules, because repair after
@@ -56,8 +44,10 @@ proc hook_clock_tree {} {
 
 # Setup and hold repair on extracted wires, routed again after each round
 proc hook_routed_repair {} {
-    repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
-        -extract_args [list -ext_model_file $::kit_rc_rules] \
-        -design_args [list -case_ports -slew_margin $::slew_margin -cap_margin $::slew_margin] \
-        -route_args [list -output_drc $::out_dir/route_drc.rpt]
+    with_free_scan_enable {
+        repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+            -extract_args [list -ext_model_file $::kit_rc_rules] \
+            -design_args [list -case_ports -slew_margin $::slew_margin -cap_margin $::slew_margin] \
+            -route_args [list -output_drc $::out_dir/route_drc.rpt]
+    }
 }
