@@ -71,8 +71,9 @@ set setup_margin        5
 set hold_margin         6
 # Repair holds slews and loads to their limits, which sign-off met (R11).
 set slew_margin         0
-# Its scan enable tree met sign-off's slew limit without being held (R13).
-set hold_scan_enable_tree 0
+# Its scan enable tree met sign-off's slew limit with the case analysis
+# kept (R13).
+set free_scan_enable    0
 set routed_repair       0
 
 # ----------------------------------------------------------------------------

@@ -133,9 +133,10 @@ set hold_margin         2
 # against the limit of 320, where the flow's own saw them within (R11), so
 # repair keeps a tenth of each slew and load limit in hand.
 set slew_margin         10
-# Timing repair rebuffered scan enable nets with weak buffers whose loads
-# sign-off read at up to 334 ps against 320 (R13), so the tree is held.
-set hold_scan_enable_tree 1
+# Sign-off read scan enable loads at up to 334 ps against 320 where the
+# flow's timer, under case analysis, gave their nets no slew (R13), so
+# design repair sees the scan enable as a live net.
+set free_scan_enable    1
 set routed_repair       1
 
 # ----------------------------------------------------------------------------
