@@ -34,6 +34,22 @@ R09    c702471+  antenna_partition    sign-off      +23.6     0           +6.1  
 R10    c702471+  precoder             global route  +29.1     0           +9.1  0         -      6,939
 R10    c702471+  precoder             routed        +9.6      0           +4.5  0         0      6,955
 R10    c702471+  precoder             sign-off      +28.2     0           +6.2  -         0      6,955
+R11    e74fe48   antenna_partition    routed        +21.3     0           -     0         0      4,031
+R11    e74fe48   antenna_partition    sign-off      +26.2     0           +6.4  -         0      4,031
+R12    e74fe48+  precoder             global route  -54.8     -1,241.1    -     1,336     2,294  7,020
+R12    e74fe48+  precoder             global route  -         -           -     4 gcells  -      -
+R12    96568a5   precoder             global route  -22.0     -770.1      -     0         -      6,841
+R12    96568a5   precoder             routed        +0.6      0           -     0         0      6,842
+R12    96568a5   precoder             sign-off      +3.3      0           +4.9  -         -      6,842
+R12    e5627d4   precoder             routed        +0.8      0           -     0         0      6,596
+R12    e5627d4   precoder             sign-off      +5.3      0           +9.1  -         -      6,596
+R13    5ea2ba4   antenna_partition    routed        +22.0     0           -     0         0      4,012
+R13    5ea2ba4   antenna_partition    sign-off      +31.5     0           +4.5  -         0      4,012
+R13    4db6cde   precoder             global route  +27.8     0           -     0         -      7,457
+R13    4db6cde   precoder             routed        +1.1      0           +9.6  0         0      7,458
+R13    4db6cde   precoder             sign-off      stopped   -           -     -         -      7,458
+R13    06ee5f3   precoder             global route  +9.0      0           -     0         -      6,976
+R13    06ee5f3   precoder             routed        +6.4      0           +5.6  0         0      6,977
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -50,3 +66,9 @@ The record of each run is in its own file:
 - R07 and R08: r07_placement_closed.rst, both levels placed after the timing fixes.
 - R09: r09_first_routed.rst, the partition routed to GDS and run through sign-off.
 - R10: r10_top_routed.rst, the top routed to GDS against the routed partition.
+- R11: r11_partition_rebuilt.rst, the partition rebuilt from committed files with
+  port buffers, and signed off.
+- R12: r12_top_grid_band.rst, the top's power grid, south band, port buffers and
+  slew margin; sign-off's slack, electrical and ir checks run alone.
+- R13: r13_rtl_freeze.rst, both levels at the outline of RTL freeze (partition at
+  53%), whole sign-off of both.

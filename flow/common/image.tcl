@@ -20,4 +20,7 @@ if {[info exists ::env(FLOW_IMAGE_DEF)]} {
 }
 read_def $layout_def
 
-save_image -width 800 $out_dir/$level.png
+# The supply nets cover the top's M8 and M9 almost whole, so the picture
+# leaves them out and shows cells, blocks and signal wires.
+save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    $out_dir/$level.png
