@@ -146,30 +146,31 @@ Target                    Bad input                                             
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, the partition of run R09 and the top of run R10. The top's parasitics were the router's own extraction and the
-partition's were those of a whole sign-off run of the same layout. Run times include
-the export of both levels, about 20 s, and are for four threads.
+6_final stage, of run R13 (the partition at commit 5ea2ba4, the top at 06ee5f3), with
+the parasitics of each level's whole sign-off run of the same layout. check-flat and
+check-port-skew ran together in 63 s, the other four in 100 s, at four threads,
+export of both levels included; the times of single checks were not taken apart.
 
-===================  ======  ========  ==================================================
-Target               Result  Time (s)  Figure
-===================  ======  ========  ==================================================
-``check-scan``       pass    63        partition chains 0 to 3 of 857 flops and chain 4
-                                       of 47, each inverted. Top chains 0 to 3 of 6,856
-                                       and chain 4 of 376 through P0 to P7, not
-                                       inverted, chain 5 of 6,709 and chain 6 of 47,
-                                       inverted
-``check-reset-x``    pass    4         12 control outputs known and every sample 0, on
-                                       the RTL and on the netlists
-``check-slvt``       pass    37        partition 16.5%, top 27.0%
-``check-flat``       pass    41        setup WNS +9.9 ps (func, SS), hold WNS +12.2 ps
-                                       (SS) and +4.5 ps (FF), TNS 0. Shift mode setup
-                                       +264.0 ps
-``check-outline``    pass    7         utilization 48.3% routed, channels 4.43 um,
-                                       strip 1,033.29 by 174.15 um, aspect 5.93:1
-``check-port-skew``  fail    23        insertion 608.5 ps mean at SS (593.3 to 626.3),
-                                       470.1 ps at TT, 391.9 ps at FF, so all 465 port
-                                       registers lie outside their windows
-===================  ======  ========  ==================================================
+===================  ======  ==================================================
+Target               Result  Figure
+===================  ======  ==================================================
+``check-scan``       pass    partition chains 0 to 3 of 857 flops and chain 4
+                             of 47. Top chains 0 to 3 of 6,856 and chain 4 of
+                             376 through P0 to P7, chain 5 of 6,709 and chain 6
+                             of 47
+``check-reset-x``    pass    12 control outputs known and every sample 0 for
+                             400 core and 40 ring cycles after a minimum reset,
+                             on the RTL and on the netlists
+``check-slvt``       pass    partition 20.7%, top 27.0%
+``check-flat``       pass    setup WNS +28.4 ps (func, SS), hold WNS +21.9 ps
+                             (SS) and +6.2 ps (FF), TNS 0. Shift mode setup
+                             +178.7 ps, hold +6.2 ps (FF)
+``check-outline``    pass    utilization 52.0% routed, channels 4.43 um,
+                             strip 998.68 by 169.83 um, aspect 5.88:1
+``check-port-skew``  fail    insertion 674.2 ps mean at SS (644.4 to 709.5),
+                             525.3 ps at TT, 440.5 ps at FF, so all 465 port
+                             registers lie outside their windows
+===================  ======  ==================================================
 
 The worst paths across a partition boundary are given in the following table, for the
 functional mode.
@@ -177,19 +178,17 @@ functional mode.
 =========  =======  ===========  ==========================================================
 Check      Corner   Slack (ps)   Path
 =========  =======  ===========  ==========================================================
-setup      SS       +9.9         ``u_reduce_invert.inv_data[35]`` to P7's
-                                 ``u_update_writer.coefficient[35]``
-hold       SS       +54.2        P4's ``u_update_writer.gram_data[17]`` to
-                                 ``u_reduce_invert.gram_data_in[273]``
-hold       FF       +24.8        ``scan_in[2]`` to a scan input of P0's
-                                 ``u_energy_bank``
+setup      SS       +50.8        ``u_station_symbol_west.data_out[16]`` to P0's
+                                 ``input_symbol[16]``
+hold       SS       +50.8        ``scan_in[4]`` to a scan input of P0's ``u_ring_node``
+hold       FF       +10.9        ``scan_in[4]`` to a scan input of P0's ``u_ring_node``
 =========  =======  ===========  ==========================================================
 
-The insertion at the port registers is 120 to 160 ps over the clock plan's target at
-every corner. The spread (33.0, 24.2 and 19.0 ps) would fit each window, so the mean
-alone puts every register outside it. The clock plan's targets or the tree must
-change before this check can pass. The earliest port register is a sample register of
-P2 and the latest a channel port register of the top.
+The insertion at the port registers is 170 to 225 ps over the clock plan's target at
+every corner, and the spread (65.1, 47.2 and 37.1 ps) is wider than each window too.
+The earliest port register is a sample register of P4 and the latest a central-unit
+port register of the top. The clock plan's targets or the tree must change before
+this check can pass; it is listed in signoff/pending.
 
 The scan check shifts only, and no capture cycle is simulated. The four-state run
 releases both resets together at their minimum length, and the testbench's own runs

@@ -30,33 +30,38 @@ an estimate.
 -----------
 
 Utilization is counted on the routed partition as cells, taps and memories over the
-core, and must be 53% at most. Cell area grows by 8 to 24% from the scan netlist to
-routing, so the outline is sized for the top of that range. The areas at global
-placement are given in the following table.
+core, and the specification sets it at 53%. The first outline was sized for cell
+growth of 24% from the scan netlist to routing, the top of the kit's range, and the
+routed partition then stood at 48.2% (R11), because its cells grew by 3.7% only.
+The outline of RTL freeze is sized from the routed figures: cells grew by 3.3 to
+3.7% (R11, R13), so the floorplan check allows 5%, and the core is sized for a
+routed 52%, which keeps that allowance under 53%. The areas are given in the
+following table.
 
 =============================================  ===========
 Item                                           Area (um2)
 =============================================  ===========
 six memories, 16.72 x 42.0 um each             4,213.4
-cells of the scan netlist, placed              3,885.6
-cells after routing, at 24% growth             4,818.2
-well taps (1,833 of 0.108 x 0.27 um)           53.4
-routed total                                   9,085.0
-core needed at 53%                             17,142
+cells at global placement (R13)                3,880.6
+cells after routing, at 5% growth              4,074.6
+well taps                                      53
+routed total                                   8,341
+core needed at 52%                             16,040
 =============================================  ===========
 
 The memory column sets the core height: three memories of 42.0 um with two gaps of
-6.6 um, which hold the ring and scan pins and the memories' keep-outs, give 139.32 um
-(516 rows). The core width is then at least 17,142 / 139.32 = 123.0 um and is set to
-123.66 um (2,290 sites). The outline is given in the following table.
+3.69 um, which hold the ring and scan pins between the memories' keep-outs, give
+133.38 um (494 rows). The core width is then 119.34 um (2,210 sites), for a core of
+15,918 um2. The outline is given in the following table.
 
 =======================  ==================  ====================================
 Item                     Value               Note
 =======================  ==================  ====================================
-die                      124.74 x 140.40 um  core plus 0.54 um on every side
-core                     123.66 x 139.32 um  17,228 um2
-placed utilization       47.3%
-expected routed          52.7%               limit 53%
+die                      120.42 x 134.46 um  core plus 0.54 um on every side;
+                                             16,192 um2
+core                     119.34 x 133.38 um  15,918 um2
+placed utilization       51.2%               global placement (R13)
+routed utilization       52.0%               R13; limit 53%
 memory keep-out          2.16 um             pin side, 1.08 um above and below
 tap spacing              25 um               limit 30 um
 =======================  ==================  ====================================
@@ -98,7 +103,7 @@ memories, since the memories block M1 to M4.
 3.1 Outline
 -----------
 
-The partitions stand on a pitch of 129.168 um (299 steps of 0.432 um, the common
+The partitions stand on a pitch of 124.848 um (289 steps of 0.432 um, the common
 grid of the site and the M4 and M5 tracks), so that partition pins land on the top's
 tracks. The channels between them are 4.428 um wide, within the 10 um limit, and
 carry the ring and scan hops on M4 and the power straps. The outline is given in the
@@ -107,13 +112,13 @@ following table.
 =====================  ======================  ===========================================
 Item                   Value                   Derivation
 =====================  ======================  ===========================================
-die                    1,033.29 x 175.77 um    2 x 2.16 + 7 x 129.168 + 124.74 wide
-die area               181,621 um2
+die                    998.676 x 169.83 um     2 x 2.16 + 7 x 124.848 + 120.42 wide
+die area               169,605 um2
 south band             5 rows, 1.35 um         from 0.54 to 1.89 um, sample port buffers
 partitions             y = 2.304 um            0.4 um over the band, on the M4 track grid
-bus strip              30.24 um, 112 rows      from 144.86 um to the core's top edge
-aspect                 5.88 : 1
-strip utilization      22% placed              cells and taps over the strip's rows
+bus strip              30.24 um, 112 rows      from 138.92 um to the core's top edge
+aspect                 5.88 : 1                RTL freeze outline (R13)
+strip utilization      22% placed (R08)        cells and taps over the strip's rows
 =====================  ======================  ===========================================
 
 Every port that switches has a buffer of the top's own, as sign-off asks. A sample
@@ -359,24 +364,27 @@ the partition, and clock wires estimated on M5. Inside the partition the six
 memories are taken off the tree while it is built, and each then gets a buffer of its
 own beside the leaf buffer of its nearest register. At the top each partition's clock
 pin is a sink whose own insertion delay is read from the partition's timing views.
-The measured figures of the routed levels are given in the following table. The
-top's figures are for the 465 port registers (scripts/port_skew.tcl), and the
-partition's cover every register and memory clock pin of its timing views, derates
-included.
+The measured figures of the routed levels (R13) are given in the following table.
+The top's figures are for the 465 port registers (scripts/port_skew.tcl, flat, with
+sign-off's extraction of both levels and 5% derates), and the partition's come from
+its timing views' latency report, which covers every register and memory clock pin,
+without derates.
 
 ==========  =======================  =================  ==============================
 Corner      Top port registers,      Top port register  Partition, insertion range
             mean insertion (ps)      skew (ps)          (ps)
 ==========  =======================  =================  ==============================
-SS          608.5                    33.0               139.1 to 213.3
-TT          470.1                    24.2               105.2 to 157.8
-FF          391.9                    19.0               85.5 to 126.9
+SS          674.2                    65.1               115.1 to 180.6
+TT          525.3                    47.2               87.4 to 133.6
+FF          440.5                    37.1               70.5 to 108.0
 ==========  =======================  =================  ==============================
 
-The skew at the port registers is near its tolerance, but the mean insertion is
-about 160 ps over the target at SS, so the port budgets hold only because they count
-from the mean arrival. The memories arrive last in the partition, up to 74 ps after
-the earliest register at SS.
+Both the mean insertion, about 225 ps over the target at SS, and the spread miss the
+plan, so check-port-skew fails (signoff/pending); the port budgets hold because they
+count from the mean arrival, and sign-off's own port skew check, which counts from
+that mean, passes. The memories arrive last in the partition, up to 65 ps after the
+earliest register at SS. In R12 the tree reached P7's clock pin after about 360 ps at
+SS, against the 300 ps that the plan below assumed.
 
 The insertion splits into about 300 ps of trunk to P7 (1,000 um) and 150 ps inside a
 partition, at SS. The sample ports have 904 - 27 - 320 = 557 ps from the mean clock
@@ -455,19 +463,22 @@ The routed results are given in the following table (SS, 0.63 V, 100 C, 5% OCV,
 partitions (top) over the core.
 
 =======================  ================  ================
-Figure                   Partition (R09)   Top (R10)
+Figure                   Partition (R13)   Top (R13)
 =======================  ================  ================
-cells                    28,268            48,996
-SLVT share               16.5%             27.0%
-utilization              48.3%             82.4%
-worst setup slack        +12.7 ps          +9.6 ps
+cells                    28,006            53,689
+SLVT share               20.7%             27.0%
+utilization              52.0%             81.1%
+worst setup slack        +22.0 ps          +6.4 ps
 total negative slack     0                 0
-worst hold slack         +4.7 ps           +4.5 ps
+worst hold slack         +5.6 ps           +5.6 ps
 global route overflow    0                 0
 router violations        0                 0
 =======================  ================  ================
 
 The partition's sign-off timing, on its own extraction, gives a setup slack of
-+23.6 ps at SS, +97.5 ps at TT and +113.4 ps at FF, and a hold slack of +21.2, +11.6
-and +6.1 ps. Its static drop is 0.35% against its share of 0.5%. Every figure that
++31.5 ps at SS, +108.4 ps at TT and +135.1 ps at FF, and a hold slack of +17.9, +9.0
+and +4.5 ps. Its static drop is 0.34% on VDD and 0.35% on VSS against its share of
+0.5%. The top's whole sign-off run gives a setup slack of +29.3 ps and a hold slack of
++6.2 ps, and a static drop of 1.52% on VDD and 1.20% on VSS against its share of
+2.5%, both worst at a partition's middle, where sign-off takes the partition's power. Every figure that
 involves a memory rests on its typical-only model and is an estimate.

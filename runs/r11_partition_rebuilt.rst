@@ -2,9 +2,9 @@
 .. r11_partition_rebuilt.rst: the partition rebuilt from committed files
 .. ============================================================================
 
-==========================================================
+===========================================================
 R11: the partition rebuilt from committed files, signed off
-==========================================================
+===========================================================
 
 The build folder of R09 held results of scripts that had changed since, so the
 partition was rebuilt by make from the committed files, with the new step that

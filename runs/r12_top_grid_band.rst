@@ -2,9 +2,9 @@
 .. r12_top_grid_band.rst: the top's power grid, south band and port buffers
 .. ============================================================================
 
-=================================================================
+===================================================================
 R12: the top's power grid, south band, port buffers and slew margin
-=================================================================
+===================================================================
 
 R10 left three sign-off failures at the top: static drop (7.10% on VDD, 5.72% on
 VSS, limit 2.5%), 35 slew misses on hold buffers of the sample nets, and 176 ports

@@ -81,3 +81,31 @@ clock arrival that the port budgets count from reads about 43 ps earlier at FF t
 in a session with FF alone (424.5 against 467.6 ps at chan_data[27]'s register,
 measured on the R12 top), so the flow pads those inputs for hold by that much more
 than sign-off asks. This is listed as a weakness; it costs area, not timing.
+
+3 Top sign-off
+==============
+
+The whole sign-off run of the top, after the partition's, ended::
+
+    SIGNOFF PASS precoder: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +29.3 ps at SS and hold +6.2 ps at FF, static drop 1.52% on VDD and 1.20% on
+VSS (worst at a partition's middle, where sign-off takes its power), 359.8 mW at the
+workload, 30,825 logic cells against the 48,000 allowed, 234,297 cells over both
+levels, and its check of levels reading the partition's PASS on the same GDS.
+
+4 Own checks
+============
+
+Scan shift, four-state reset, SLVT share, flat timing (setup +28.4 ps at SS, hold
++6.2 ps at FF) and outline (52.0%, 5.88:1) pass. The port skew check fails: 674.2 ps
+mean insertion at SS against 450 +/- 30, with 65.1 ps of spread (doc/checks.rst).
+
+5 Weaknesses seen
+=================
+
+- The south band is not fenced: the placer put 479 symbol scaler cells, 23 of
+  reduce_invert's, 784 hold buffers and about 70 clock buffers into its rows, so
+  some strip nets cross the partitions on M7 to reach them. Timing and sign-off pass,
+  but the band should hold the sample ports' buffers alone.
+- The flow's hold padding on the north port inputs, listed above.

@@ -50,6 +50,7 @@ R13    4db6cde   precoder             routed        +1.1      0           +9.6  
 R13    4db6cde   precoder             sign-off      stopped   -           -     -         -      7,458
 R13    06ee5f3   precoder             global route  +9.0      0           -     0         -      6,976
 R13    06ee5f3   precoder             routed        +6.4      0           +5.6  0         0      6,977
+R13    06ee5f3   precoder             sign-off      +29.3     0           +6.2  -         0      6,977
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
