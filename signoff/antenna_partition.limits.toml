@@ -47,3 +47,12 @@ uncertainty_ns = [0.008, 0.027]
 [[timing.clock]]
 name           = "*"
 uncertainty_ns = [0.008, 0.027]
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze
+# -----------------------------------------------------------------------------
+
+# 120.42 x 134.46 um, at 53% utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 16192

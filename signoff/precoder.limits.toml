@@ -102,3 +102,12 @@ max    = 0
 [[goal]]
 figure = "bench_group_loop_cycles"
 max    = 23
+
+# -----------------------------------------------------------------------------
+# Outline at RTL freeze
+# -----------------------------------------------------------------------------
+
+# 998.676 x 169.83 um: eight partitions at 53% utilization, 4.428 um channels
+[[goal]]
+figure = "die_area_um2"
+max    = 169606
