@@ -43,11 +43,18 @@ proc hook_clock_tree {} {
 }
 
 # Setup and hold repair on extracted wires, routed again after each round
-proc hook_routed_repair {} {
+proc hook_routed_repair {drc_report} {
     with_free_scan_enable {
         repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
             -extract_args [list -ext_model_file $::kit_rc_rules] \
             -design_args [list -case_ports -slew_margin $::slew_margin -cap_margin $::slew_margin] \
-            -route_args [list -output_drc $::out_dir/route_drc.rpt]
+            -route_args [list -output_drc $drc_report]
     }
+}
+
+# Estimates from placement and global routes foretell extraction from the
+# kit's rules, wire widths of non-default rules included. Called after the
+# platform's and the stage's wire settings, which would replace the rules.
+proc hook_estimate_rules {} {
+    set_extraction_rules_file $::kit_rc_rules
 }

@@ -49,11 +49,11 @@ $(FLOW)/%/1_synth.v: $(call digest,$(RTL_FILES) constraints/%/func.sdc constrain
 # ----------------------------------------------------------------------------
 
 $(FLOW)/%/2_floorplan.odb: $(FLOW)/%/1_synth.v $(call stage_inputs,flow/common/floorplan.tcl flow/common/scan_replace.tcl \
-    flow/common/scan_lib.tcl flow/$$*/floorplan.tcl flow/$$*/power.tcl)
+    flow/common/scan_lib.tcl flow/$$*/floorplan.tcl flow/$$*/power.tcl $$(wildcard flow/$$*/band.tcl))
 	$(STAGE) $(PNR) flow/common/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
 PLACE_INPUTS = $(call stage_inputs,flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/scan_lib.tcl \
-    flow/common/checks.tcl flow/common/vt_limit.tcl flow/common/port_buffers.tcl $$(wildcard flow/$$*/buses.tcl))
+    flow/common/checks.tcl flow/common/vt_limit.tcl flow/common/port_buffers.tcl $$(wildcard flow/$$*/buses.tcl flow/$$*/band.tcl))
 
 $(FLOW)/%/3_global.odb: $(FLOW)/%/2_floorplan.odb $(PLACE_INPUTS)
 	$(STAGE) FLOW_STOP=global $(PNR) flow/common/place.tcl > $(@D)/global.log 2>&1 || (tail -30 $(@D)/global.log; exit 1)
@@ -74,11 +74,11 @@ $(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb $(call digest,flow/common/image.tcl
 # Stages after placement repair setup at SS and hold at FF in one session.
 ROUTE_STAGE = $(STAGE) FLOW_CORNERS="SS FF"
 
-$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/common/vt_limit.tcl)
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/$$*/clock.tcl flow/common/vt_limit.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
 	cat $(@D)/cts_report.txt
 
-$(FLOW)/%/5_1_grt.odb: $(FLOW)/%/4_cts.odb $(call stage_inputs,flow/common/global_route.tcl flow/common/vt_limit.tcl)
+$(FLOW)/%/5_1_grt.odb: $(FLOW)/%/4_cts.odb $(call stage_inputs,flow/common/global_route.tcl flow/common/vt_limit.tcl $$(wildcard flow/$$*/band.tcl))
 	$(ROUTE_STAGE) $(PNR) flow/common/global_route.tcl > $(@D)/global_route.log 2>&1 || (tail -30 $(@D)/global_route.log; exit 1)
 	cat $(@D)/global_route_report.txt
 
@@ -86,7 +86,13 @@ $(FLOW)/%/5_2_route.odb: $(FLOW)/%/5_1_grt.odb $(call stage_inputs,flow/common/d
 	$(ROUTE_STAGE) $(PNR) flow/common/detail_route.tcl > $(@D)/detail_route.log 2>&1 || (tail -30 $(@D)/detail_route.log; exit 1)
 	grep -E "DRT-|violation" $(@D)/detail_route.log | tail -5
 
-$(FLOW)/%/6_final.odb: $(FLOW)/%/5_2_route.odb $(call stage_inputs,flow/common/final.tcl)
+# The ECO stage makes the last fixes on extracted wires; fill, GDS, views
+# and sign-off all read its database.
+$(FLOW)/%/5_3_eco.odb: $(FLOW)/%/5_2_route.odb $(call stage_inputs,flow/common/eco.tcl flow/$$*/eco.tcl $$(wildcard flow/$$*/band.tcl))
+	$(ROUTE_STAGE) $(PNR) flow/common/eco.tcl > $(@D)/eco.log 2>&1 || (tail -30 $(@D)/eco.log; exit 1)
+	grep -E "^eco:|^band:|RCX-091" $(@D)/eco.log
+
+$(FLOW)/%/6_final.odb: $(FLOW)/%/5_3_eco.odb $(call stage_inputs,flow/common/final.tcl)
 	$(ROUTE_STAGE) $(PNR) flow/common/final.tcl > $(@D)/final.log 2>&1 || (tail -30 $(@D)/final.log; exit 1)
 	cat $(@D)/final_report.txt
 
