@@ -102,8 +102,8 @@ test-flow-checks: $(PARTITION)/2_floorplan.odb
 
 CHECKS        = build/checks
 CHECK_LEVELS  = antenna_partition precoder
-CHECK_STAGES  = 3_global 3_place 4_cts 5_1_grt 5_2_route 6_final
-TREE_STAGES   = 4_cts 5_1_grt 5_2_route 6_final
+CHECK_STAGES  = 3_global 3_place 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
+TREE_STAGES   = 4_cts 5_1_grt 5_2_route 5_3_eco 6_final
 CELL_DIR      = build/checks/cells
 
 # The newest saved stage of a level, and whether both levels have a tree
@@ -125,13 +125,15 @@ FLAT = CHECK_OUT=$(CHECKS)/flat CHECK_CLOCK_TREE=$(clock_tree) \
 chain_plusargs = $$(awk '{printf "+length%d=%d +inversions%d=%d ", $$1, $$2, $$1, $$3}' $(1))
 chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 
-.PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew
+.PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 .PHONY: check-scan-fault check-reset-x-fault check-outline-fault
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
+.PHONY: test-check-band
 
-checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew
+checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 
-test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
+test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew \
+    test-check-band
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -278,6 +280,23 @@ check-outline:
 	$(call outline,$(FLOW)/antenna_partition/$(call newest_stage,antenna_partition).def,$(FLOW)/precoder/$(call newest_stage,precoder).def,$(call newest_stage,antenna_partition),$(CHECKS)/outline)
 
 # P7 is moved 98 um east of P6, so the channel check must fail.
+# The top's floorplan check, with the south band, on its newest stage
+check-band:
+	@mkdir -p $(CHECKS)/band
+	CHECK_LEVEL=precoder CHECK_DEF=$(FLOW)/precoder/$(call newest_stage,precoder).def $(CHECK) > $(CHECKS)/band/check.log 2>&1; \
+	    status=$$?; grep "check_floorplan: \(band\|FAIL\|PASS\)" $(CHECKS)/band/check.log; \
+	    grep -q "^check_floorplan: \(PASS\|[0-9]* faults\)" $(CHECKS)/band/check.log \
+	    || { tail -5 $(CHECKS)/band/check.log; echo "check-band: FAIL, the check did not finish"; exit 1; }; \
+	    echo "check-band: $$(test $$status = 0 && echo PASS || echo FAIL) (precoder $(call newest_stage,precoder))"; exit $$status
+
+# A strip cell set down in the band must fail it.
+test-check-band:
+	@mkdir -p $(CHECKS)/band_fault
+	! CHECK_LEVEL=precoder CHECK_DEF=$(FLOW)/precoder/$(call newest_stage,precoder).def \
+	    CHECK_FAULTS=tests/cases/band_faults.tcl $(CHECK) > $(CHECKS)/band_fault/check.log 2>&1
+	grep -q "FAIL band: 1 cells other than the sample port buffers, such as u_symbol_scaler" $(CHECKS)/band_fault/check.log
+	grep "check_floorplan: FAIL" $(CHECKS)/band_fault/check.log
+
 test-check-outline:
 	mkdir -p $(CHECKS)/outline_fault
 	sed -f tests/cases/outline_wide_channel.sed $(FLOW)/precoder/$(call newest_stage,precoder).def > $(CHECKS)/outline_fault/precoder.def

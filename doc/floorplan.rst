@@ -344,56 +344,69 @@ driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
 6 Clock plan
 ============
 
-``core_clk`` enters the west edge at the strip's middle and runs east along the strip,
-with a branch down to each partition's ``core_clk`` pin at the middle of its north
-edge. The tree balances the top's registers and every partition's clock pin to the
-far end, so that the north port registers and the eight sample registers see the
-same insertion delay. The targets are given in the following table.
+``core_clk`` enters the west edge at the strip's middle. Two trees hang from the pin:
+a trunk, placed by flow/precoder/clock.tcl, to each partition's ``core_clk`` pin at the
+middle of its north edge, and the strip's own tree, which the tree builder makes for
+the top's registers and clock gates. The strip's tree starts behind a delay line, so
+that the north port registers see the same insertion as the partitions' sample
+registers.
+
+6.1 Trunk
+---------
+
+The trunk runs along the strip's lowest rows, right above the partitions' clock pins.
+A root buffer beside the pin drives a leg east to a hub at the die's middle, and hubs
+then split it in halves, at the middle between the partitions that each half serves,
+down to one tap right above each partition's clock pin. Every tap is therefore 437 um
+of trunk from the middle hub. Its buffers are BUFx16f, at most 125 um apart, each on
+a fixed site, one row up for each level of hubs so that a repeater and a hub never
+meet. The trunk's nets take M6 and M7 at the layers' width and double spacing. Two
+other forms were laid out and extracted first (R14), and both were slower:
+
+==================================================  ==================================
+Trunk                                               Extracted arrival at P7's pin, SS
+==================================================  ==================================
+BUFx16f every 125 um, 0.032 um at double spacing    501 ps
+BUFx24 every 250 um, 0.16 um wide                   624 ps, jogs round the M7 vias
+==================================================  ==================================
+
+The tree builder makes the strip's tree from the pin, with the partitions' pins taken
+off ``core_clk`` meanwhile, because it balances the branches behind the strip's eight
+clock gates only on a tree that it builds from the clock's source. A first trial with
+the builder working below the taps left those branches up to 420 ps apart (R14).
+
+6.2 Insertion targets
+---------------------
+
+The farthest partition's pin is 937 um of trunk from the west pin, and the trunk
+covers about 0.5 ps a micron at SS, so the partitions' clock pins see about 470 ps.
+The partition's own tree adds about 134 ps to its sample registers, which gives about
+605 ps at the port registers. The strip's tree alone reaches its registers after
+about 370 ps at SS, so its delay line holds them back by four legs of trunk (about
+240 ps). Because the line is made of trunk buffers and trunk wire, it scales with the
+trunk from corner to corner, while a chain of small buffers held back the strip by
+twice as much at SS as at FF and could not match both. TT and FF follow the trunk's
+ratios to SS (0.81 and 0.70) and the partition's (0.75 and 0.60). The targets at the
+port registers are given in the following table, with tolerances of 5% of the
+period at SS and less at the faster corners.
 
 ==========  ===================  ==================  =========================
 Corner      Insertion at port    Tolerance at port   Sample output margin (ps)
             registers (ps)       registers (ps)
 ==========  ===================  ==================  =========================
-SS          450                  +/- 30              457
-TT          340                  +/- 25
-FF          270                  +/- 20
+SS          610                  +/- 30              457
+TT          480                  +/- 25
+FF          400                  +/- 20
 ==========  ===================  ==================  =========================
 
-The tree builder makes the tree, with a skew bound of 30 ps at the top and 20 ps in
-the partition, and clock wires estimated on M5. Inside the partition the six
-memories are taken off the tree while it is built, and each then gets a buffer of its
-own beside the leaf buffer of its nearest register. At the top each partition's clock
-pin is a sink whose own insertion delay is read from the partition's timing views.
-The measured figures of the routed levels (R13) are given in the following table.
-The top's figures are for the 465 port registers (scripts/port_skew.tcl, flat, with
-sign-off's extraction of both levels and 5% derates), and the partition's come from
-its timing views' latency report, which covers every register and memory clock pin,
-without derates.
+The earlier plan of 450, 340 and 270 ps assumed 300 ps of trunk to P7, about 0.32 ps
+a micron, which no trunk on M6 or M7 reached. The port budgets are unchanged,
+because they count from the mean arrival.
 
-==========  =======================  =================  ==============================
-Corner      Top port registers,      Top port register  Partition, insertion range
-            mean insertion (ps)      skew (ps)          (ps)
-==========  =======================  =================  ==============================
-SS          674.2                    65.1               115.1 to 180.6
-TT          525.3                    47.2               87.4 to 133.6
-FF          440.5                    37.1               70.5 to 108.0
-==========  =======================  =================  ==============================
-
-Both the mean insertion, about 225 ps over the target at SS, and the spread miss the
-plan, so check-port-skew fails (signoff/pending); the port budgets hold because they
-count from the mean arrival, and sign-off's own port skew check, which counts from
-that mean, passes. The memories arrive last in the partition, up to 65 ps after the
-earliest register at SS. In R12 the tree reached P7's clock pin after about 360 ps at
-SS, against the 300 ps that the plan below assumed.
-
-The insertion splits into about 300 ps of trunk to P7 (1,000 um) and 150 ps inside a
-partition, at SS. The sample ports have 904 - 27 - 320 = 557 ps from the mean clock
-arrival at the top's registers. The sample register is next to the partition's south
-pins, and the top adds only the 0.6 um from those pins to the die edge, so clock to
-output, the port buffer and the 10 fF load take about 100 ps, which leaves the margin
-in the table for a sample register that is late against the mean. The far partitions
-meet the budget because the tree, not the distance, sets their registers' arrival:
-the tolerance of 30 ps, not the 1,000 um trunk, is what the sample port sees.
+Inside the partition the six memories are taken off the tree while it is built, and
+each then gets a buffer of its own beside the leaf buffer of its nearest register
+(flow/antenna_partition/clock.tcl). The tree builder works with a skew bound of 30 ps
+at the top and 20 ps in the partition, and clock wires estimated on M5.
 
 ``ring_clk`` (10 ns) follows the same trunk with its own buffers and needs no
 balance beyond its 4 ns budgets.

@@ -49,17 +49,17 @@ clock and reset         ``core_clk``, ``ring_clk``,       west edge; resets asse
 The port budgets count from the mean clock arrival at the precoder's port registers,
 so both neighbours must launch and capture on a clock that arrives with the same
 latency. The targets at the port registers are given in the following table. They are
-the targets of the clock plan (doc/floorplan.rst section 6). The routed block misses
-them: its measured insertion is given in doc/floorplan.rst section 6 and in
-doc/checks.rst (check-port-skew), and until the tree meets the plan a neighbour must
-take the measured figure.
+the targets of the clock plan (doc/floorplan.rst section 6), derived from the trunk
+that carries ``core_clk`` from the west pin to the eight partitions, and they replace
+the earlier 450, 340 and 270 ps, which assumed a trunk about 40% faster than the kit's
+M6 wiring allows.
 
 ==========  ==============================  ==========================
 Corner      Insertion at port registers     Tolerance
 ==========  ==============================  ==========================
-SS          450 ps                          +/- 30 ps
-TT          340 ps                          +/- 25 ps
-FF          270 ps                          +/- 20 ps
+SS          610 ps                          +/- 30 ps
+TT          480 ps                          +/- 25 ps
+FF          400 ps                          +/- 20 ps
 ==========  ==============================  ==========================
 
 A neighbour whose own tree differs from these must change its budget by the

@@ -244,6 +244,73 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# South band
+# ----------------------------------------------------------------------------
+
+# The rows under the partitions hold the sample ports' buffers, fill and
+# taps, and nothing else.
+if {[info exists south_band_rows]} {
+    set partition_bottom ""
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set y [[$inst getBBox] yMin]
+            if {$partition_bottom eq "" || $y < $partition_bottom} {
+                set partition_bottom $y
+            }
+        }
+    }
+    set band_top ""
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$partition_bottom ne "" && [$box yMax] <= $partition_bottom} {
+            if {$band_top eq "" || [$box yMax] > $band_top} {
+                set band_top [$box yMax]
+            }
+        }
+    }
+    if {$band_top eq ""} {
+        fault "band: no rows under the partitions"
+    } else {
+        # Every buffer from a sample pin back to its partition pin
+        set sample_buffers {}
+        foreach bterm [$block getBTerms] {
+            if {![string match sample* [$bterm getName]]} continue
+            set net [$bterm getNet]
+            while {$net ne "NULL"} {
+                set driver ""
+                foreach iterm [$net getITerms] {
+                    if {[$iterm isOutputSignal]} {
+                        set driver [$iterm getInst]
+                    }
+                }
+                if {$driver eq "" || [[$driver getMaster] isBlock]} break
+                dict set sample_buffers [$driver getName] 1
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+        set intruders {}
+        set buffers_in_band 0
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+            if {[[$inst getBBox] yMin] >= $band_top} continue
+            if {[dict exists $sample_buffers [$inst getName]]} {
+                incr buffers_in_band
+            } else {
+                lappend intruders [$inst getName]
+            }
+        }
+        puts "check_floorplan: band holds $buffers_in_band of [dict size $sample_buffers] sample port buffers and [llength $intruders] other cells"
+        if {[llength $intruders]} {
+            fault "band: [llength $intruders] cells other than the sample port buffers, such as [lrange $intruders 0 2]"
+        }
+        if {$buffers_in_band != [dict size $sample_buffers]} {
+            fault "band: [expr {[dict size $sample_buffers] - $buffers_in_band}] sample port buffers outside it"
+        }
+    }
+}
+
+# ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 

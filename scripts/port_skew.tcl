@@ -10,9 +10,9 @@ source scripts/flat_load.tcl
 
 # Insertion target and tolerance at the port registers by corner, in ps
 set targets {
-    SS {450 30}
-    TT {340 25}
-    FF {270 20}
+    SS {610 30}
+    TT {480 25}
+    FF {400 20}
 }
 
 # ----------------------------------------------------------------------------

@@ -74,7 +74,6 @@ set slew_margin         0
 # Its scan enable tree met sign-off's slew limit with the case analysis
 # kept (R13).
 set free_scan_enable    0
-set routed_repair       0
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl: clock tree and repair at both corners
+# cts.tcl: clock tree stage and setup repair
 # ============================================================================
 
 source flow/common/setup.tcl
@@ -16,74 +16,13 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $kit_dont_use
 source $::env(FLOW_HOOKS)
 hook_place_settings
-
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------------------
-# Memories off the tree
-# ----------------------------------------------------------------------------
-
-# The tree builder puts the memories on a macro tree of their own, clocked
-# well before the registers. Their clock pins are taken off before the tree.
-# Afterwards each memory gets a buffer of its own beside the leaf buffer of
-# the nearest register, so that it sees the registers' insertion delay
-# without loading their leaf net.
-set memory_clocks {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x64"} continue
-    set pin [$inst findITerm clk]
-    set net [$pin getNet]
-    dict set memory_clocks [$inst getName] [$net getName]
-    $pin disconnect
-}
-
-# Registers that share the memories' clock net, by name
-set memory_neighbours {}
-foreach net_name [lsort -unique [dict values $memory_clocks]] {
-    foreach iterm [[$block findNet $net_name] getITerms] {
-        set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
-            lappend memory_neighbours [$inst getName]
-        }
-    }
-}
+hook_estimate_rules
 
 # ----------------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------------
 
-hook_clock_tree
-
-foreach memory_name [dict keys $memory_clocks] {
-    set memory [$block findInst $memory_name]
-    set pin_box [[$memory findITerm clk] getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-    set nearest ""
-    set best ""
-    foreach name $memory_neighbours {
-        set flop [$block findInst $name]
-        lassign [$flop getLocation] fx fy
-        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest $flop
-        }
-    }
-    set leaf [[$nearest findITerm CLK] getNet]
-    set parent ""
-    foreach iterm [$leaf getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set parent [[[$iterm getInst] findITerm A] getNet]
-        }
-    }
-    [$memory findITerm clk] connect $parent
-    insert_buffer -buffer_cell $clock_memory_buffer -load_pins [get_pins $memory_name/clk] \
-        -buffer_name memory_clock -net_name memory_clock \
-        -location [list [expr {$x / $dbu - 2.0}] [expr {$y / $dbu}]]
-    puts "cts: $memory_name clocked beside the leaf buffer on [$parent getName], near [$nearest getName]"
-}
+source flow/$level/clock.tcl
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree
@@ -99,15 +38,16 @@ report_clock_skew > $out_dir/cts_skew.txt
 report_clock_skew -hold >> $out_dir/cts_skew.txt
 
 # ----------------------------------------------------------------------------
-# Repair: setup at SS, hold at FF
+# Repair: setup at SS
 # ----------------------------------------------------------------------------
 
+# Hold waits for global routing. On placement's estimate of the clock wires
+# the top's north port inputs missed hold by up to 92 ps, about 40 ps more
+# than on the routed layout, so the buffers put in here were too many (R13).
 hook_repair_design
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-
-repair_timing -hold -hold_margin $hold_margin
 source flow/common/vt_limit.tcl
 detailed_placement
 check_placement

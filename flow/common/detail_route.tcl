@@ -17,11 +17,6 @@ hook_place_settings
 detailed_route -output_drc $out_dir/route_drc.rpt -bottom_routing_layer M2 \
     -top_routing_layer $level_top_layer -verbose 1
 
-# Repair on the extracted route
-if {$routed_repair} {
-    hook_routed_repair
-}
-
 write_db  $out_dir/5_2_route.odb
 write_def $out_dir/5_2_route.def
 

@@ -4,7 +4,7 @@
 
 source flow/common/setup.tcl
 
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/$level/func.sdc
 set_propagated_clock [all_clocks]

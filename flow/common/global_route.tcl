@@ -14,6 +14,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $kit_dont_use
 source $::env(FLOW_HOOKS)
 hook_place_settings
+hook_estimate_rules
 
 # ----------------------------------------------------------------------------
 # Route
@@ -35,6 +36,12 @@ hook_repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 source flow/common/vt_limit.tcl
+
+# The top's sample port buffers, hold buffers included, back into the band
+if {[file exists flow/$level/band.tcl]} {
+    source flow/$level/band.tcl
+    band_place
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt

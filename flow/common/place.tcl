@@ -45,6 +45,12 @@ foreach group [$block getGroups] {
 source flow/common/scan_stitch.tcl
 buffer_ports
 source flow/common/port_buffers.tcl
+
+# The top's sample port buffers go into the south band.
+if {[file exists flow/$level/band.tcl]} {
+    source flow/$level/band.tcl
+    band_place
+}
 detailed_placement
 estimate_parasitics -placement
 

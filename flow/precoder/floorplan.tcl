@@ -249,3 +249,10 @@ foreach {name pattern} $port_regions {
 # buffers.
 tapcell -distance $tap_distance -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
     -halo_width_x $memory_halo -halo_width_y [expr {$band_gap - 0.1}]
+
+# ----------------------------------------------------------------------------
+# South band
+# ----------------------------------------------------------------------------
+
+source flow/precoder/band.tcl
+band_fence

@@ -38,7 +38,9 @@ set signal_layers   M2-M7
 set level_top_layer M7
 # The bus strip's long wires run on M4 to M7, not on the platform's average.
 set estimate_layers {M4 M5 M6 M7}
-set clock_layers    M4-M7
+# Clock nets above the leaves, the trunk among them, take M6 and M7, whose
+# resistance is about 60% of M4's and M5's.
+set clock_layers    M6-M7
 set pin_layer_north M5
 set pin_layer_south M5
 set pin_layer_side  M4
@@ -125,6 +127,16 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 set clock_root_buffer   BUFx12f_ASAP7_75t_L
 set clock_memory_buffer BUFx4_ASAP7_75t_L
 set clock_max_skew      30
+# core_clk's trunk from the west pin to a tap over each partition's clock
+# pin: its buffer, the longest wire between two of its cells, and its first
+# row counted up from the strip's south edge
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set trunk_spacing       125
+set trunk_row           1
+# The strip's tree starts behind a delay line of trunk legs that holds its
+# registers back to the partitions' port registers, at the end of the
+# longer trunk.
+set strip_delay_legs    4
 # Routed setup came out 26 ps under the global route's estimate, so repair
 # aims that much higher and runs again on the extracted route.
 set setup_margin        25
@@ -137,7 +149,6 @@ set slew_margin         10
 # flow's timer, under case analysis, gave their nets no slew (R13), so
 # design repair sees the scan enable as a live net.
 set free_scan_enable    1
-set routed_repair       1
 
 # ----------------------------------------------------------------------------
 # Routing
