@@ -387,3 +387,177 @@ The resets' effects and minimum lengths are given in interface section 7.
 The modes are ``func`` and ``shift``. Scan is full, with one chain per clock domain and
 segment and no chain crossing clocks (interface section 2.2). Clock gates take
 ``scan_en`` on SE.
+
+6 Size of each level
+====================
+
+After routing, each partition holds 28,006 standard cells and the top 53,689 (R13). With
+eight partitions the chip holds 277,737 placed cells, against the estimate of about
+208,000 (24,000 a partition and 16,000 for the top). Memories, the placed partitions,
+taps and fill are not counted as cells here, as in the placed-cell figure of the flow.
+
+6.1 Planned size
+----------------
+
+The planned size of each level is corrected to its count at R13. The following table
+gives the corrected sizes beside the estimates that they replace.
+
+==================  ==========  =================  ============  ===============
+Level               Estimate    Synthesized (R13)  Placed (R13)  Placed against
+                                                                 estimate
+==================  ==========  =================  ============  ===============
+partition           24,000      25,440             28,006        +16.7%
+top                 16,000      30,829             53,689        +235.6%
+chip, 8 + top       208,000     234,349            277,737       +33.5%
+==================  ==========  =================  ============  ===============
+
+The partition is over its estimate, so LANES stays 2 (section 4.1).
+
+6.2 Partition
+-------------
+
+The partition is synthesized flat, so that the lanes and the update writer can share the
+channel words. Its registers, clock gates and memories keep the name of their unit,
+while its gates are only numbered, and each numbered gate is counted with the unit that
+it feeds (section 6.5). The following table gives the cells of the partition by unit.
+Registers include the clock gates.
+
+============================  ========  ==========  =================  ============
+Unit                          Logic     Registers   Synthesized (R13)  Routed (R13)
+============================  ========  ==========  =================  ============
+``update_writer``             11,184    2,188       13,372             13,419
+``mac_lane``, lane 0          4,234     408         4,642              4,629
+``mac_lane``, lane 1          3,945     408         4,353              4,340
+``sample_output``             1,508     144         1,652              1,654
+partition module itself       449       283         732                659
+``channel_store``             357       3           360                350
+``ring_node``                 190       61          251                256
+ZF memory wrapper             78        0           78                 73
+added by the layout                                                    2,626
+total                         21,945    3,495       25,440             28,006
+============================  ========  ==========  =================  ============
+
+The update writer is over half of the partition. It contains 14 of the 22 multipliers of
+16 by 16 bits in the partition (four energy squares, four Gram products and six ZF
+weight products), the energy bank of 640 registers and the channel buffer of eight
+64-bit words. Each MAC lane contains four 16 by 16 products, the exponent shift and two
+52-bit accumulators. The two lanes are the same RTL, but synthesis sizes each for its
+own paths and a gate that feeds both is counted with one of them, so their counts differ
+by 289 cells.
+
+The layout adds 2,626 cells, 10.3% of the synthesized count: 1,148 hold buffers, 948
+repair buffers, 341 port buffers, 153 clock buffers and 36 wire repeaters. The logic of
+the units falls by 60 cells. The partition is 6.0% over its estimate after synthesis and
+16.7% after routing.
+
+6.3 Top
+-------
+
+Synthesis keeps the units of the top whole, so the cells of each unit carry its name.
+The following table gives the cells of the top by unit.
+
+============================  ========  ==========  =================  ============
+Unit                          Logic     Registers   Synthesized (R13)  Routed (R13)
+============================  ========  ==========  =================  ============
+``reduce_invert``             13,437    2,947       16,384             15,910
+``symbol_scaler``             6,796     1,659       8,455              7,927
+``cu_port``                   1,738     1,117       2,855              2,855
+``channel_distributor``       1,465     635         2,100              2,096
+``bus_station``, six          357       332         689                689
+``ring_node``                 203       62          265                268
+``control_registers``         57        11          68                 68
+``reset_sync``, two           3         4           7                  9
+top module itself             5         1           6                  1
+added by the layout                                                    23,866
+total                         24,061    6,768       30,829             53,689
+============================  ========  ==========  =================  ============
+
+``reduce_invert`` alone is larger than the estimate for the whole top. Its registers
+include the energy bank (560, 35 bits for each of 16 users), the gathered Gram beats
+(512) and the nu bank (352), beside the operand and half-product registers of its
+two-cycle products (section 4.3). Each of its three 18 by 18 multipliers is built as two
+18 by 9 halves, and the Newton step of the reciprocal square root adds two more
+products. ``symbol_scaler`` keeps two gain tables of 16 users by 20 bits (640 registers,
+the active and the waiting set), forms the gains with multipliers of its own, and
+multiplies the I and Q parts of two users a cycle in carry-save form (256 registers of
+sum and carry). ``cu_port`` holds a whole eta set (256), the message being assembled
+(224) and the energy report (512) in registers, and ``channel_distributor`` a FIFO of
+six 69-bit beats (414).
+
+The layout adds 23,866 cells, 77.4% of the synthesized count. The nets of the top run
+along a strip of about 1,000 um, and repair keeps a tenth of each slew and load limit in
+hand on them. The following table gives the added cells after each step.
+
+==================  =========  ==========  ============  ======
+Cells (R13)         Placement  Clock tree  Global route  Routed
+==================  =========  ==========  ============  ======
+repair buffers      9,269      7,933       15,076        15,088
+hold buffers        0          2,284       5,020         5,020
+repair logic        586        586         1,704         1,704
+wire repeaters      1,155      938         1,030         1,030
+clock tree          0          525         525           525
+port buffers        499        499         499           499
+whole top           41,942     43,198      53,677        53,689
+==================  =========  ==========  ============  ======
+
+Of the routed repair buffers, 8,536 were added for slew and load and 6,552 for setup.
+The repair on global-route wires adds 10,479 cells, the largest step. Setup repair
+rebuilds cones of logic into 1,704 new cells, and the logic of the units falls by 1,006
+cells. The top is 92.7% over its estimate after synthesis and 235.6% after routing.
+
+6.4 Cell limit
+--------------
+
+The locked limits set ``cells`` to twice the estimate of each level: 48,000 for the
+partition and 32,000 for the top. The estimates are made before any RTL exists, and a
+count moves with the synthesis settings as well as with the design (the partition came
+out 17.5% smaller with the clock period doubled), so the ceiling bounds gross growth
+and is not a target. No
+function is added to use the margin, and none is cut to stay under it. Sign-off compares
+the synthesized cells of each level, buffers and tie cells aside, against 1.5 times the
+setting. The following table gives the figures.
+
+===========  ==========  ==========  ===============  ===============================
+Level        Estimate    ``cells``   Sign-off bound   Synthesized, buffers and ties
+                                                      aside (R13)
+===========  ==========  ==========  ===============  ===============================
+partition    24,000      48,000      72,000           25,434
+top          16,000      32,000      48,000           30,825
+===========  ==========  ==========  ===============  ===============================
+
+The count of the top stands at 96% of its setting.
+
+6.5 Counting
+------------
+
+The counts are made by scripts/cell_count.tcl, from a routed DEF or a synthesized
+netlist. Each cell falls in the first category of the following table whose rule it
+meets. The placed-cell figure counts every category but blocks, taps and fill, and the
+script stops when its total differs from the figure that the flow reported for the same
+layout.
+
+===============  ======================================================  =======
+Category         Rule                                                    Placed
+                                                                         count
+===============  ======================================================  =======
+blocks           master is a block (memories, partitions)                no
+taps             master of class CORE WELLTAP                            no
+fill             master of class CORE SPACER                             no
+port buffers     named inputN, outputN or port_buffer_*                  yes
+clock tree       named clkbuf_*, clkload*, clock_trunk_*, memory_clock*  yes
+hold buffers     named holdN                                             yes
+wire repeaters   named max_lengthN                                       yes
+repair buffers   named load_slewN, rebufferN, splitN or wireN            yes
+repair logic     named remapN (cones rebuilt by setup repair)            yes
+scan flops       master SDFH*, or DFF* before the floorplan              yes
+clock gates      master ICG*                                             yes
+logic            named with a module path, or only numbered (_123_)      yes
+other            none of the above, or a numbered gate that feeds no     yes
+                 named cell
+===============  ======================================================  =======
+
+The unit of a logic cell is the first part of its name. A numbered gate goes to the unit
+of the nearest named register, clock gate or memory that it feeds through other numbered
+gates and added buffers, and to the own logic of the level where it feeds only outputs
+or partitions. Where a gate feeds several units at the same depth, it goes to the first
+one found. No cell fell in other at R13.
