@@ -128,12 +128,12 @@ chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 .PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 .PHONY: check-scan-fault check-reset-x-fault check-outline-fault
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
-.PHONY: test-check-band
+.PHONY: test-check-band test-check-pin-order
 
 checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 
 test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew \
-    test-check-band
+    test-check-band test-check-pin-order
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -296,6 +296,15 @@ test-check-band:
 	    CHECK_FAULTS=tests/cases/band_faults.tcl $(CHECK) > $(CHECKS)/band_fault/check.log 2>&1
 	grep -q "FAIL band: 1 cells other than the sample port buffers, such as u_symbol_scaler" $(CHECKS)/band_fault/check.log
 	grep "check_floorplan: FAIL" $(CHECKS)/band_fault/check.log
+
+# Two north pins swapped must fail the order table.
+test-check-pin-order:
+	@mkdir -p $(CHECKS)/pin_order_fault
+	! CHECK_LEVEL=precoder CHECK_DEF=$(FLOW)/precoder/$(call newest_stage,precoder).def \
+	    CHECK_FAULTS=tests/cases/pin_order_faults.tcl $(CHECK) > $(CHECKS)/pin_order_fault/check.log 2>&1
+	grep -q "FAIL pin order: sym_data\[0\] at x" $(CHECKS)/pin_order_fault/check.log
+	grep -q "FAIL pin order: sym_data\[1\] at x" $(CHECKS)/pin_order_fault/check.log
+	grep "check_floorplan: FAIL" $(CHECKS)/pin_order_fault/check.log
 
 test-check-outline:
 	mkdir -p $(CHECKS)/outline_fault

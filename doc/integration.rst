@@ -43,6 +43,30 @@ clock and reset         ``core_clk``, ``ring_clk``,       west edge; resets asse
                         ``core_rst_n``, ``ring_rst_n``    released synchronously inside
 ======================  ================================  =================================================
 
+The north pins of the fronthaul engine and the central unit stand at the places in
+the following table, on M5 at the die's north edge (y = 169.83 um). The floorplan
+check fails when a placed pin leaves its place.
+
+.. Table written by scripts/north_pins.tcl from flow/precoder/setup.tcl.
+
+=======================  =====  ================  ================  =====
+Pins                     Count  First x (um)      Last x (um)       Layer
+=======================  =====  ================  ================  =====
+``sym_valid``            1      20.172            20.172            M5
+``sym_first``            1      20.748            20.748            M5
+``sym_data[0:63]``       64     21.324            57.612            M5
+``chan_valid``           1      58.188            58.188            M5
+``chan_first``           1      58.764            58.764            M5
+``chan_data[0:63]``      64     59.340            95.628            M5
+``chan_ready``           1      96.204            96.204            M5
+``cu_in_valid``          1      96.780            96.780            M5
+``cu_in_data[0:31]``     32     97.356            115.212           M5
+``cu_in_ready``          1      115.788           115.788           M5
+``cu_out_valid``         1      116.364           116.364           M5
+``cu_out_data[0:31]``    32     116.940           134.796           M5
+``cu_out_ready``         1      135.372           135.372           M5
+=======================  =====  ================  ================  =====
+
 3 Clock latency
 ===============
 

@@ -60,18 +60,31 @@ Port                        Dir    Width   Clock     Edge
 2.1 North pin order
 -------------------
 
-The north-edge pins follow the fronthaul engine's pin order. Counting from the west
-end, the pins stand in the following order, each bus from bit 0 upwards, at a pitch of
-0.576 um (12 tracks of the 0.048 um M5 grid).
+The north-edge pins follow the fronthaul engine's pin order, which
+flow/precoder/setup.tcl holds as one table that the floorplan script reads and the
+floorplan check holds the placed pins to. Counting from the west end, each bus from
+bit 0 upwards, the pins stand at a pitch of 0.576 um (12 tracks of the 0.048 um M5
+grid) on the north edge. Their places are given in the following table.
 
-===========  =================================================================
-Position     Pins
-===========  =================================================================
-1 to 66      ``sym_valid``, ``sym_first``, ``sym_data[0]`` to ``sym_data[63]``
-67 to 133    ``chan_valid``, ``chan_first``, ``chan_data[0]`` to ``chan_data[63]``, ``chan_ready``
-134 to 167   ``cu_in_valid``, ``cu_in_data[0]`` to ``cu_in_data[31]``, ``cu_in_ready``
-168 to 201   ``cu_out_valid``, ``cu_out_data[0]`` to ``cu_out_data[31]``, ``cu_out_ready``
-===========  =================================================================
+.. Table written by scripts/north_pins.tcl from flow/precoder/setup.tcl.
+
+=======================  =====  ================  ================  =====
+Pins                     Count  First x (um)      Last x (um)       Layer
+=======================  =====  ================  ================  =====
+``sym_valid``            1      20.172            20.172            M5
+``sym_first``            1      20.748            20.748            M5
+``sym_data[0:63]``       64     21.324            57.612            M5
+``chan_valid``           1      58.188            58.188            M5
+``chan_first``           1      58.764            58.764            M5
+``chan_data[0:63]``      64     59.340            95.628            M5
+``chan_ready``           1      96.204            96.204            M5
+``cu_in_valid``          1      96.780            96.780            M5
+``cu_in_data[0:31]``     32     97.356            115.212           M5
+``cu_in_ready``          1      115.788           115.788           M5
+``cu_out_valid``         1      116.364           116.364           M5
+``cu_out_data[0:31]``    32     116.940           134.796           M5
+``cu_out_ready``         1      135.372           135.372           M5
+=======================  =====  ================  ================  =====
 
 2.2 Scan chains
 ---------------

@@ -95,6 +95,44 @@ foreach bterm [$block getBTerms] {
 }
 
 # ----------------------------------------------------------------------------
+# North pin order
+# ----------------------------------------------------------------------------
+
+# Each north pin stands at its place in the fronthaul engine's order, west
+# to east, within half a pin pitch.
+if {[info exists north_pin_order]} {
+    set position 0
+    set misplaced 0
+    foreach item $north_pin_order {
+        set names [list $item]
+        if {[regexp {^(\w+)\[(\d+):(\d+)\]$} $item -> bus first last]} {
+            set names {}
+            for {set bit $first} {$bit <= $last} {incr bit} {
+                lappend names "$bus\[$bit\]"
+            }
+        }
+        foreach name $names {
+            set expected [expr {$north_pin_start + $position * $north_pin_pitch}]
+            incr position
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                fault "pin order: $name is in the order table but not in the design"
+                continue
+            }
+            set box [$bterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            if {abs($x - $expected) > $north_pin_pitch / 2} {
+                incr misplaced
+                if {$misplaced <= 5} {
+                    fault [format "pin order: %s at x = %.3f um, %.3f um in the order table" $name $x $expected]
+                }
+            }
+        }
+    }
+    puts "check_floorplan: north pins, $position in the order table, $misplaced away from their places"
+}
+
+# ----------------------------------------------------------------------------
 # Macros: orientation and keep-outs
 # ----------------------------------------------------------------------------
 
