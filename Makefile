@@ -16,7 +16,7 @@ TOP       = $(FLOW)/precoder
 
 CHECK = openroad -threads $(THREADS) -no_splash -exit scripts/check_floorplan.tcl
 
-.PHONY: all signoff signoff-partition signoff-top synth place-partition place-top views route-partition route-top
+.PHONY: all signoff signoff-partition signoff-top synth place-partition place-top views route-partition route-top handoff
 .PHONY: ci ci-flow ci-equivalence ci-early ci-floorplan test-floorplan-check test-flow-checks
 
 # ----------------------------------------------------------------------------
@@ -296,6 +296,33 @@ test-check-band:
 	    CHECK_FAULTS=tests/cases/band_faults.tcl $(CHECK) > $(CHECKS)/band_fault/check.log 2>&1
 	grep -q "FAIL band: 1 cells other than the sample port buffers, such as u_symbol_scaler" $(CHECKS)/band_fault/check.log
 	grep "check_floorplan: FAIL" $(CHECKS)/band_fault/check.log
+
+# ----------------------------------------------------------------------------
+# Bus plan on the routed top, with sign-off's extraction of both levels
+# ----------------------------------------------------------------------------
+
+SIGNOFF_TOP       = build/signoff/precoder
+SIGNOFF_PARTITION = build/signoff/antenna_partition
+BUS_PLAN = CHECK_MODE=func CHECK_PARTITION_LEF=$(PARTITION)/views/antenna_partition.lef \
+    CHECK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CHECK_PARTITION_NETLIST=$(SIGNOFF_PARTITION)/layout/final.v \
+    CHECK_TOP_PARASITICS=$(SIGNOFF_TOP)/parasitics/CORNER.spef \
+    CHECK_PARTITION_PARASITICS=$(SIGNOFF_PARTITION)/parasitics/CORNER.spef $(CHECK_TIMER) scripts/bus_plan.tcl
+
+.PHONY: bus-plan test-bus-plan
+
+bus-plan:
+	@mkdir -p $(CHECKS)/bus_plan
+	CHECK_OUT=$(CHECKS)/bus_plan CHECK_TOP_DEF=$(SIGNOFF_TOP)/layout/final.def $(BUS_PLAN) > $(CHECKS)/bus_plan/bus_plan.log 2>&1 \
+	    || { tail -5 $(CHECKS)/bus_plan/bus_plan.log; exit 1; }
+	cat $(CHECKS)/bus_plan/bus_plan.rst
+
+# A station under another name must stop it.
+test-bus-plan:
+	@mkdir -p $(CHECKS)/bus_plan_fault
+	sed -f tests/cases/bus_plan_renamed_station.sed $(SIGNOFF_TOP)/layout/final.def > $(CHECKS)/bus_plan_fault/precoder.def
+	! CHECK_OUT=$(CHECKS)/bus_plan_fault CHECK_TOP_DEF=$(CHECKS)/bus_plan_fault/precoder.def $(BUS_PLAN) \
+	    > $(CHECKS)/bus_plan_fault/bus_plan.log 2>&1
+	grep "bus_plan: FAIL scaled symbols, scaler to east station" $(CHECKS)/bus_plan_fault/bus_plan.log
 
 # Two north pins swapped must fail the order table.
 test-check-pin-order:
