@@ -379,36 +379,36 @@ the builder working below the taps left those branches up to 420 ps apart (R14).
 ---------------------
 
 The farthest partition's pin is 937 um of trunk from the west pin, and the trunk
-covers about 0.5 ps a micron at SS, so the partitions' clock pins see about 470 ps.
-The partition's own tree adds about 134 ps to its sample registers, which gives about
-605 ps at the port registers. The strip's tree alone reaches its registers after
-about 370 ps at SS, so its delay line holds them back by four legs of trunk (about
-240 ps). Because the line is made of trunk buffers and trunk wire, it scales with the
-trunk from corner to corner, while a chain of small buffers held back the strip by
-twice as much at SS as at FF and could not match both. TT and FF follow the trunk's
-ratios to SS (0.81 and 0.70) and the partition's (0.75 and 0.60). The targets at the
-port registers are given in the following table, with tolerances of 5% of the
-period at SS and less at the faster corners.
+covers about 0.5 ps a micron at SS. On the routed and extracted top (R14) the
+partitions' clock pins see 471 ps at SS, 382 ps at TT and 330 ps at FF, and the
+partition's own tree adds 147, 111 and 90 ps to its sample registers. The strip's
+tree alone reaches its registers after about 370 ps at SS, so its delay line holds
+them back by four legs of trunk (about 250 ps). Because the line is made of trunk
+buffers and trunk wire, it scales with the trunk from corner to corner, while a chain
+of eleven small buffers held the strip back by twice as much at SS as at FF and could
+not match both (R14). The targets at the port registers are the resulting mean
+insertion, rounded, and are given in the following table.
 
 ==========  ===================  ==================  =========================
 Corner      Insertion at port    Tolerance at port   Sample output margin (ps)
             registers (ps)       registers (ps)
 ==========  ===================  ==================  =========================
-SS          610                  +/- 30              457
-TT          480                  +/- 25
-FF          400                  +/- 20
+SS          620                  +/- 30              457
+TT          490                  +/- 25
+FF          415                  +/- 20
 ==========  ===================  ==================  =========================
 
-The earlier plan of 450, 340 and 270 ps assumed 300 ps of trunk to P7, about 0.32 ps
-a micron, which no trunk on M6 or M7 reached. The port budgets are unchanged,
-because they count from the mean arrival.
+A first derivation from the global-route estimates gave 610, 480 and 400 ps, and put
+the FF target 13 ps under the routed insertion. The earlier plan of 450, 340 and 270
+ps assumed 300 ps of trunk to P7, about 0.32 ps a micron, which no trunk on M6 or M7
+reached. The port budgets are unchanged, because they count from the mean arrival.
 
 Inside the partition the six memories are taken off the tree while it is built, and
 each then gets a buffer of its own beside the leaf buffer of its nearest register
 (flow/antenna_partition/clock.tcl). The tree builder works with a skew bound of 30 ps
 at the top and 20 ps in the partition, and clock wires estimated on M5.
 
-``ring_clk`` (10 ns) follows the same trunk with its own buffers and needs no
+``ring_clk`` (10 ns) gets a tree of the builder from the west pin and needs no
 balance beyond its 4 ns budgets.
 
 7 Scan and threshold voltages

@@ -10,9 +10,9 @@ source scripts/flat_load.tcl
 
 # Insertion target and tolerance at the port registers by corner, in ps
 set targets {
-    SS {610 30}
-    TT {480 25}
-    FF {400 20}
+    SS {620 30}
+    TT {490 25}
+    FF {415 20}
 }
 
 # ----------------------------------------------------------------------------
