@@ -544,7 +544,8 @@ blocks           master is a block (memories, partitions)                no
 taps             master of class CORE WELLTAP                            no
 fill             master of class CORE SPACER                             no
 port buffers     named inputN, outputN or port_buffer_*                  yes
-clock tree       named clkbuf_*, clkload*, clock_trunk_*, memory_clock*  yes
+clock tree       named clkbuf_*, clkload*, clock_trunk_*,                yes
+                 strip_clock_delay_* or memory_clock*
 hold buffers     named holdN                                             yes
 wire repeaters   named max_lengthN                                       yes
 repair buffers   named load_slewN, rebufferN, splitN or wireN            yes

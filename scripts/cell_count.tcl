@@ -40,7 +40,7 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 #   buffer_ports          inputN, outputN
 #   port_buffers.tcl      port_buffer_*
 #   tree builder          clkbuf_*, clkload*
-#   top clock trunk       clock_trunk_*
+#   top clock trunk       clock_trunk_*, strip_clock_delay_*
 #   cts.tcl               memory_clock*
 #   hold repair           holdN
 #   wire-length repair    max_lengthN
@@ -54,7 +54,7 @@ set rules {
     taps              0  {[$master getType] eq "CORE_WELLTAP"}
     fill              0  {[$master getType] eq "CORE_SPACER"}
     "port buffers"    1  {[regexp {^(input\d+|output\d+|port_buffer_)} $name]}
-    "clock tree"      1  {[regexp {^(clkbuf_|clkload|clock_trunk_|memory_clock)} $name]}
+    "clock tree"      1  {[regexp {^(clkbuf_|clkload|clock_trunk_|strip_clock_delay_|memory_clock)} $name]}
     "hold buffers"    1  {[regexp {^hold\d+$} $name]}
     "wire repeaters"  1  {[regexp {^max_length\d+$} $name]}
     "repair buffers"  1  {[regexp {^(load_slew|rebuffer|split|wire)\d+$} $name]}
