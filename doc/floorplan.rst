@@ -379,29 +379,33 @@ the builder working below the taps left those branches up to 420 ps apart (R14).
 ---------------------
 
 The farthest partition's pin is 937 um of trunk from the west pin, and the trunk
-covers about 0.5 ps a micron at SS. On the routed and extracted top (R14) the
-partitions' clock pins see 471 ps at SS, 382 ps at TT and 330 ps at FF, and the
-partition's own tree adds 147, 111 and 90 ps to its sample registers. The strip's
-tree alone reaches its registers after about 370 ps at SS, so its delay line holds
-them back by four legs of trunk (about 250 ps). Because the line is made of trunk
-buffers and trunk wire, it scales with the trunk from corner to corner, while a chain
-of eleven small buffers held the strip back by twice as much at SS as at FF and could
-not match both (R14). The targets at the port registers are the resulting mean
-insertion, rounded, and are given in the following table.
+covers about 0.5 ps a micron at SS. With sign-off's extraction of the closing run
+(R15) the partitions' clock pins see 503 ps at SS and 356 ps at FF, and the
+partition's own tree adds about 147 ps at SS and 90 ps at FF to its sample registers.
+The strip's tree alone reaches its registers after about 370 ps at SS, so its delay
+line holds them back by four legs of trunk (about 270 ps). Because the line is made of
+trunk buffers and trunk wire, it scales with the trunk from corner to corner, while a
+chain of eleven small buffers held the strip back by twice as much at SS as at FF and
+could not match both (R14). The targets at the port registers are the resulting mean
+insertion with sign-off's extraction, rounded, and are given in the following table.
 
 ==========  ===================  ==================  =========================
 Corner      Insertion at port    Tolerance at port   Sample output margin (ps)
             registers (ps)       registers (ps)
 ==========  ===================  ==================  =========================
-SS          620                  +/- 30              457
-TT          490                  +/- 25
-FF          415                  +/- 20
+SS          650                  +/- 30              457
+TT          515                  +/- 25
+FF          435                  +/- 20
 ==========  ===================  ==================  =========================
 
-A first derivation from the global-route estimates gave 610, 480 and 400 ps, and put
-the FF target 13 ps under the routed insertion. The earlier plan of 450, 340 and 270
-ps assumed 300 ps of trunk to P7, about 0.32 ps a micron, which no trunk on M6 or M7
-reached. The port budgets are unchanged, because they count from the mean arrival.
+The targets were derived three times. From the global-route estimates they came to
+610, 480 and 400 ps, and from the flow's own extraction of the routed top (R14) to
+620, 490 and 415 ps. Sign-off's extraction reads the long clock wires about 30 ps
+later than the flow's, so against it both sets missed; the table gives the third
+derivation, which check-port-skew holds the layout to. The earlier plan of 450, 340
+and 270 ps assumed 300 ps of trunk to P7, about 0.32 ps a micron, which no trunk on
+M6 or M7 reached. The port budgets are unchanged, because they count from the mean
+arrival.
 
 Inside the partition the six memories are taken off the tree while it is built, and
 each then gets a buffer of its own beside the leaf buffer of its nearest register

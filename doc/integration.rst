@@ -81,9 +81,9 @@ M6 wiring allows.
 ==========  ==============================  ==========================
 Corner      Insertion at port registers     Tolerance
 ==========  ==============================  ==========================
-SS          620 ps                          +/- 30 ps
-TT          490 ps                          +/- 25 ps
-FF          415 ps                          +/- 20 ps
+SS          650 ps                          +/- 30 ps
+TT          515 ps                          +/- 25 ps
+FF          435 ps                          +/- 20 ps
 ==========  ==============================  ==========================
 
 A neighbour whose own tree differs from these must change its budget by the

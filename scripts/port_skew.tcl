@@ -10,9 +10,9 @@ source scripts/flat_load.tcl
 
 # Insertion target and tolerance at the port registers by corner, in ps
 set targets {
-    SS {620 30}
-    TT {490 25}
-    FF {415 20}
+    SS {650 30}
+    TT {515 25}
+    FF {435 20}
 }
 
 # ----------------------------------------------------------------------------
