@@ -147,3 +147,46 @@ $(FLOW)/%/equivalence/pass: $(FLOW)/%/3_global.odb $(call digest,tools/eqcheck.s
 # ----------------------------------------------------------------------------
 
 include tools/checks.mk
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# From the routed databases and sign-off's extraction of each level: GDS,
+# LEF abstract, timing models at SS, TT and FF, netlists, SPEF at each
+# corner and the constraints of each mode. The partition's abstract and
+# models are its views for the top.
+HANDOFF = build/handoff
+
+handoff: route-partition views route-top
+	@for level in antenna_partition precoder; do \
+	    for corner in SS TT FF; do \
+	        test -f build/signoff/$$level/parasitics/$$corner.spef \
+	            || { echo "handoff: FAIL no sign-off extraction of $$level at $$corner; run make signoff"; exit 1; }; \
+	    done; \
+	done
+	rm -rf $(HANDOFF)
+	for level in antenna_partition precoder; do \
+	    mkdir -p $(HANDOFF)/$$level; \
+	    cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	    cp $(FLOW)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	    cp $(FLOW)/$$level/6_final_power.v $(HANDOFF)/$$level/$${level}_power.v; \
+	    for corner in SS TT FF; do \
+	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
+	    done; \
+	    for mode in func shift; do \
+	        for corner in SS TT FF; do \
+	            test $$mode = func -o $$corner = SS || continue; \
+	            test $$level = antenna_partition -a $$mode = func -a $$corner != SS && continue; \
+	            FLOW_LEVEL=$$level FLOW_OUT=$(FLOW)/$$level FLOW_CORNER=$$corner HANDOFF_MODE=$$mode \
+	                HANDOFF_DIR=$(HANDOFF)/$$level/work THREADS=$(THREADS) $(PNR) flow/common/handoff.tcl \
+	                > $(HANDOFF)/$$level/handoff_$${mode}_$$corner.log 2>&1 \
+	                || { tail -20 $(HANDOFF)/$$level/handoff_$${mode}_$$corner.log; exit 1; }; \
+	        done; \
+	    done; \
+	    mv $(HANDOFF)/$$level/work/*.sdc $(HANDOFF)/$$level/; \
+	done
+	mv $(HANDOFF)/precoder/work/*.lib $(HANDOFF)/precoder/work/precoder.lef $(HANDOFF)/precoder/
+	cp $(PARTITION)/views/antenna_partition.lef $(PARTITION)/views/antenna_partition_*.lib $(HANDOFF)/antenna_partition/
+	rm -rf $(HANDOFF)/*/work
+	ls -l $(HANDOFF)/*
