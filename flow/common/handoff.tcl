@@ -1,0 +1,27 @@
+# ============================================================================
+# handoff.tcl: abstract, timing model and constraints of a level
+# ============================================================================
+
+# One session for each corner and mode, because a timing model written with
+# several corners loaded takes the slow clock-to-output.
+source flow/common/setup.tcl
+
+read_db $out_dir/6_final.odb
+set ::clock_tree_built 1
+set mode    $::env(HANDOFF_MODE)
+set handoff $::env(HANDOFF_DIR)
+read_sdc constraints/$level/$mode.sdc
+set_propagated_clock [all_clocks]
+read_spef $out_dir/6_final.spef
+
+file mkdir $handoff
+set role [dict get {SS slow TT typical FF fast} $corner]
+if {$mode eq "func"} {
+    write_timing_model -library_name ${level}_$role $handoff/${level}_$role.lib
+    if {$corner eq "SS"} {
+        write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
+    }
+}
+if {$corner eq "SS"} {
+    write_sdc $handoff/${level}_$mode.sdc
+}
