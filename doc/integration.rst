@@ -113,21 +113,32 @@ Each memory is taken as 2.5 mW, an estimate.
 6 Views and status
 ==================
 
-The views that ``make`` builds are listed in the following table, with their status.
+``make handoff``, run after ``make signoff``, writes the hand-off views of both levels
+into build/handoff/<level>/. They are listed in the following table, with how each is
+made and what it was checked against. No view is committed.
 
-=====================  ===================================================  ====================
-View                   Source                                               Status
-=====================  ===================================================  ====================
-netlist                build/flow/<level>/6_final.v                         routed, scan stitched
-LEF, Liberty           build/flow/antenna_partition/views/                  routed partition,
-                                                                            one corner a session
-DEF                    build/flow/<level>/6_final.def                       routed
-GDS                    build/flow/<level>/6_final.gds                       merged, partitions
-                                                                            placed in the top's
-SPEF                   build/flow/<level>/6_final.spef; sign-off's own in   extracted
-                       build/signoff/<level>/parasitics/
-SDC                    constraints/<level>/func.sdc and shift.sdc           final form
-=====================  ===================================================  ====================
+==========================  ====================================  ===================================
+View                        Made by                               Checked against
+==========================  ====================================  ===================================
+<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R15); the
+                            the top holds the partition's         memories are empty boxes
+<level>.v, <level>_power.v  the routed database                   sign-off's equivalence and gate
+                                                                  simulation (R15)
+<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R15)
+                            for all corners
+<level>.lef                 abstract of the routed database       the top's placement and sign-off
+                                                                  read the partition's (R15); the
+                                                                  top's was not read by any tool
+<level>_slow/typical/       timing model, one session a corner,   the partition's models are the
+fast.lib                    on the flow's extraction              views that the top was built and
+                                                                  signed off with (R15); the top's
+                                                                  were not compared with flat timing
+<level>_func/shift.sdc      the constraints of each mode as one   not read back
+                            timer reads them after the tree
+==========================  ====================================  ===================================
 
-The memory model is typical-only, so every timing figure that involves a memory is an
-estimate.
+The top's timing models count the driving cell of the clock ports (BUFx4) into every
+arc, and both levels' models rest on the flow's extraction, which reads the long clock
+wires about 30 ps earlier than sign-off's. The memory model is typical-only, so every
+timing figure that involves a memory is an estimate, with the memory's arcs derated by
+10% early and late in the constraints.

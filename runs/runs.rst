@@ -51,6 +51,12 @@ R13    4db6cde   precoder             sign-off      stopped   -           -     
 R13    06ee5f3   precoder             global route  +9.0      0           -     0         -      6,976
 R13    06ee5f3   precoder             routed        +6.4      0           +5.6  0         0      6,977
 R13    06ee5f3   precoder             sign-off      +29.3     0           +6.2  -         0      6,977
+R14    6fcefdd+  precoder             routed        -1.6      -3.0        +1.3  0         0      7,360
+R14    c75878d   precoder             routed        +2.7      0           +7.5  0         0      6,387
+R15    531ecd8   antenna_partition    routed        +10.0     0           +9.4  0         0      4,024
+R15    531ecd8   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
+R15    531ecd8   precoder             routed        +2.7      0           +7.5  0         0      6,387
+R15    531ecd8   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -73,3 +79,7 @@ The record of each run is in its own file:
   slew margin; sign-off's slack, electrical and ir checks run alone.
 - R13: r13_rtl_freeze.rst, both levels at the outline of RTL freeze (partition at
   53%), whole sign-off of both.
+- R14: r14_clock_trunk.rst, the designed clock trunk and its forms, the fenced south
+  band, the cause of the top's hold padding and the ECO stage.
+- R15: r15_closing.rst, ``make signoff`` on a fresh clone with build/ empty, and the
+  own checks on its layouts.
