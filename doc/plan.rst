@@ -391,27 +391,32 @@ segment and no chain crossing clocks (interface section 2.2). Clock gates take
 6 Size of each level
 ====================
 
-After routing, each partition holds 28,006 standard cells and the top 53,689 (R13). With
-eight partitions the chip holds 277,737 placed cells, against the estimate of about
-208,000 (24,000 a partition and 16,000 for the top). Memories, the placed partitions,
-taps and fill are not counted as cells here, as in the placed-cell figure of the flow.
+After routing, each partition holds 28,262 standard cells and the top 46,596 (R15).
+With eight partitions the chip holds 272,692 placed cells, against the estimate of
+about 208,000 (24,000 a partition and 16,000 for the top). Memories, the placed
+partitions, taps and fill are not counted as cells here, as in the placed-cell figure
+of the flow.
 
 6.1 Planned size
 ----------------
 
-The planned size of each level is corrected to its count at R13. The following table
+The planned size of each level is corrected to its count at R15. The following table
 gives the corrected sizes beside the estimates that they replace.
 
 ==================  ==========  =================  ============  ===============
-Level               Estimate    Synthesized (R13)  Placed (R13)  Placed against
+Level               Estimate    Synthesized (R15)  Placed (R15)  Placed against
                                                                  estimate
 ==================  ==========  =================  ============  ===============
-partition           24,000      25,440             28,006        +16.7%
-top                 16,000      30,829             53,689        +235.6%
-chip, 8 + top       208,000     234,349            277,737       +33.5%
+partition           24,000      25,440             28,262        +17.8%
+top                 16,000      30,858             46,596        +191.2%
+chip, 8 + top       208,000     234,378            272,692       +31.1%
 ==================  ==========  =================  ============  ===============
 
-The partition is over its estimate, so LANES stays 2 (section 4.1).
+The partition is over its estimate, so LANES stays 2 (section 4.1). Sections 6.2 and
+6.3 break the counts of R13 down by unit; the routed counts of R15 are broken down in
+runs/r15_closing.rst. Between the two runs the top lost 7,093 cells, mostly hold and
+repair buffers, when hold repair moved to global-route wires and the clock trunk was
+designed.
 
 6.2 Partition
 -------------
