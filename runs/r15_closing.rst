@@ -42,8 +42,8 @@ renewed by a run with ``--record`` after a change that moves them::
     fail setup_slack_ns: 0.005755, recorded as 0.029318 (within 0.0181)
     fail wire_length_um: 8.2288e+05, recorded as 9.0196e+05 (within 1.8e+04)
 
-The figures were recorded from this layout afterwards and committed with this record.
-A whole run on that commit has not been made, so the top is not signed off.
+The figures were recorded from this layout afterwards (commit 4ca4d89), and the whole
+run on that commit is section 6.
 
 2 Figures against R13
 =====================
@@ -122,3 +122,18 @@ signoff/pending.
 
 The testbench of this run is that of R13: no test yet reaches the mutant survivors
 listed in runs/r06_mutants.rst.
+
+6 Whole run after the record (R16)
+==================================
+
+With the top's figures recorded from R15 (commit 4ca4d89), ``make signoff`` was run
+again on a fresh clone with build/ empty. The layouts came out equal to R15's, and
+both levels ended signed off::
+
+    SIGNOFF PASS antenna_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS precoder: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The own checks gave the same verdicts as in section 1, against the targets of
+commit 5a9ccb2 that this commit holds: every check passes but check-flat (setup -3.5
+ps, hold -25.8 ps). ``runs/*_signoff.txt`` hold R16's excerpts. CI on a fresh clone of the
+same commit, with an empty HOME, passed 9 of 9 steps.

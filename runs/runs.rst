@@ -57,6 +57,8 @@ R15    531ecd8   antenna_partition    routed        +10.0     0           +9.4  
 R15    531ecd8   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
 R15    531ecd8   precoder             routed        +2.7      0           +7.5  0         0      6,387
 R15    531ecd8   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
+R16    4ca4d89   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
+R16    4ca4d89   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -81,5 +83,5 @@ The record of each run is in its own file:
   53%), whole sign-off of both.
 - R14: r14_clock_trunk.rst, the designed clock trunk and its forms, the fenced south
   band, the cause of the top's hold padding and the ECO stage.
-- R15: r15_closing.rst, ``make signoff`` on a fresh clone with build/ empty, and the
-  own checks on its layouts.
+- R15 and R16: r15_closing.rst, ``make signoff`` on a fresh clone with build/ empty,
+  before and after the top's figures were recorded, and the own checks on its layouts.
