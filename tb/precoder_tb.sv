@@ -10,18 +10,21 @@ module precoder_tb;
     // Sizes and codes
     // =========================================================================
 
-    localparam int ANTENNAS     = 8;
-    localparam int USERS        = 16;
-    localparam int PAIRS        = 8;
-    localparam int GROUPS       = 137;
-    localparam int TONES        = 3276;
-    localparam int UPDATE_BEATS = 8768;
-    localparam int LATENCY      = 10;
-    localparam int COMPLETION   = 256;
-    localparam int SWAP_DELAY   = 30;
-    localparam int STALL_LIMIT  = 64000;
-    localparam int CASE_WORDS   = 1 << 18;
-    localparam int MAGIC        = 32'h5052_4331;
+    localparam int ANTENNAS      = 8;
+    localparam int USERS         = 16;
+    localparam int PAIRS         = 8;
+    localparam int GROUPS        = 137;
+    localparam int TONES         = 3276;
+    localparam int UPDATE_BEATS  = 8768;
+    localparam int LATENCY       = 10;
+    localparam int LATENCY_LIMIT = 15;
+    localparam int LOOP_LIMIT    = 23;
+    localparam int GROUP_BEATS   = ANTENNAS * PAIRS;
+    localparam int COMPLETION    = 256;
+    localparam int SWAP_DELAY    = 30;
+    localparam int STALL_LIMIT   = 64000;
+    localparam int CASE_WORDS    = 1 << 18;
+    localparam int MAGIC         = 32'h5052_4331;
 
     // Channel driver modes
     localparam int PROMPT = 0;
@@ -166,6 +169,7 @@ module precoder_tb;
     endfunction
 
     task automatic finish_run();
+        report_ports();
         $display("%s: %0d checks, %0d errors", test_name, checks, errors);
         if (errors == 0)
             $display("BENCH PASS");
@@ -354,6 +358,11 @@ module precoder_tb;
 
     int     worst_latency = 0;
     int     worst_spread = 0;
+    int     port_tones [ANTENNAS];
+    int     port_latency_min [ANTENNAS];
+    int     port_latency_max [ANTENNAS];
+    int     port_zf_offset [ANTENNAS];
+    int     port_loop [ANTENNAS];
     longint last_sample_edge = -1;
     int     worst_interval = 0;
     bit     measuring = 1'b0;
@@ -409,6 +418,11 @@ module precoder_tb;
                         p, tone_symbol[index], tone_number[index], latency, LATENCY));
         if (latency > worst_latency)
             worst_latency = latency;
+        if (port_tones[p] == 0 || latency < port_latency_min[p])
+            port_latency_min[p] = latency;
+        if (port_tones[p] == 0 || latency > port_latency_max[p])
+            port_latency_max[p] = latency;
+        port_tones[p]++;
         if (tone_first_seen[index] < 0)
             tone_first_seen[index] = cycle - 1;
         tone_last_seen[index] = cycle - 1;
@@ -436,6 +450,49 @@ module precoder_tb;
             last_sample_edge = cycle - 1;
         end
         next_tone[p]++;
+    endfunction
+
+    // One row a sample port, in the form of the hand-over table
+    function automatic string column(string text, int width);
+        while (text.len() < width)
+            text = {text, " "};
+        return text;
+    endfunction
+
+    function automatic string cycles_text(int low, int high);
+        if (low < 0)
+            return "-";
+        if (low == high)
+            return $sformatf("%0d", low);
+        return $sformatf("%0d to %0d", low, high);
+    endfunction
+
+    function automatic void report_ports();
+        if (port_tones[0] == 0 && port_loop[0] < 0)
+            return;
+        $display("%s: %s%s%s%s%s", test_name, column("port", 10), column("partition", 11), column("tones", 7),
+                 column("tone latency", 14), "group loop");
+        for (int p = 0; p < ANTENNAS; p++)
+            $display("%s: %s%s%s%s%s", test_name, column($sformatf("sample%0d", p), 10),
+                     column($sformatf("P%0d", p), 11), column($sformatf("%0d", port_tones[p]), 7),
+                     column(cycles_text(port_tones[p] > 0 ? port_latency_min[p] : -1, port_latency_max[p]), 14),
+                     cycles_text(port_loop[p], port_loop[p]));
+
+        // Limits, and one tone latency at all eight ports
+        for (int p = 0; p < ANTENNAS; p++) begin
+            check(port_tones[p] == port_tones[0],
+                  $sformatf("port %0d: %0d tones, port 0 %0d", p, port_tones[p], port_tones[0]));
+            if (port_tones[p] > 0) begin
+                check(port_latency_max[p] <= LATENCY_LIMIT,
+                      $sformatf("port %0d: tone latency up to %0d cycles, limit %0d", p, port_latency_max[p], LATENCY_LIMIT));
+                check(port_latency_min[p] == port_latency_min[0] && port_latency_max[p] == port_latency_max[0],
+                      $sformatf("port %0d: tone latency %0d to %0d cycles, port 0 %0d to %0d", p,
+                                port_latency_min[p], port_latency_max[p], port_latency_min[0], port_latency_max[0]));
+            end
+            if (port_loop[p] >= 0)
+                check(port_loop[p] <= LOOP_LIMIT,
+                      $sformatf("port %0d: group loop %0d cycles, limit %0d", p, port_loop[p], LOOP_LIMIT));
+        end
     endfunction
 
     // =========================================================================
@@ -1224,6 +1281,7 @@ module precoder_tb;
             end
         join
         check(loop_max > 0, "LOOP_MAX is 0 after an update with a pair");
+        check(loop_max <= LOOP_LIMIT, $sformatf("LOOP_MAX %0d cycles, limit %0d", loop_max, LOOP_LIMIT));
 
         ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h00);
         for (int node = 1; node <= ANTENNAS; node++)
@@ -1623,7 +1681,10 @@ module precoder_tb;
 
         sweep_resets(SWEEP_CORE);
         sweep_resets(SWEEP_BOTH);
+
+        // Partition registers at both ends of the row
         sweep_resets(SWEEP_CORE, 1);
+        sweep_resets(SWEEP_CORE, ANTENNAS);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1677,6 +1738,90 @@ module precoder_tb;
         end
         ring_expect(TOP, 1'b0, UPDATES, 0, CODE_DONE, case_words[2]);
         check_reports_done();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // ZF row arrival at each partition
+    // -------------------------------------------------------------------------
+
+    // A tone start whose only ZF read is that of beat 0. A sym_first on beat
+    // 3 ends it as a framing error, so it gives no sample.
+    task automatic send_zf_read();
+        for (int beat = 0; beat < 4; beat++) begin
+            sym_valid = 1'b1;
+            sym_first = (beat == 0 || beat == 3);
+            sym_data = '0;
+            @(negedge core_clk);
+        end
+        sym_valid = 1'b0;
+        sym_first = 1'b0;
+    endtask
+
+    // Each step sends the update's next group alone and starts a single ZF
+    // read offset cycles after its last beat. A partition sets STATUS bit 1
+    // only at the offset at which that read meets the group's ZF write, which
+    // every partition makes a fixed time after its column-b beat. LOOP_MAX
+    // counts one cycle of return wire, the fewest that any partition can
+    // take, so a partition that flags later than the earliest closes its
+    // loop as many cycles later.
+    task automatic measure_zf_arrival(int index);
+        int found;
+        int group;
+        int value;
+        int earliest;
+        int loop_max;
+
+        // STATUS and LOOP_MAX cleared
+        ring_expect(TOP, 1'b1, STATUS, 8'h1F, CODE_DONE, 8'h00);
+        ring_expect(TOP, 1'b1, LOOP_MAX, 0, CODE_DONE, 8'h00);
+
+        // One offset a group, until every partition has flagged
+        @(negedge core_clk);
+        found = 0;
+        group = 0;
+        for (int offset = 1; offset <= GROUP_BEATS && found < ANTENNAS; offset++) begin
+            send_update(index, GROUP_BEATS * group, GROUP_BEATS * (group + 1));
+            wait_until_cycle(chan_last_edge + offset - 1);
+            send_zf_read();
+            for (int node = 1; node <= ANTENNAS; node++) begin
+                if (port_zf_offset[node - 1] >= 0)
+                    continue;
+                ring_read_value(node, PART_STATUS, value);
+                if (value[1]) begin
+                    port_zf_offset[node - 1] = offset;
+                    found++;
+                end
+            end
+            group++;
+            @(negedge core_clk);
+        end
+        send_update(index, GROUP_BEATS * group, UPDATE_BEATS);
+        wait_completion();
+        ring_read_value(TOP, LOOP_MAX, loop_max);
+
+        // Offsets the same at all eight, loops from the earliest
+        earliest = GROUP_BEATS;
+        for (int p = 0; p < ANTENNAS; p++) begin
+            check(port_zf_offset[p] >= 0,
+                  $sformatf("partition %0d: no ZF write met a read within %0d cycles of a group's last beat", p, GROUP_BEATS));
+            check(port_zf_offset[p] == port_zf_offset[0],
+                  $sformatf("partition %0d: ZF write met the read at offset %0d, partition 0 at %0d", p,
+                            port_zf_offset[p], port_zf_offset[0]));
+            if (port_zf_offset[p] >= 0 && port_zf_offset[p] < earliest)
+                earliest = port_zf_offset[p];
+        end
+        check(loop_max > 0, "LOOP_MAX is 0 after an update with a pair");
+        for (int p = 0; p < ANTENNAS; p++)
+            if (port_zf_offset[p] >= 0)
+                port_loop[p] = loop_max + port_zf_offset[p] - earliest;
+        $display("%s: a ZF read started %0d cycles after a group's last beat met its ZF write (%0d groups), LOOP_MAX %0d",
+                 test_name, earliest, group, loop_max);
+
+        // Every tone start paused the update and ended in a framing error
+        ring_expect(TOP, 1'b0, STATUS, 0, CODE_DONE, 8'h03);
+        ring_expect(TOP, 1'b1, STATUS, 8'h03, CODE_DONE, 8'h00);
+        for (int node = 1; node <= ANTENNAS; node++)
+            ring_expect(node, 1'b1, PART_STATUS, 8'h03, CODE_DONE, 8'h00);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1759,6 +1904,10 @@ module precoder_tb;
             ring_expect(node, 1'b1, PART_STATUS, 8'h02, CODE_DONE, 8'h00);
             ring_expect(node, 1'b0, PART_STATUS, 0, CODE_DONE, 8'h00);
         end
+
+        // One group at a time, a single ZF read after each
+        @(negedge core_clk);
+        measure_zf_arrival(5);
         check_reports_done();
     endtask
 
@@ -1877,6 +2026,9 @@ module precoder_tb;
         for (int p = 0; p < ANTENNAS; p++) begin
             next_tone[p] = 0;
             held_sample[p] = 32'h0;
+            port_tones[p] = 0;
+            port_zf_offset[p] = -1;
+            port_loop[p] = -1;
         end
         for (int k = 0; k < USERS; k++) begin
             power_sent[k] = 0.0;

@@ -577,6 +577,15 @@ def write_wait():
         case.symbol(tones=25, checked=24, event=event)
     model.deliver(UPDATE_BEATS)
     model.finish()
+
+    # One group at a time, each followed by a tone start with one ZF read
+    # that ends in a framing error and gives no sample
+    channels = case.update(spread((5, 12), NORMAL_LEVELS))
+    model.begin_update(channels)
+    model.deliver(BEATS_PER_GROUP)
+    model.symbol_first()
+    model.deliver(UPDATE_BEATS)
+    model.finish()
     return case
 
 
