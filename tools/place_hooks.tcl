@@ -42,10 +42,11 @@ proc hook_clock_tree {} {
         -max_skew $::clock_max_skew -apply_ndr none
 }
 
-# Setup and hold repair on extracted wires, routed again after each round
-proc hook_routed_repair {drc_report} {
+# Setup and hold repair on extracted wires, routed again after each round;
+# setup aims the level's margin above zero
+proc hook_routed_repair {drc_report {setup_margin 0}} {
     with_free_scan_enable {
-        repair_routed_timing -setup_margin 0 -hold_margin $::hold_margin \
+        repair_routed_timing -setup_margin $setup_margin -hold_margin $::hold_margin \
             -extract_args [list -ext_model_file $::kit_rc_rules] \
             -design_args [list -case_ports -slew_margin $::slew_margin -cap_margin $::slew_margin] \
             -route_args [list -output_drc $drc_report]
