@@ -2,9 +2,10 @@
 # eco.tcl: top fixes on extracted wires, band kept clear
 # ============================================================================
 
-# Hold at FF with the level's margin, then slews, loads and setup at SS,
-# each round routed again where it changed cells
-hook_routed_repair $out_dir/eco_drc.rpt
+# Hold at FF with the level's margin, then slews, loads and setup at SS
+# with the ECO's setup margin, each round routed again where it changed
+# cells
+hook_routed_repair $out_dir/eco_drc.rpt $eco_setup_margin
 
 # ----------------------------------------------------------------------------
 # South band

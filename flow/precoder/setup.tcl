@@ -141,6 +141,11 @@ set strip_delay_legs    4
 # aims that much higher and runs again on the extracted route.
 set setup_margin        25
 set hold_margin         2
+# Timed flat with the partitions' netlists and parasitics, the top's worst
+# setup path inside reduce_invert read 9.3 ps below sign-off's run with the
+# partitions' views (R16: -3.5 against +5.8 ps), so the last repair on
+# extracted wires aims this much above zero.
+set eco_setup_margin    15
 # Sign-off's extraction read the far loads of a scan_en repeater at 338 ps
 # against the limit of 320, where the flow's own saw them within (R11), so
 # repair keeps a tenth of each slew and load limit in hand.
