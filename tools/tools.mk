@@ -155,7 +155,8 @@ include tools/checks.mk
 # From the routed databases and sign-off's extraction of each level: GDS,
 # LEF abstract, timing models at SS, TT and FF, netlists, SPEF at each
 # corner and the constraints of each mode. The partition's abstract and
-# models are its views for the top.
+# models are its views for the top; the top's are written from its views
+# mode, with sign-off's extraction.
 HANDOFF = build/handoff
 
 handoff: route-partition views route-top
@@ -174,10 +175,10 @@ handoff: route-partition views route-top
 	    for corner in SS TT FF; do \
 	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	    done; \
-	    for mode in func shift; do \
+	    for mode in views func shift; do \
 	        for corner in SS TT FF; do \
-	            test $$mode = func -o $$corner = SS || continue; \
-	            test $$level = antenna_partition -a $$mode = func -a $$corner != SS && continue; \
+	            test $$mode = views -o $$corner = SS || continue; \
+	            test $$level = antenna_partition -a $$mode = views && continue; \
 	            FLOW_LEVEL=$$level FLOW_OUT=$(FLOW)/$$level FLOW_CORNER=$$corner HANDOFF_MODE=$$mode \
 	                HANDOFF_DIR=$(HANDOFF)/$$level/work THREADS=$(THREADS) $(PNR) flow/common/handoff.tcl \
 	                > $(HANDOFF)/$$level/handoff_$${mode}_$$corner.log 2>&1 \
