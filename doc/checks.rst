@@ -90,11 +90,20 @@ and the partition's with ``-path`` for each of the eight instances, and applies 
 top's constraints of each mode. Parasitics are taken, in order of preference, from a
 whole sign-off run (build/signoff/<level>/parasitics/<corner>.spef), from the final
 stage's own extraction, or from an estimate of the placement. Clocks are propagated
-once both levels have a tree, and the port delays then count from the registers'
-mean clock arrival, as in the flow. A driven net without parasitics, other than a tie
-cell's or one without loads, fails the check. The report gives WNS, TNS and the number
-of violating endpoints for setup at SS and hold at SS and FF, and the three worst paths
-through a partition's pins for each.
+once both levels have a tree. A driven net without parasitics, other than a tie
+cell's or one without loads, fails the check.
+
+The port delays count from the top register nearest the mean clock arrival of the
+top's own registers at every corner, with clock gates and memories left out, which is
+the reference that the top's flow and sign-off take with the partitions as macros.
+The partitions' registers outnumber the top's, and with them in the mean the
+reference moved to an arrival that no port budget names (on R16's layouts, 442.0 ps
+at FF against 422.5 ps for the top's registers). The log names the reference register
+and the means at each corner. The report gives WNS, TNS and the number
+of violating endpoints for setup at SS and hold at SS and FF, and for each the worst
+path of each kind across a partition's boundary: bus station to partition, partition
+to ``reduce_invert`` (Gram gather), ``reduce_invert`` to partition (coefficient
+return) and partition to sample port. A kind without a path fails the check.
 
 2.4 Outline
 -----------
@@ -157,10 +166,10 @@ Target                    Bad input                                             
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of run R15 (``make signoff`` on a fresh clone of commit 531ecd8), with
-the parasitics of each level's sign-off run of the same layout. The checks ran from
-the scripts of commit 6423572, and check-port-skew again from 5a9ccb2, neither of
-which changes a stage's inputs.
+6_final stage, of run R17 (``make all`` from the tree of commit 2367aab with the
+flat check's reference of the next commit, build/ empty), with the parasitics of the
+top's sign-off timing run of that layout and of the partition's sign-off run R16,
+whose layout R17 repeats exactly.
 
 ===================  ======  ==================================================
 Target               Result  Figure
@@ -173,8 +182,8 @@ Target               Result  Figure
                              400 core and 40 ring cycles after a minimum reset,
                              on the RTL and on the netlists
 ``check-slvt``       pass    partition 18.9%, top 20.3%
-``check-flat``       fail    setup WNS -3.5 ps (func, SS), hold WNS +19.5 ps
-                             (SS) and -25.8 ps (FF, 27 endpoints)
+``check-flat``       pass    setup WNS +9.9 ps (func, SS), hold WNS +23.5 ps
+                             (SS) and +7.3 ps (FF), in both modes
 ``check-outline``    pass    utilization 52.1% routed, channels 4.43 um,
                              strip 998.68 by 169.83 um, aspect 5.88:1
 ``check-port-skew``  pass    insertion 648.6 ps mean at SS (639.6 to 657.4),
@@ -185,14 +194,13 @@ Target               Result  Figure
                              south band; the 201 north pins at their places
 ===================  ======  ==================================================
 
-The hold misses of check-flat are all on the north outputs ``cu_out_data``. Flat
-timing counts the port delays from the mean clock arrival over the registers of both
-levels, which the partitions' registers set, and these arrive about 50 ps later at FF
-than the strip's output registers, which are balanced to the partitions' sample
-registers instead. The setup miss is inside ``reduce_invert``. Sign-off's run of the
-top, which takes the partitions by their timing views, passes both; the misses are
-listed in signoff/pending. The worst boundary paths are given in
-runs/precoder_timing.txt.
+In R15 and R16 check-flat failed with hold -25.8 ps at FF on 27 ``cu_out_data``
+outputs and setup -3.5 ps at SS inside ``reduce_invert``. The hold misses came from
+the port reference, which the partitions' registers had moved (section 2.3). The
+setup path read 9.3 ps worse flat than in sign-off's run, because the flat check's
+timer gives one cell arc on it 10.7 ps more delay than sign-off's timer, and the top's
+ECO now aims 15 ps above zero. runs/r17_flat.rst gives the paths, and
+runs/precoder_timing.txt the worst boundary paths.
 
 Against the targets of commit 531ecd8 (620, 490 and 415 ps, taken from the flow's
 own extraction) check-port-skew failed: sign-off's extraction reads the clock wires

@@ -59,6 +59,8 @@ R15    531ecd8   precoder             routed        +2.7      0           +7.5  
 R15    531ecd8   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
 R16    4ca4d89   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
 R16    4ca4d89   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
+R17    2367aab+  precoder             routed        +17.3     0           +7.5  0         0      6,387
+R17    2367aab+  precoder             sign-off      +19.7     0           +7.3  -         0      6,387
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -85,3 +87,6 @@ The record of each run is in its own file:
   band, the cause of the top's hold padding and the ECO stage.
 - R15 and R16: r15_closing.rst, ``make signoff`` on a fresh clone with build/ empty,
   before and after the top's figures were recorded, and the own checks on its layouts.
+- R17: r17_flat.rst, flat timing across both levels closed: the flat check's port
+  reference and the top's ECO setup margin, with the top's whole sign-off run;
+  r17_tests.rst, the testbench runs for the listed mutant survivors.

@@ -20,16 +20,16 @@ precoder,bench_group_loop_cycles,18
 precoder,bench_tone_cycles,8
 precoder,bench_tone_latency_cycles,10
 precoder,bench_tone_latency_spread_cycles,0
-precoder,cell_area_um2,6386.87
+precoder,cell_area_um2,6386.83
 precoder,core_area_um2,168344
 precoder,die_area_um2,169605
 precoder,excepted_endpoints,176
 precoder,exceptions,8
-precoder,hold_slack_ns,0.007263
+precoder,hold_slack_ns,0.007264
 precoder,max_delays_ns,0.904
 precoder,period_ns,0.90422
 precoder,power_mw,359.787
-precoder,setup_slack_ns,0.005755
+precoder,setup_slack_ns,0.019664
 precoder,synth_cells,30829
 precoder,timed_endpoints,31256
-precoder,wire_length_um,822879
+precoder,wire_length_um,822886

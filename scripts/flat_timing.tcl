@@ -38,6 +38,17 @@ proc slack_of {path} {
     get_property $path slack
 }
 
+# Boundary paths: bus stations into the partitions, Gram gather into
+# reduce_invert, coefficient return into the partitions, and the sample
+# ports
+set partition_inputs  [get_pins -filter "direction == input"  u_partition_*/*]
+set partition_outputs [get_pins -filter "direction == output" u_partition_*/*]
+set boundary_kinds [list \
+    station_to_partition [list -from [get_cells u_station_*] -through $partition_inputs] \
+    partition_to_reduce  [list -through $partition_outputs -to [get_cells u_reduce_invert.*]] \
+    return_to_partition  [list -from [get_cells u_reduce_invert.*] -through $partition_inputs] \
+    partition_to_sample  [list -through $partition_outputs -to [get_ports sample*]]]
+
 set failed 0
 foreach {check delay corner} {setup max SS hold min SS hold min FF} {
     set worst ""
@@ -63,12 +74,22 @@ foreach {check delay corner} {setup max SS hold min SS hold min FF} {
     say [format "flat_timing: %-5s %-5s %-2s  WNS %9.1f ps  TNS %10.1f ps  %6d violating endpoints" \
         $mode $check $corner $worst $total $violators]
 
-    # Paths that cross a partition boundary
-    set crossing [find_timing_paths -path_delay $delay -scenes $corner \
-        -through [get_pins u_partition_*/*] -group_path_count 3 -endpoint_path_count 1]
-    foreach path [lrange [lsort -real -command {apply {{a b} {expr {[slack_of $a] < [slack_of $b] ? -1 : 1}}}} $crossing] 0 2] {
-        say [format "flat_timing: %-5s %-5s %-2s  boundary %9.1f ps  %s -> %s" $mode $check $corner \
-            [slack_of $path] [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    # Worst path of each kind across a partition boundary
+    foreach {kind selection} $boundary_kinds {
+        set worst_path ""
+        foreach path [find_timing_paths {*}$selection -path_delay $delay -scenes $corner -group_path_count 1] {
+            if {$worst_path eq "" || [slack_of $path] < [slack_of $worst_path]} {
+                set worst_path $path
+            }
+        }
+        if {$worst_path eq ""} {
+            say "flat_timing: $mode $check $corner: no $kind path"
+            incr failed
+            continue
+        }
+        say [format "flat_timing: %-5s %-5s %-2s  %-22s %9.1f ps  %s -> %s" $mode $check $corner $kind \
+            [slack_of $worst_path] [get_full_name [get_property $worst_path startpoint]] \
+            [get_full_name [get_property $worst_path endpoint]]]
     }
 }
 

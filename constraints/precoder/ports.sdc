@@ -14,12 +14,27 @@ set_timing_derate -late  -net_delay  1.05
 # Drivers and loads
 # ----------------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The timing models leave the clock ports undriven, because the model would
+# add that driver's delay to every arc.
+if {[info exists views_without_clock_drivers]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
+# Port delays count from the mean clock arrival of the top's registers. The
+# flat timing check, which links the partitions' registers in too, gives
+# the top's reference register by a procedure of its own
+# (scripts/flat_load.tcl).
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival core_clk]
-set ring [at_mean_arrival ring_clk]
+if {[info commands flat_port_reference] ne ""} {
+    set core [flat_port_reference core_clk]
+    set ring [flat_port_reference ring_clk]
+} else {
+    set core [at_mean_arrival core_clk]
+    set ring [at_mean_arrival ring_clk]
+}
 
 # ----------------------------------------------------------------------------
 # Fronthaul engine: symbols and channels

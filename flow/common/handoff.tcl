@@ -3,7 +3,9 @@
 # ============================================================================
 
 # One session for each corner and mode, because a timing model written with
-# several corners loaded takes the slow clock-to-output.
+# several corners loaded takes the slow clock-to-output. The timing models
+# and the abstract come from the views mode, whose clock ports are
+# undriven, and the constraints from the functional and shift modes.
 source flow/common/setup.tcl
 
 read_db $out_dir/6_final.odb
@@ -12,16 +14,16 @@ set mode    $::env(HANDOFF_MODE)
 set handoff $::env(HANDOFF_DIR)
 read_sdc constraints/$level/$mode.sdc
 set_propagated_clock [all_clocks]
-read_spef $out_dir/6_final.spef
+read_spef build/signoff/$level/parasitics/$corner.spef
 
 file mkdir $handoff
 set role [dict get {SS slow TT typical FF fast} $corner]
-if {$mode eq "func"} {
+if {$mode eq "views"} {
     write_timing_model -library_name ${level}_$role $handoff/${level}_$role.lib
     if {$corner eq "SS"} {
         write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
     }
 }
-if {$corner eq "SS"} {
+if {$mode ne "views"} {
     write_sdc $handoff/${level}_$mode.sdc
 }

@@ -141,9 +141,9 @@ set strip_delay_legs    4
 # aims that much higher and runs again on the extracted route.
 set setup_margin        25
 set hold_margin         2
-# Timed flat with the partitions' netlists and parasitics, the top's worst
-# setup path inside reduce_invert read 9.3 ps below sign-off's run with the
-# partitions' views (R16: -3.5 against +5.8 ps), so the last repair on
+# The flat timing check read the top's worst setup path inside
+# reduce_invert 9.3 ps below sign-off (R16: -3.5 against +5.8 ps), because
+# its timer gives one OA332 arc 10.7 ps more delay, so the last repair on
 # extracted wires aims this much above zero.
 set eco_setup_margin    15
 # Sign-off's extraction read the far loads of a scan_en repeater at 338 ps
