@@ -107,8 +107,10 @@ No.   Severity  Failing case                                Fix                 
 20    medium    In four-state simulation, unwritten         A live bit on the symbol bus forces the       four-state run of
                 memories times a zero gain give unknown     sample to 0 until the first set is live.
                 samples before the first update.                                                          ``update_pause``
-21    medium    The group loop cannot be seen at the        The top measures every group's loop and       bench ``workload``
-                ports, so the bench cannot measure it.      keeps the longest in LOOP_MAX.
+21    medium    The group loop cannot be seen at the        The top measures every group's loop and       bench ``workload``,
+                ports, so the bench cannot measure it.      keeps the longest in LOOP_MAX. A single ZF    ``write_wait``
+                                                            read after each group finds each
+                                                            partition's lag behind the earliest.
 22    low       conj(h) of a Q value of -1.0 is +1.0,       The conjugate is folded into the products,    bench ``write_wait``
                 which does not fit 16 bits.                 which are exact.
 23    medium    A ZF read on every beat keeps the ZF        The ZF word is read once a tone, at beat 0.   bench ``update_pause``

@@ -258,7 +258,7 @@ M6 columns: M7 at 5.4 um over the whole die overflowed global routing by 1,336
 so a thin M8 pair over the band joins them to M9. The routed top reads 0.61% on VDD
 and 0.64% on VSS (R11), worst at clock buffers in the strip, with the memory power
 estimate of 2.5 mW each. VDD bumps stand at x = 30 + 60i, y = 27 + 60j um, and VSS
-bumps half a pitch east, 51 of each. The floorplan writes the feed points on the M9
+bumps half a pitch east, 51 for VDD and 48 for VSS. The floorplan writes the feed points on the M9
 straps under each pad to build/flow/precoder/power_sources.toml in sign-off's
 ``[power]`` form.
 
@@ -288,7 +288,7 @@ Nets from the scaler and the distributor up to the split towards the two station
 count in both legs of their bus, and so do the core reset's nets from the
 synchronizer.
 
-The following table gives every leg of the routed top of run R15, as
+The following table gives every leg of the routed top of run R17, as
 scripts/bus_plan.tcl measures it.
 
 .. Table written by scripts/bus_plan.tcl, to be regenerated rather than edited.
@@ -298,46 +298,46 @@ Bus                 Leg                             Bits  M2      M3     M4     
                                                           (um)    (um)   (um)    (um)   (um)    (um)                        (um)         (um, um)                                                         (ps)      (ps)
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
 scaled symbols      scaler to west station          89    979     255    1,205   42     269     3.0    22         0         80           u_station_symbol_west (274.9, 153.5)   none, strip               524.8     49.5
-scaled symbols      scaler to east station          88    7,302   939    13,088  435    5,649   87     482        0         108          u_station_symbol_east (574.5, 148.6)   none, strip               140.1     164.2
-scaled symbols      west station to P0-P3           89    17,251  3,251  13,044  2,059  3,031   112    828        4         128          u_station_symbol_west (274.9, 153.5)   none, strip and channels  102.5     34.8
-scaled symbols      east station to P4-P7           89    12,366  1,775  15,197  1,578  5,736   295    573        33        127          u_station_symbol_east (574.5, 148.6)   none, strip and channels  92.5      14.3
+scaled symbols      scaler to east station          88    7,302   939    13,088  435    5,649   87     482        0         108          u_station_symbol_east (574.5, 148.6)   none, strip               139.9     164.3
+scaled symbols      west station to P0-P3           89    17,250  3,251  13,043  2,060  3,032   112    828        4         128          u_station_symbol_west (274.9, 153.5)   none, strip and channels  102.5     34.8
+scaled symbols      east station to P4-P7           89    12,366  1,775  15,197  1,578  5,736   295    573        33        127          u_station_symbol_east (574.5, 148.6)   none, strip and channels  92.6      14.2
 channels            distributor to west station     68    4,194   383    7,069   270    2,548   75     174        0         125          u_station_channel_west (272.3, 158.6)  none, strip               302.1     129.6
-channels            distributor to east station     68    6,018   662    17,471  765    7,682   236    394        0         125          u_station_channel_east (574.5, 155.7)  none, strip               97.7      205.4
-channels            west station to P0-P3           69    11,955  2,447  10,253  1,765  2,622   135    630        50        106          u_station_channel_west (272.3, 158.6)  none, strip and channels  103.6     22.0
-channels            east station to P4-P7           69    9,465   1,414  11,216  1,883  4,214   323    472        41        128          u_station_channel_east (574.5, 155.7)  none, strip and channels  94.3      33.0
-credits             P0-P3 to west station           4     284     26     205     56     9.1            9          0         65           u_station_credit_west (250.2, 153.0)   none, strip               313.3     52.3
-credits             P4-P7 to east station           4     335     27     263     15                    8          0         78           u_station_credit_east (594.4, 143.3)   none, strip               258.7     48.7
-credits             west station to distributor     4     190     22     421     13     307     4.2    16         0         99           u_station_credit_west (250.2, 153.0)   none, strip               159.9     172.8
-credits             east station to distributor     4     21      9.3    514     41     1,735   94     24         0         143          u_station_credit_east (594.4, 143.3)   none, strip               112.7     228.6
-core reset          synchronizer to stations        1     25      11     171     52     411     20     10         0         100          bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               254.0     77.6
+channels            distributor to east station     68    6,018   662    17,471  765    7,682   236    394        0         125          u_station_channel_east (574.5, 155.7)  none, strip               97.7      205.5
+channels            west station to P0-P3           69    11,955  2,447  10,254  1,765  2,621   135    630        50        106          u_station_channel_west (272.3, 158.6)  none, strip and channels  103.6     22.0
+channels            east station to P4-P7           69    9,465   1,414  11,216  1,883  4,214   323    472        41        128          u_station_channel_east (574.5, 155.7)  none, strip and channels  94.4      32.9
+credits             P0-P3 to west station           4     284     26     205     56     9.1            9          0         65           u_station_credit_west (250.2, 153.0)   none, strip               313.4     52.2
+credits             P4-P7 to east station           4     335     27     263     15                    8          0         78           u_station_credit_east (594.4, 143.3)   none, strip               258.5     48.8
+credits             west station to distributor     4     190     22     421     13     307     4.2    16         0         99           u_station_credit_west (250.2, 153.0)   none, strip               159.8     172.8
+credits             east station to distributor     4     21      9.3    514     41     1,735   94     24         0         143          u_station_credit_east (594.4, 143.3)   none, strip               112.9     228.5
+core reset          synchronizer to stations        1     25      11     171     52     411     20     10         0         100          bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               253.9     77.5
                                                                                                                                          u_station_channel_east (574.5, 155.7)
                                                                                                                                          u_station_channel_west (272.3, 158.6)
                                                                                                                                          u_station_credit_east (594.4, 143.3)
                                                                                                                                          u_station_credit_west (250.2, 153.0)
                                                                                                                                          u_station_symbol_east (574.5, 148.6)
                                                                                                                                          u_station_symbol_west (274.9, 153.5)
-core reset          bus reset register to stations  1     315     20     36      0.6    0.1            6          0         84           bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               271.5     41.7
+core reset          bus reset register to stations  1     315     20     36      0.6    0.1            6          0         84           bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               271.6     41.7
                                                                                                                                          u_station_symbol_east (574.5, 148.6)
                                                                                                                                          u_station_symbol_west (274.9, 153.5)
 core reset          west station to P0-P3           1     232     55     98      29     45      14     7          0         94           u_station_symbol_west (274.9, 153.5)   none, strip and channels  92.1      56.8
-core reset          east station to P4-P7           1     40      7.3    18      23     316     26     5          0         91           u_station_symbol_east (574.5, 148.6)   none, strip               152.8     44.7
-Gram gather         P0 to reduce_invert             65    2,367   406    18,224  1,416  13,324  730    413        0         138          none                                   none, strip and channels  124.4     172.8
-Gram gather         P1 to reduce_invert             65    7,780   928    10,787  723    7,482   663    371        0         113          none                                   none, strip and channels  83.2      130.3
-Gram gather         P2 to reduce_invert             65    6,178   493    8,859   970    2,946   381    326        5         104          none                                   none, strip               134.1     66.8
-Gram gather         P3 to reduce_invert             65    6,899   574    4,470   754    89      207    205        0         92           none                                   none, strip and channels  301.4     69.3
-Gram gather         P4 to reduce_invert             65    2,474   288    2,522   757    79      33     189        131       105          none                                   none, strip               406.8     30.0
-Gram gather         P5 to reduce_invert             65    734     217    1,286   553    182     51     343        342       68           none                                   none, strip               397.7     49.7
-Gram gather         P6 to reduce_invert             65    4,586   349    4,745   544    948     30     150        0         104          none                                   none, strip               310.4     36.1
-Gram gather         P7 to reduce_invert             65    5,926   280    9,521   504    2,885   219    264        0         103          none                                   none, strip               205.0     77.5
-coefficient return  reduce_invert to P0-P7          65    10,855  1,963  23,253  3,851  22,806  1,816  883        4         135          none                                   none, strip and channels  17.7      35.7
-samples             P0 to south pins                33    4.9     31     5.4     41                    33         0         1.8          none                                   none, south band          293.3     43.3
-samples             P1 to south pins                33    5.2     29     5.7     42                    33         0         2.1          none                                   none, south band          295.2     41.7
-samples             P2 to south pins                33    4.9     29     6.2     43     0.4            33         0         2.3          none                                   none, south band          293.1     43.3
-samples             P3 to south pins                33    6.2     29     6.8     42                    33         0         2.7          none                                   none, south band          293.1     43.3
-samples             P4 to south pins                33    4.0     25     4.9     46                    33         0         1.7          none                                   none, south band          335.5     59.8
-samples             P5 to south pins                33    4.6     30     5.9     42                    33         0         2.3          none                                   none, south band          324.4     55.0
-samples             P6 to south pins                33    7.6     28     4.5     45                    48         15        1.8          none                                   none, south band          315.4     42.7
-samples             P7 to south pins                33    8.0     32     5.6     42                    45         12        1.8          none                                   none, south band          315.0     43.5
+core reset          east station to P4-P7           1     40      7.3    18      23     316     26     5          0         91           u_station_symbol_east (574.5, 148.6)   none, strip               153.0     44.6
+Gram gather         P0 to reduce_invert             65    2,367   406    18,224  1,416  13,324  730    413        0         138          none                                   none, strip and channels  124.3     172.9
+Gram gather         P1 to reduce_invert             65    7,780   928    10,787  723    7,482   663    371        0         113          none                                   none, strip and channels  83.1      130.4
+Gram gather         P2 to reduce_invert             65    6,178   493    8,859   970    2,946   381    326        5         104          none                                   none, strip               134.0     66.8
+Gram gather         P3 to reduce_invert             65    6,899   574    4,470   754    89      207    205        0         92           none                                   none, strip and channels  301.3     69.4
+Gram gather         P4 to reduce_invert             65    2,474   288    2,522   757    79      33     189        131       105          none                                   none, strip               406.7     30.1
+Gram gather         P5 to reduce_invert             65    734     217    1,286   553    182     51     343        342       68           none                                   none, strip               397.6     49.8
+Gram gather         P6 to reduce_invert             65    4,586   349    4,745   544    948     30     150        0         104          none                                   none, strip               310.3     36.2
+Gram gather         P7 to reduce_invert             65    5,926   280    9,521   504    2,885   219    264        0         103          none                                   none, strip               204.8     77.6
+coefficient return  reduce_invert to P0-P7          65    10,853  1,963  23,247  3,850  22,814  1,815  883        4         135          none                                   none, strip and channels  17.8      35.6
+samples             P0 to south pins                33    4.9     31     5.4     41                    33         0         1.8          none                                   none, south band          251.1     40.6
+samples             P1 to south pins                33    5.2     29     5.7     42                    33         0         2.1          none                                   none, south band          253.1     39.0
+samples             P2 to south pins                33    4.9     29     6.2     43     0.4            33         0         2.3          none                                   none, south band          250.9     40.6
+samples             P3 to south pins                33    6.2     29     6.8     42                    33         0         2.7          none                                   none, south band          250.9     40.6
+samples             P4 to south pins                33    4.0     25     4.9     46                    33         0         1.7          none                                   none, south band          260.0     33.5
+samples             P5 to south pins                33    4.6     30     5.9     42                    33         0         2.3          none                                   none, south band          258.4     34.9
+samples             P6 to south pins                33    7.6     28     4.5     45                    48         15        1.8          none                                   none, south band          258.1     28.9
+samples             P7 to south pins                33    8.0     32     5.6     42                    45         12        1.8          none                                   none, south band          257.8     29.6
 ring                ring node to P0                 9     3.5     204    3.8     203    0.6     48     8          0         55           none                                   none, channels and strip  9645.2    80.4
 ring                P0 to P1                        9                    40                            0          0         4.5          none                                   none, channels            9595.9    83.3
 ring                P1 to P2                        9                    40                            0          0         4.5          none                                   none, channels            9600.9    85.9
@@ -346,9 +346,9 @@ ring                P3 to P4                        9                    40     
 ring                P4 to P5                        9                    40                            0          0         4.5          none                                   none, channels            9606.4    90.9
 ring                P5 to P6                        9                    40                            0          0         4.5          none                                   none, channels            9592.2    85.6
 ring                P6 to P7                        9                    40                            0          0         4.5          none                                   none, channels            9616.9    83.4
-ring                P7 to east pins                 9     12      99     34      680    8.1     46     9          0         51           none                                   none, channels and strip  5601.0    77.0
+ring                P7 to east pins                 9     12      99     34      680    8.1     46     9          0         51           none                                   none, channels and strip  5604.9    78.5
 ring                reset synchronizer to P0-P7     1     508     75     394     17     31             27         0         65           none                                   none, strip               7694.9    140.9
-scan chains 0-4     west pins to P0                 5     17      94     9.6     352    1.2            28         23        47           none                                   none, channels and strip  127.7     22.6
+scan chains 0-4     west pins to P0                 5     17      94     9.6     352    1.2            28         23        47           none                                   none, channels and strip  135.4     21.8
 scan chains 0-4     P0 to P1                        5                    22      0.3                   0          0         4.6          none                                   none, channels            535.1     79.3
 scan chains 0-4     P1 to P2                        5                    22      0.3                   0          0         4.6          none                                   none, channels            530.4     69.7
 scan chains 0-4     P2 to P3                        5                    22      0.3                   0          0         4.6          none                                   none, channels            537.0     50.1
@@ -356,7 +356,7 @@ scan chains 0-4     P3 to P4                        5                    22     
 scan chains 0-4     P4 to P5                        5                    22      0.3                   0          0         4.6          none                                   none, channels            538.9     76.7
 scan chains 0-4     P5 to P6                        5                    22      0.3                   0          0         4.6          none                                   none, channels            520.0     80.3
 scan chains 0-4     P6 to P7                        5                    22      0.3                   0          0         4.6          none                                   none, channels            538.3     77.5
-scan chains 0-4     P7 to east pins                 5     0.9     100    9.3     338    0.2            5          0         46           none                                   none, channels and strip  288.6     51.5
+scan chains 0-4     P7 to east pins                 5     0.9     100    9.3     338    0.2            5          0         46           none                                   none, channels and strip  231.3     37.7
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
 
 No leg needs a feedthrough pin. Every leg's wire stays outside the partitions'
@@ -365,14 +365,15 @@ enters a partition and leaves it without a register, so the partitions have no
 feedthrough pins either. The longest unrepeated net is 143 um (east credit station to
 the distributor), against the 120 um repeater spacing that placement is given.
 
-The worst setup slack is +17.7 ps, on the coefficient return, and the worst hold
-slack is +14.3 ps, from the east symbol station to P4 to P7. The Gram legs from P4
+The worst setup slack is +17.8 ps, on the coefficient return, and the worst hold
+slack is +14.2 ps, from the east symbol station to P4 to P7. The Gram legs from P4
 and P5 carry 131 and 342 hold buffers, which are most of their repeaters, and the
 sample legs of P6 and P7 carry 15 and 12, set into the south band with the port
 buffers. Only the functional mode is measured. The scan hops are timed in it too, at
-the core clock's period. Sign-off's run of the top times it against the partitions'
-timing views and takes the port delays from the mean clock arrival of that run, so
-its slacks differ from these.
+the core clock's period. The sample legs end at ports whose delays count from one
+reference register of the top, whose clock path is derated with no reconvergence
+credit, so their slacks lie 85 to 90 ps under those of sign-off's run of the top,
+which times the partitions by their views.
 
 5.2 Partition port budgets
 --------------------------
@@ -551,18 +552,18 @@ views.
 9 Results after routing
 =======================
 
-The routed results of the closing run R15 are given in the following table (SS,
+The routed results of the closing runs are given in the following table (SS,
 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty, extracted wires). Hold is the worst
 over SS and FF with 8 ps uncertainty. Utilization counts cells, taps and memories
 (partition) or partitions (top) over the core.
 
 =======================  ================  ================
-Figure                   Partition (R15)   Top (R15)
+Figure                   Partition (R15)   Top (R17)
 =======================  ================  ================
 cells                    28,262            46,596
 SLVT share               18.9%             20.3%
 utilization              52.1%             80.8%
-worst setup slack        +10.0 ps          +2.7 ps
+worst setup slack        +10.0 ps          +17.3 ps
 total negative slack     0                 0
 worst hold slack         +9.4 ps           +7.5 ps
 router violations        0                 0
@@ -570,9 +571,10 @@ router violations        0                 0
 
 The partition's sign-off timing, on its own extraction, gives a setup slack of
 +15.9 ps at SS, +84.5 ps at TT and +106.4 ps at FF, and a hold slack of +24.3, +15.5
-and +9.2 ps. The top's sign-off run gives a setup slack of +5.8 ps at SS and a hold
-slack of +7.3 ps at FF. The static drop is 0.34% in the partition against its share of
+and +9.2 ps. The top's sign-off run gives a setup slack of +19.7 ps at SS and a hold
+slack of +7.3 ps at FF (R17), where it gave +5.8 ps of setup before its ECO stage
+kept a 15 ps margin (R15). The partition's layout is the same in both runs. The static drop is 0.34% in the partition against its share of
 0.5%, and 1.52% at the top against its share of 2.5%, worst at a partition's middle,
 where sign-off takes the partition's power. Power and static drop rest on the
 memory's estimated 2.5 mW and are estimates, and so is every timing figure of a path
-through a memory (README section 1.1).
+through a memory (README section 1.2).

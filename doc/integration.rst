@@ -15,8 +15,8 @@ engine on its north edge and the eight antenna chains (IFFT and front end) on it
 south edge. Its ports, transfers and registers are specified in doc/interface.rst and
 its floorplan, power plan and clock plan in doc/floorplan.rst. This note collects
 what each neighbour must agree with. The figures below are the specification's
-targets or come from the routed block (run R13), as each row says; the block's
-sign-off status is given in the README.
+targets or come from the routed block, each with the run that gave it (runs/runs.rst);
+the block's sign-off status is given in the README.
 
 2 Neighbours
 ============
@@ -89,6 +89,43 @@ FF          435 ps                          +/- 20 ps
 A neighbour whose own tree differs from these must change its budget by the
 difference, because the precoder's budgets are met only against this latency.
 
+``core_clk`` and ``ring_clk`` enter on the west edge. ``core_clk`` drives a trunk of
+BUFx16f on M6 and M7 to a tap over each partition's clock pin, and the strip's own tree
+behind a delay line of four trunk legs (doc/floorplan.rst section 6). ``ring_clk``
+(10 ns) has a tree of its own from its pin.
+
+3.1 Latency at the sample ports
+-------------------------------
+
+A tone leaves all eight sample ports on the same cycle. The tone latency counts from
+the edge at which the north port register takes a tone's last beat to the edge at which
+the port's sample register takes its sample (doc/plan.rst section 4.2). The group loop
+counts from the edge at which a group's last Gram beat enters its partition's output
+register to the edge at which the group's column-b beat is registered in the partition
+(doc/plan.rst section 4.3). The testbench measures both at every port
+(run ``write_wait`` at commit 09941b5, on the RTL and on the netlists that sign-off
+simulates), and they are given in the following table against the specification's
+limits.
+
+======  =========  =====  ===================  ====================
+Port    Partition  Tones  Tone latency         Group loop
+                          (limit 15 cycles)    (limit 23 cycles)
+======  =========  =====  ===================  ====================
+sample0 P0         888    10                   18
+sample1 P1         888    10                   18
+sample2 P2         888    10                   18
+sample3 P3         888    10                   18
+sample4 P4         888    10                   18
+sample5 P5         888    10                   18
+sample6 P6         888    10                   18
+sample7 P7         888    10                   18
+======  =========  =====  ===================  ====================
+
+The group loop of a port is the top's LOOP_MAX register (the longest loop over all
+groups, taken on the earliest partition) plus the lag of that partition's ZF write
+behind the earliest. The lag is found by a single ZF read sent a growing number of
+cycles after each group, and is 0 at every port.
+
 4 Resets
 ========
 
@@ -99,7 +136,29 @@ master must wait for that edge. ``core_rst_n`` must stay low for at least 64
 ``core_clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 4
 ``ring_clk`` cycles and 8 ``core_clk`` cycles.
 
-5 Power
+5 Scan
+======
+
+Seven chains enter on the west edge (``scan_in``) and leave on the east edge
+(``scan_out``), with ``scan_en`` static on the west edge. They shift at 100 MHz with
+``scan_en`` high, chains 0 to 3 and 5 on ``core_clk`` and chains 4 and 6 on
+``ring_clk``. Every scan flop is an SDFHx1 with only an inverting output, so a chain
+inverts once for each flop. The lengths traced in the routed netlists (check-scan,
+run R17) are given in the following table.
+
+=====  ==========  ======  =================================================
+Chain  Clock       Flops   Route
+=====  ==========  ======  =================================================
+0-3    core_clk    6,856   through P0 to P7 in order, 857 in each partition
+4      ring_clk    376     through P0 to P7, 47 in each partition
+5      core_clk    6,709   the top's core registers
+6      ring_clk    47      the top's ring node
+=====  ==========  ======  =================================================
+
+Chains 0 to 3 go straight into P0, whose budget at its pins is 300 ps, so the test
+controller must deliver ``scan_in[0:3]`` within 290 ps of the agreed clock at SS.
+
+6 Power
 =======
 
 The block uses M1 to M7 for signals and M8 and M9 for power. The partitions use M1 to
@@ -107,11 +166,13 @@ M6. The static IR drop limit of 3% per rail is shared: 0.5% inside a partition a
 at the top. The top is fed at bumps on a 60 um grid for each rail, VDD at x = 30 +
 60i, y = 27 + 60j um and VSS half a pitch east, each feeding the M9 straps under its
 16 um pad; the flow writes the feed points for sign-off
-(build/flow/precoder/power_sources.toml). The package must provide those bumps.
-Each memory is taken as 2.5 mW, an estimate.
+(build/flow/precoder/power_sources.toml). The package must provide those bumps,
+51 for VDD and 48 for VSS. Sign-off's power of the workload is 358.9 mW at TT (run
+R15), about 513 mA at 0.7 V, or 10 mA on average for each VDD bump. Each memory is
+taken as 2.5 mW, so these figures are estimates.
 
-6 Views and status
-==================
+7 Views
+=======
 
 ``make handoff``, run after ``make signoff``, writes the hand-off views of both levels
 into build/handoff/<level>/. They are listed in the following table, with how each is
@@ -129,16 +190,44 @@ View                        Made by                               Checked agains
 <level>.lef                 abstract of the routed database       the top's placement and sign-off
                                                                   read the partition's (R15); the
                                                                   top's was not read by any tool
-<level>_slow/typical/       timing model, one session a corner,   the partition's models are the
-fast.lib                    on the flow's extraction              views that the top was built and
-                                                                  signed off with (R15); the top's
-                                                                  were not compared with flat timing
+<level>_slow/typical/       timing model, one session a corner    the partition's models are the
+fast.lib                    with the clock ports undriven; the    views that the top was built and
+                            partition's on the flow's             signed off with (R15); the top's
+                            extraction, the top's on sign-off's   were not compared with flat timing
 <level>_func/shift.sdc      the constraints of each mode as one   not read back
                             timer reads them after the tree
 ==========================  ====================================  ===================================
 
-The top's timing models count the driving cell of the clock ports (BUFx4) into every
-arc, and both levels' models rest on the flow's extraction, which reads the long clock
-wires about 30 ps earlier than sign-off's. The memory model is typical-only, so every
-timing figure that involves a memory is an estimate, with the memory's arcs derated by
-10% early and late in the constraints.
+The partition's models rest on the flow's extraction, because the top is built
+against them before sign-off runs, and that extraction reads the long clock wires
+about 30 ps earlier than sign-off's. The memory model is typical-only, so every timing
+figure that involves a memory is an estimate, with the memory's arcs derated by 10%
+early and late in the constraints.
+
+8 Known limits
+==============
+
+The limits of this release are listed in the following table.
+
+==========================  ==============================================================
+Area                        Limit
+==========================  ==============================================================
+memories                    fakeram_256x64 has a typical-only timing view, no power data
+                            and an empty layout, so timing through a memory, power and IR
+                            drop are estimates, and its GDS is an empty box
+scan                        chains are shifted in simulation only; no capture cycle and no
+                            pattern generation were run
+verification                3 of 30 mutants over all modules and 5 of 20 in control logic
+                            survive the testbench; one (``form_stop`` in
+                            ``symbol_scaler``) is reachable but not seen at the ports, and
+                            the others were argued unreachable, not proved
+views                       the top's abstract and SDC views were not read back by any tool,
+                            and its timing models were not compared with flat timing
+flat timing                 the project's own script, with port delays counted from the
+                            top's registers as in sign-off (doc/checks.rst section 2.3)
+partition budgets           the measured slack at each partition port budget is not given;
+                            a first probe in flat timing found the top's legs using more
+                            than the partition's budget on the station inputs, the sample
+                            outputs and the scan and ring legs at P0 and P7, while every
+                            flat path across those pins passes
+==========================  ==============================================================
