@@ -504,6 +504,12 @@ module precoder_tb;
     longint cu_stall_from = -1;
     longint cu_stall_to = -1;
 
+    // cu_in_ready at the last 16 edges, newest in bit 0
+    logic [15:0] cu_ready_trace = '0;
+
+    always @(posedge core_clk)
+        cu_ready_trace <= {cu_ready_trace[14:0], cu_in_ready === 1'b1};
+
     // =========================================================================
     // Expected energy reports
     // =========================================================================
@@ -1941,13 +1947,41 @@ module precoder_tb;
     // was live (A), the new eta set with the previous update (B) or with this
     // update (C), and never a set that mixes two updates. A symbol well after
     // completion then shows C.
+    //
+    // In a step marked SECOND_SET a second eta set follows at once, and the
+    // symbol may also show it with either update (D, E). A set still being
+    // formed from the first must be stopped when the energies are requested,
+    // so a set with eta from both never waits.
+    localparam int SECOND_SET = 256;
+
+    // Which of the live set and a new set the symbol at first_edge must show,
+    // from cu_in_ready on the edges around it: 0 the live set, 1 a new set,
+    // -1 either. A set that waits keeps cu_in_ready low, and a swap shows on
+    // that registered output two edges after the port register takes
+    // sym_first at the earliest.
+    function automatic int ready_says(logic [15:0] trace);
+        if (trace[8:3] == 6'b000000)
+            return 1;
+        if (trace[8:0] == 9'h1FF)
+            return 0;
+        return -1;
+    endfunction
+
     task automatic run_eta_window();
-        int     steps;
-        int     window;
-        int     block;
-        int     chosen;
-        int     offset;
-        string  outcome;
+        int          steps;
+        int          window;
+        int          block;
+        int          chosen;
+        int          offset;
+        int          event_word;
+        int          pairs;
+        int          first_eta;
+        int          second_eta;
+        int          expected;
+        longint      first_edge;
+        logic [15:0] trace;
+        string       outcome;
+        string       paired;
 
         start_with_update();
         wait_completion();
@@ -1956,28 +1990,67 @@ module precoder_tb;
 
         steps = (int'(case_words[6]) - 1) / 2;
         outcome = "";
+        paired = "";
+        pairs = 0;
         for (int step = 1; step <= steps; step++) begin
             window = 2 * step - 1;
+            event_word = symbol_word(window, 6);
+            if (event_word >= SECOND_SET) begin
+                pairs++;
+                first_eta = (pairs + 1) % 3;
+                second_eta = pairs % 3;
+            end
+            else begin
+                first_eta = step % 2;
+                second_eta = -1;
+            end
+
+            // First eta set completed at the step's offset
             fork
                 send_update(1 + (step - 1) % 2, 0, UPDATE_BEATS);
-                send_eta(step % 2, 0, 7);
+                send_eta(first_eta, 0, 7);
             join
-            wait_until_cycle(chan_last_edge + symbol_word(window, 6) - 1);
-            send_eta(step % 2, 8, 8);
+            wait_until_cycle(chan_last_edge + event_word % SECOND_SET - 1);
+            send_eta(first_eta, 8, 8);
             offset = int'(cycle - chan_last_edge);
-            wait_cycles(SWAP_DELAY - 1);
+
+            // Window symbol, with the second eta set sent meanwhile
             for (int i = 0; i < ANTENNAS * TONES; i++)
                 captured[i] = 32'hxxxx_xxxx;
-            short_symbol(window);
+            fork
+                if (second_eta >= 0)
+                    send_eta(second_eta);
+                begin
+                    wait_cycles(SWAP_DELAY - 1);
+                    first_edge = cycle + 1;
+                    fork
+                        short_symbol(window);
+                        begin
+                            wait_until_cycle(first_edge + 4);
+                            trace = cu_ready_trace;
+                        end
+                    join
+                end
+            join
             drain_tones();
 
+            // Whole set, and the one that cu_in_ready announced
             chosen = live_set(window);
             block = ANTENNAS * symbol_word(window, 3);
             check(chosen >= 0,
                   $sformatf("eta set %0d cycles after the last beat: symbol %0d is no whole set (port 0 tone 0 %08h, sets A B C %08h %08h %08h)",
                             offset, window, captured[0], case_words[sample_base(window)],
                             case_words[sample_base(window) + block], case_words[sample_base(window) + 2 * block]));
-            outcome = {outcome, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
+            expected = ready_says(trace);
+            if (chosen >= 0 && expected >= 0)
+                check((chosen > 0) == (expected == 1),
+                      $sformatf("eta set %0d cycles after the last beat: symbol %0d shows set %c, but cu_in_ready around its sym_first (%016b) says %s",
+                                offset, window, 8'(8'h41 + chosen), trace,
+                                expected ? "a new set was waiting" : "no set was waiting"));
+            if (second_eta >= 0)
+                paired = {paired, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
+            else
+                outcome = {outcome, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
 
             // The window symbol came after the last beat, so allow twice the bound
             wait_until_cycle(chan_last_edge + 2 * COMPLETION);
@@ -1985,6 +2058,7 @@ module precoder_tb;
             drain_tones();
         end
         $display("%s: live set by eta offset:%s", test_name, outcome);
+        $display("%s: live set by eta offset, two eta sets:%s", test_name, paired);
 
         // The window symbols start after the update's last ZF row is written,
         // so no write may have waited for their reads.
@@ -2050,7 +2124,7 @@ module precoder_tb;
         #1;
         if (watchdog_us == 0)
             watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 :
-                          (test_name == "eta_window") ? 800 :
+                          (test_name == "eta_window") ? 1600 :
                           (test_name == "update_series") ? 400 : 250;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));

@@ -594,11 +594,16 @@ def write_wait():
 # sym_first 30 cycles later, start forming before, during and after that.
 ETA_OFFSETS = range(8, 52)
 
+# A step with a second eta set has bit 8 of its event set. That set is sent
+# right after the first, so one of the two completes as the energies are
+# requested, and no window symbol may show a set with eta from both.
+SECOND_SET = 256
+
 
 def eta_window():
     case = Case("eta_window", 139)
     model = case.model
-    etas = [case.eta(DEFAULT_ETA), case.eta(SECOND_ETA)]
+    etas = [case.eta(DEFAULT_ETA), case.eta(SECOND_ETA), case.eta(LOW_ETA)]
     model.receive_eta(etas[0])
     full_update(case, spread((1, 7), NORMAL_LEVELS))
     model.symbol_first()
@@ -619,6 +624,31 @@ def eta_window():
         model.finish()
         model.receive_eta(eta)
         case.symbol_choice([live, early.pending, model.pending], event=offset)
+        model.symbol_first()
+        case.symbol(tones=25, checked=24)
+
+    # Two eta sets a step, each differing from the live set's eta
+    for step, offset in enumerate(ETA_OFFSETS, start=1):
+        first = etas[(step + 1) % 3]
+        second = etas[step % 3]
+        model.begin_update(channels[(len(ETA_OFFSETS) + step - 1) % 2])
+        model.deliver(UPDATE_BEATS)
+        live = model.active
+        sets = [live]
+        for received in ([first], [first, second]):
+            early = copy.deepcopy(model)
+            for eta in received:
+                early.receive_eta(eta)
+            sets.append(early.pending)
+            late = copy.deepcopy(model)
+            late.finish()
+            for eta in received:
+                late.receive_eta(eta)
+            sets.append(late.pending)
+        model.finish()
+        model.receive_eta(first)
+        model.receive_eta(second)
+        case.symbol_choice(sets, event=SECOND_SET + offset)
         model.symbol_first()
         case.symbol(tones=25, checked=24)
     return case
