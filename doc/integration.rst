@@ -217,10 +217,9 @@ memories                    fakeram_256x64 has a typical-only timing view, no po
                             drop are estimates, and its GDS is an empty box
 scan                        chains are shifted in simulation only; no capture cycle and no
                             pattern generation were run
-verification                3 of 30 mutants over all modules and 5 of 20 in control logic
-                            survive the testbench; one (``form_stop`` in
-                            ``symbol_scaler``) is reachable but not seen at the ports, and
-                            the others were argued unreachable, not proved
+verification                mutants that survive the testbench were argued unreachable or
+                            not seen at the ports from the RTL, not proved
+                            (runs/r17_tests.rst)
 views                       the top's abstract and SDC views were not read back by any tool,
                             and its timing models were not compared with flat timing
 flat timing                 the project's own script, with port delays counted from the
