@@ -126,6 +126,7 @@ chain_plusargs = $$(awk '{printf "+length%d=%d +inversions%d=%d ", $$1, $$2, $$1
 chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 
 .PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
+.PHONY: flat-budgets test-flat-budgets
 .PHONY: check-scan-fault check-reset-x-fault check-outline-fault
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
 .PHONY: test-check-band test-check-pin-order
@@ -133,7 +134,7 @@ chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 
 test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew \
-    test-check-band test-check-pin-order
+    test-check-band test-check-pin-order test-flat-budgets
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -262,6 +263,26 @@ test-check-flat: check-export
 	    $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_fault/func.log 2>&1
 	grep -q "flat_timing: func  setup SS  WNS *-" $(CHECKS)/flat_fault/func.log
 	grep "WNS" $(CHECKS)/flat_fault/func.log
+
+# Partition port budgets against flat timing, a report: only a budget that
+# cannot be read or measured fails it.
+flat-budgets: check-export
+	mkdir -p $(CHECKS)/flat
+	$(FLAT) CHECK_MODE=func $(CHECK_TIMER) scripts/flat_budgets.tcl > $(CHECKS)/flat/budgets.log 2>&1; \
+	status=$$?; \
+	grep -E "^flat_budgets: (FAIL|.* measured| +unconnected)" $(CHECKS)/flat/budgets.log; \
+	grep -q "^flat_budgets: \(FAIL\|.* budget lines measured\)" $(CHECKS)/flat/budgets.log \
+	    || { tail -5 $(CHECKS)/flat/budgets.log; echo "flat-budgets: FAIL: the timer did not finish"; exit 1; }; \
+	exit $$status
+
+# A budget line with an option that the report does not read must stop it.
+test-flat-budgets: check-export
+	mkdir -p $(CHECKS)/budgets_fault
+	sed -f tests/cases/budget_unread_option.sed constraints/antenna_partition/ports.sdc > $(CHECKS)/budgets_fault/ports.sdc
+	! cmp -s constraints/antenna_partition/ports.sdc $(CHECKS)/budgets_fault/ports.sdc
+	! $(FLAT) CHECK_OUT=$(CHECKS)/budgets_fault CHECK_MODE=func CHECK_PORT_BUDGETS=$(CHECKS)/budgets_fault/ports.sdc \
+	    $(CHECK_TIMER) scripts/flat_budgets.tcl > $(CHECKS)/budgets_fault/budgets.log 2>&1
+	grep -E "^flat_budgets: FAIL cannot read the budget line: .*-clock_fall.*inv_\*" $(CHECKS)/budgets_fault/budgets.log
 
 # ----------------------------------------------------------------------------
 # Outline: utilization, channels, strip aspect

@@ -9,10 +9,10 @@ Sandstone-PRC precoder: own checks
 1 Design
 ========
 
-The sign-off command judges each level alone. Six checks of the project's own cover
+The sign-off command judges each level alone. Seven checks of the project's own cover
 what it leaves out: a scan shift through every chain, a four-state reset run, the SLVT
-share, flat timing across both levels, the outline, and the clock insertion at the port
-registers. Each is a make target that prints one verdict line with its figure and
+share, flat timing across both levels, the outline, the clock insertion at the port
+registers and the south band with the north pin order. Each is a make target that prints one verdict line with its figure and
 exits non-zero on a miss. A check that cannot read its inputs, or whose tool stops
 before its last report, fails. ``make -k checks`` runs all seven, and the products go to
 build/checks/.
@@ -105,6 +105,31 @@ path of each kind across a partition's boundary: bus station to partition, parti
 to ``reduce_invert`` (Gram gather), ``reduce_invert`` to partition (coefficient
 return) and partition to sample port. A kind without a path fails the check.
 
+The target ``flat-budgets`` reports, in the same flat timing of the func mode, how
+each budget line of the partition's ports.sdc holds at the eight instances. The
+budget D counts from the clock arrival R of the instance's own reference register,
+the register nearest the mean of its registers at that corner, taken late at SS and
+early at FF. An input is measured at every leaf load of the partition's net behind the
+pin, by its latest arrival A at SS or its earliest at FF, because one top net can feed
+several partitions. An output is measured at the leaf driver of that net by its
+required time Q. The budget slack is given by the following table, with T the period
+and u the uncertainty of the partition's ports.sdc.
+
+==========  ======  ============================
+Budget      Corner  Budget slack
+==========  ======  ============================
+input max   SS      R + D - A
+input min   FF      A - (R + D)
+output max  SS      Q - (T + R - D - u(setup))
+output min  FF      (R - D + u(hold)) - Q
+==========  ======  ============================
+
+The worst budget slack of each line, its pin and the flat slack there are written to
+build/checks/flat/budgets.rst. A negative budget slack is reported and does not fail
+the target. It fails when a budget line cannot be read or a connected pin has no
+time. Port bits without a load inside the partition (``inv_data[61:53]``) are listed
+instead of measured.
+
 2.4 Outline
 -----------
 
@@ -158,6 +183,8 @@ Target                    Bad input                                             
                           cell set down on the band's lowest row
 ``test-check-pin-order``  tests/cases/pin_order_faults.tcl: ``sym_data[0]``     both pins away from their
                           and ``sym_data[1]`` swapped                           places
+``test-flat-budgets``     tests/cases/budget_unread_option.sed: the ``inv_*``   the budget line cannot be
+                          max budget given ``-clock_fall``                      read
 ``test-bus-plan``         tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
                           symbol station renamed                                no net
 ========================  ====================================================  ==============================
