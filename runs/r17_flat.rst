@@ -106,7 +106,7 @@ on its bad input (setup WNS -363.1 ps with 400 ps of uncertainty). signoff/pendi
 holds no item. The top's whole sign-off run on this layout then ended SIGNOFF PASS
 (29 checks, with power 358.9 mW and IR drop 1.52% as in R15), and
 runs/precoder_timing.txt holds the flat check's lines. The release run from a fresh clone
-is R18.
+is R19 (R18 was cut short, see runs.rst).
 
 The reference is one register, so the timer derates its clock path by 5% and credits
 reconvergence only on the tree that it shares with a launch. The flat slacks of the

@@ -90,3 +90,7 @@ The record of each run is in its own file:
 - R17: r17_flat.rst, flat timing across both levels closed: the flat check's port
   reference and the top's ECO setup margin, with the top's whole sign-off run;
   r17_tests.rst, the testbench runs for the listed mutant survivors.
+- R18: ``make signoff`` on a fresh clone of 53f3874 with build/ empty. The partition
+  ended SIGNOFF PASS (29 checks; setup +15.9 ps at SS, hold +9.2 ps at FF, 42.9 mW,
+  equal to R16). The machine was replaced while the top's sign-off ran, so the run
+  ended there: no top verdict, own checks or release runs, and no reports kept.
