@@ -288,8 +288,9 @@ Nets from the scaler and the distributor up to the split towards the two station
 count in both legs of their bus, and so do the core reset's nets from the
 synchronizer.
 
-The following table gives every leg of the routed top of run R17, as
-scripts/bus_plan.tcl measures it.
+The following table gives every leg of the routed top of run R19, the release
+layout, as scripts/bus_plan.tcl measures it (its figures equal those of run R17, whose
+layout R19 repeats exactly).
 
 .. Table written by scripts/bus_plan.tcl, to be regenerated rather than edited.
 
@@ -418,6 +419,62 @@ register next to its pin, so each share holds a port buffer, at most one gate an
 flop. At P0 the core chains come from the top's west pins, whose input delay is
 therefore 290 ps rather than the 400 ps of the top's own chain 5. Every port has the
 driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
+
+5.3 Measured budget slack
+-------------------------
+
+``make flat-budgets`` measures each budget line of constraints/antenna_partition/ports.sdc
+at all eight instances in the flat timing of both levels (functional mode, sign-off's
+extraction of each level, doc/checks.rst section 2.3 gives the formulas). The following
+table gives the worst instance of each line on the release layouts of run R19; a
+negative budget slack means that the top's leg, or the partition's side in the flat
+timing, takes more of the period than the budget assumed.
+
+.. Table written by scripts/flat_budgets.tcl (build/checks/flat/budgets.rst), to be regenerated rather than edited.
+
+===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
+Ports                                                Delay        Budget (ps)  Clock     Corner  Budget slack (ps)  Partition pin                       Leaf pin                        Flat slack (ps)  Measured  Unconnected
+===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
+``$station_inputs``                                  input -max   450          core_clk  SS      -116.5             ``u_partition_0/chan_data[31]``     ``u_partition_0/input1301/A``   107.6            1248      0
+``$station_inputs``                                  input -min   0            core_clk  FF      33.2               ``u_partition_4/sym_exponent[1]``   ``u_partition_4/input1480/A``   14.2             1248      0
+``chan_credit``                                      output -max  600          core_clk  SS      118.4              ``u_partition_6/chan_credit``       ``u_partition_6/output1504/Y``  258.5            8         0
+``chan_credit``                                      output -min  0            core_clk  FF      -1.5               ``u_partition_5/chan_credit``       ``u_partition_5/output1504/Y``  48.8             8         0
+``gram_*``                                           output -max  700          core_clk  SS      18.6               ``u_partition_1/gram_data[56]``     ``u_partition_1/output1556/Y``  83.1             520       0
+``gram_*``                                           output -min  0            core_clk  FF      -15.5              ``u_partition_6/gram_data[19]``     ``u_partition_6/output1515/Y``  36.2             520       0
+``inv_*``                                            input -max   650          core_clk  SS      28.2               ``u_partition_0/inv_data[36]``      ``u_partition_0/input1373/A``   17.8             448       72
+``inv_*``                                            input -min   0            core_clk  FF      41.1               ``u_partition_3/inv_data[36]``      ``u_partition_3/input1373/A``   35.6             448       72
+``sample_*``                                         output -max  400          core_clk  SS      -67.0              ``u_partition_7/sample_data[3]``    ``u_partition_7/output1604/Y``  261.4            264       0
+``sample_*``                                         output -min  0            core_clk  FF      -26.4              ``u_partition_6/sample_valid``      ``u_partition_6/output1611/Y``  30.5             264       0
+``$ring_inputs``                                     input -max   4000         ring_clk  SS      -109.4             ``u_partition_0/scan_in[4]``        ``u_partition_0/input1414/A``   5706.1           88        0
+``$ring_inputs``                                     input -min   0            ring_clk  FF      45.3               ``u_partition_0/scan_in[4]``        ``u_partition_0/input1414/A``   21.8             88        0
+``$ring_outputs``                                    output -max  4000         ring_clk  SS      -109.4             ``u_partition_7/ring_out_data[4]``  ``u_partition_7/output1574/Y``  5661.9           80        0
+``$ring_outputs``                                    output -min  0            ring_clk  FF      -17.8              ``u_partition_2/scan_out[4]``       ``u_partition_2/output1616/Y``  50.1             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      input -max   300          core_clk  SS      -213.9             ``u_partition_0/scan_in[3]``        ``u_partition_0/input1413/A``   162.0            32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      input -min   0            core_clk  FF      52.4               ``u_partition_0/scan_in[1]``        ``u_partition_0/input1411/A``   43.7             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  output -max  600          core_clk  SS      126.6              ``u_partition_7/scan_out[3]``       ``u_partition_7/output1615/Y``  231.3            32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  output -min  0            core_clk  FF      -11.2              ``u_partition_7/scan_out[1]``       ``u_partition_7/output1613/Y``  37.7             32        0
+===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
+
+Ten of the eighteen lines overrun their budget, and every path through them still has
+a positive flat slack (last but two columns), so the chip's timing holds; what does not
+hold is the budget as a contract for those lines. The overruns have these causes, read
+from the paths:
+
+- Station inputs (-116.5 ps at P0) and ``scan_in[3:0]`` (-213.9 ps at P0): the legs are
+  longer than the estimates of the derivation table. The core chains' inputs at P0 run
+  about 230 um from the top's west pins, where the derivation allowed a few
+  picoseconds of wire.
+- ``sample_*`` output max (-67.0 ps at P7): the flat timing measures the partition's
+  side from one reference register, whose clock path it derates by 5% without credit
+  for the trunk that it shares with the launch; the partition's own sign-off, against
+  the mean arrival, meets this budget.
+- Output min lines (-1.5 to -26.4 ps) and the ring lines (-109.4 ps of 10 ns, where the
+  top's own port budget of 4,000 ps leaves nothing for the channel hop): the budgets of
+  0 and 4,000 ps were set without the hop and clock offsets that the flat timing sees.
+
+The budgets are not renegotiated in release 1.0, because each change moves the
+partition's layout and its sign-off; the flat check, not the budget lines, is what
+judges the boundary. doc/integration.rst section 8 lists this as a known limit.
 
 6 Clock plan
 ============

@@ -107,19 +107,19 @@ register to the edge at which the group's column-b beat is registered in the par
 simulates), and they are given in the following table against the specification's
 limits.
 
-======  =========  =====  ===================  ====================
-Port    Partition  Tones  Tone latency         Group loop
-                          (limit 15 cycles)    (limit 23 cycles)
-======  =========  =====  ===================  ====================
-sample0 P0         888    10                   18
-sample1 P1         888    10                   18
-sample2 P2         888    10                   18
-sample3 P3         888    10                   18
-sample4 P4         888    10                   18
-sample5 P5         888    10                   18
-sample6 P6         888    10                   18
-sample7 P7         888    10                   18
-======  =========  =====  ===================  ====================
+=======  =========  =====  ===================  ====================
+Port     Partition  Tones  Tone latency         Group loop
+                           (limit 15 cycles)    (limit 23 cycles)
+=======  =========  =====  ===================  ====================
+sample0  P0         888    10                   18
+sample1  P1         888    10                   18
+sample2  P2         888    10                   18
+sample3  P3         888    10                   18
+sample4  P4         888    10                   18
+sample5  P5         888    10                   18
+sample6  P6         888    10                   18
+sample7  P7         888    10                   18
+=======  =========  =====  ===================  ====================
 
 The group loop of a port is the top's LOOP_MAX register (the longest loop over all
 groups, taken on the earliest partition) plus the lag of that partition's ZF write
@@ -144,7 +144,7 @@ Seven chains enter on the west edge (``scan_in``) and leave on the east edge
 ``scan_en`` high, chains 0 to 3 and 5 on ``core_clk`` and chains 4 and 6 on
 ``ring_clk``. Every scan flop is an SDFHx1 with only an inverting output, so a chain
 inverts once for each flop. The lengths traced in the routed netlists (check-scan,
-run R17) are given in the following table.
+run R19) are given in the following table.
 
 =====  ==========  ======  =================================================
 Chain  Clock       Flops   Route
@@ -167,8 +167,8 @@ at the top. The top is fed at bumps on a 60 um grid for each rail, VDD at x = 30
 60i, y = 27 + 60j um and VSS half a pitch east, each feeding the M9 straps under its
 16 um pad; the flow writes the feed points for sign-off
 (build/flow/precoder/power_sources.toml). The package must provide those bumps,
-51 for VDD and 48 for VSS. Sign-off's power of the workload is 358.9 mW at TT (run
-R15), about 513 mA at 0.7 V, or 10 mA on average for each VDD bump. Each memory is
+51 for VDD and 48 for VSS. Sign-off's power of the workload is 358.9 mW at TT (runs
+R15 and R19), about 513 mA at 0.7 V, or 10 mA on average for each VDD bump. Each memory is
 taken as 2.5 mW, so these figures are estimates.
 
 7 Views
@@ -181,18 +181,18 @@ made and what it was checked against. No view is committed.
 ==========================  ====================================  ===================================
 View                        Made by                               Checked against
 ==========================  ====================================  ===================================
-<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R15); the
+<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R19); the
                             the top holds the partition's         memories are empty boxes
 <level>.v, <level>_power.v  the routed database                   sign-off's equivalence and gate
-                                                                  simulation (R15)
-<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R15)
+                                                                  simulation (R19)
+<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R19)
                             for all corners
 <level>.lef                 abstract of the routed database       the top's placement and sign-off
-                                                                  read the partition's (R15); the
+                                                                  read the partition's (R19); the
                                                                   top's was not read by any tool
 <level>_slow/typical/       timing model, one session a corner    the partition's models are the
 fast.lib                    with the clock ports undriven; the    views that the top was built and
-                            partition's on the flow's             signed off with (R15); the top's
+                            partition's on the flow's             signed off with (R19); the top's
                             extraction, the top's on sign-off's   were not compared with flat timing
 <level>_func/shift.sdc      the constraints of each mode as one   not read back
                             timer reads them after the tree
@@ -224,9 +224,11 @@ views                       the top's abstract and SDC views were not read back 
                             and its timing models were not compared with flat timing
 flat timing                 the project's own script, with port delays counted from the
                             top's registers as in sign-off (doc/checks.rst section 2.3)
-partition budgets           the measured slack at each partition port budget is not given;
-                            a first probe in flat timing found the top's legs using more
-                            than the partition's budget on the station inputs, the sample
-                            outputs and the scan and ring legs at P0 and P7, while every
-                            flat path across those pins passes
+partition budgets           ten of the eighteen budget lines of the partition's ports.sdc
+                            are overrun in the flat timing of the release layouts (R19,
+                            doc/floorplan.rst section 5.3): the station inputs by 116.5 ps
+                            and scan_in[3:0] by 213.9 ps at P0, the sample outputs by
+                            67.0 ps, the ring lines by 109.4 ps of 10 ns and the output
+                            minimums by 1.5 to 26.4 ps; every flat path across those pins
+                            passes, so the budgets are no contract for those lines
 ==========================  ==============================================================
