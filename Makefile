@@ -345,6 +345,39 @@ test-bus-plan:
 	    > $(CHECKS)/bus_plan_fault/bus_plan.log 2>&1
 	grep "bus_plan: FAIL scaled symbols, scaler to east station" $(CHECKS)/bus_plan_fault/bus_plan.log
 
+# ----------------------------------------------------------------------------
+# Hand-off views timed back from their own files
+# ----------------------------------------------------------------------------
+
+# Each level's netlist, functional SDC and SPEF from build/handoff, with the
+# partition's LEF and models at the top, one corner a session; setup at SS and
+# hold at SS and FF must equal sign-off's figures.
+READBACK = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl
+
+.PHONY: handoff-readback test-handoff-readback
+
+handoff-readback:
+	@mkdir -p $(CHECKS)/readback
+	for level in antenna_partition precoder; do \
+	    for corner in SS FF; do \
+	        READBACK_LEVEL=$$level READBACK_CORNER=$$corner READBACK_DIR=$(HANDOFF) $(READBACK) \
+	            > $(CHECKS)/readback/$${level}_$$corner.log 2>&1 || true; \
+	    done; \
+	done
+	python3 scripts/handoff_compare.py build/signoff $(CHECKS)/readback/*_SS.log $(CHECKS)/readback/*_FF.log
+
+# The top's SDC with 10 ps more setup uncertainty must fail the comparison.
+test-handoff-readback:
+	@mkdir -p $(CHECKS)/readback_fault
+	sed -f tests/cases/handoff_setup_uncertainty.sed $(HANDOFF)/precoder/precoder_func.sdc > $(CHECKS)/readback_fault/precoder_func.sdc
+	! cmp -s $(HANDOFF)/precoder/precoder_func.sdc $(CHECKS)/readback_fault/precoder_func.sdc
+	-READBACK_LEVEL=precoder READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) READBACK_SDC=$(CHECKS)/readback_fault/precoder_func.sdc \
+	    $(READBACK) > $(CHECKS)/readback_fault/precoder_SS.log 2>&1
+	! python3 scripts/handoff_compare.py build/signoff $(CHECKS)/readback_fault/precoder_SS.log \
+	    > $(CHECKS)/readback_fault/compare.log
+	cat $(CHECKS)/readback_fault/compare.log
+	grep -q "^handoff_compare: FAIL precoder SS setup .* difference -10.00 ps" $(CHECKS)/readback_fault/compare.log
+
 # Two north pins swapped must fail the order table.
 test-check-pin-order:
 	@mkdir -p $(CHECKS)/pin_order_fault

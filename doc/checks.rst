@@ -157,69 +157,90 @@ FF      435                +/- 20
 
 The check fails at once when either level's newest stage has no clock tree.
 
+2.6 Hand-off readback
+---------------------
+
+The target ``handoff-readback`` reads back, after ``make handoff``, what the hand-off
+gives an integrator of each level: its netlist, its functional SDC and its SPEF from
+build/handoff/<level>/, and at the top the partition's abstract and its timing model
+of the corner, with the kit's libraries. One session is run for each corner, SS and
+FF, since the models were written one corner a session. Every clock must be
+propagated. scripts/handoff_compare.py then compares the worst setup slack at SS and
+the worst hold slack at SS and FF with the functional figures of the level's sign-off
+report (build/signoff/<level>/report.json), within 0.5 ps. A session without its
+result line, a missing figure or a larger difference fails. The top's own abstract and
+timing models and the shift-mode SDC are not read back.
+
 3 Failing cases
 ===============
 
 Each check is seen to fail on the bad input of the following table. A test target
 passes only when its check fails in the expected way. ``make -k test-checks`` runs
-all of them but ``test-bus-plan``, which reads a sign-off run of the top.
+all of them but ``test-bus-plan`` and ``test-handoff-readback``, which read a
+sign-off run of the top and the hand-off views.
 
-========================  ====================================================  ==============================
-Target                    Bad input                                             Expected failure
-========================  ====================================================  ==============================
-``test-check-scan``       tests/cases/scan_enable_open.sed: the first scan      a partition chain fails
-                          flop's SE tied low
-``test-check-reset-x``    tests/cases/reset_x_unreset.sed: ``cu_in_ready``      ``cu_in_ready`` unknown
-                          kept through reset
-``test-check-slvt``       tests/cases/slvt_heavy.sed: every RVT cell of the     share over 28%
-                          partition made SLVT
-``test-check-flat``       tests/cases/flat_late_capture.sdc: 400 ps of          negative setup WNS
-                          setup uncertainty on ``core_clk``
-``test-check-outline``    tests/cases/outline_wide_channel.sed: P7 moved to     channel P6 to P7 over 10 um
-                          x = 1,000 um
-``test-check-port-skew``  tests/cases/port_skew_late_clock.sdc: 1 ns of         port registers outside the
-                          source latency on ``core_clk``                        window
-``test-check-band``       tests/cases/band_faults.tcl: a ``symbol_scaler``      one other cell in the band
-                          cell set down on the band's lowest row
-``test-check-pin-order``  tests/cases/pin_order_faults.tcl: ``sym_data[0]``     both pins away from their
-                          and ``sym_data[1]`` swapped                           places
-``test-flat-budgets``     tests/cases/budget_unread_option.sed: the ``inv_*``   the budget line cannot be
-                          max budget given ``-clock_fall``                      read
-``test-bus-plan``         tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
-                          symbol station renamed                                no net
-========================  ====================================================  ==============================
+==========================  ====================================================  ==============================
+Target                      Bad input                                             Expected failure
+==========================  ====================================================  ==============================
+``test-check-scan``         tests/cases/scan_enable_open.sed: the first scan      a partition chain fails
+                            flop's SE tied low
+``test-check-reset-x``      tests/cases/reset_x_unreset.sed: ``cu_in_ready``      ``cu_in_ready`` unknown
+                            kept through reset
+``test-check-slvt``         tests/cases/slvt_heavy.sed: every RVT cell of the     share over 28%
+                            partition made SLVT
+``test-check-flat``         tests/cases/flat_late_capture.sdc: 400 ps of          negative setup WNS
+                            setup uncertainty on ``core_clk``
+``test-check-outline``      tests/cases/outline_wide_channel.sed: P7 moved to     channel P6 to P7 over 10 um
+                            x = 1,000 um
+``test-check-port-skew``    tests/cases/port_skew_late_clock.sdc: 1 ns of         port registers outside the
+                            source latency on ``core_clk``                        window
+``test-check-band``         tests/cases/band_faults.tcl: a ``symbol_scaler``      one other cell in the band
+                            cell set down on the band's lowest row
+``test-check-pin-order``    tests/cases/pin_order_faults.tcl: ``sym_data[0]``     both pins away from their
+                            and ``sym_data[1]`` swapped                           places
+``test-flat-budgets``       tests/cases/budget_unread_option.sed: the ``inv_*``   the budget line cannot be
+                            max budget given ``-clock_fall``                      read
+``test-bus-plan``           tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
+                            symbol station renamed                                no net
+``test-handoff-readback``   tests/cases/handoff_setup_uncertainty.sed: 10 ps      setup at SS 10 ps below
+                            more setup uncertainty on ``core_clk`` in the         sign-off's
+                            top's hand-off SDC
+==========================  ====================================================  ==============================
 
 4 Results
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of run R17 (``make all`` from the tree of commit 2367aab with the
-flat check's reference of the next commit, build/ empty), with the parasitics of the
-top's sign-off timing run of that layout and of the partition's sign-off run R16,
-whose layout R17 repeats exactly.
+6_final stage, of the release run R19 (``make signoff`` on a fresh clone of commit
+6281010, build/ empty), with the parasitics of that run's sign-off of each level. The
+figures equal those of R17, whose layouts R19 repeats. ``handoff-readback`` ran on the
+same run's hand-off views, from the scripts of the commit that adds it.
 
-===================  ======  ==================================================
-Target               Result  Figure
-===================  ======  ==================================================
-``check-scan``       pass    partition chains 0 to 3 of 857 flops and chain 4
-                             of 47. Top chains 0 to 3 of 6,856 and chain 4 of
-                             376 through P0 to P7, chain 5 of 6,709 and chain 6
-                             of 47
-``check-reset-x``    pass    12 control outputs known and every sample 0 for
-                             400 core and 40 ring cycles after a minimum reset,
-                             on the RTL and on the netlists
-``check-slvt``       pass    partition 18.9%, top 20.3%
-``check-flat``       pass    setup WNS +9.9 ps (func, SS), hold WNS +23.5 ps
-                             (SS) and +7.3 ps (FF), in both modes
-``check-outline``    pass    utilization 52.1% routed, channels 4.43 um,
-                             strip 998.68 by 169.83 um, aspect 5.88:1
-``check-port-skew``  pass    insertion 648.6 ps mean at SS (639.6 to 657.4),
-                             513.7 ps at TT (499.1 to 528.3), 435.4 ps at FF
-                             (416.0 to 452.9), all 465 port registers within
-                             650, 515 and 435 ps with their tolerances
-``check-band``       pass    291 sample path buffers and no other cell in the
-                             south band; the 201 north pins at their places
-===================  ======  ==================================================
+====================  ======  ==================================================
+Target                Result  Figure
+====================  ======  ==================================================
+``check-scan``        pass    partition chains 0 to 3 of 857 flops and chain 4
+                              of 47. Top chains 0 to 3 of 6,856 and chain 4 of
+                              376 through P0 to P7, chain 5 of 6,709 and chain 6
+                              of 47
+``check-reset-x``     pass    12 control outputs known and every sample 0 for
+                              400 core and 40 ring cycles after a minimum reset,
+                              on the RTL and on the netlists
+``check-slvt``        pass    partition 18.9%, top 20.3%
+``check-flat``        pass    setup WNS +9.9 ps (func, SS), hold WNS +23.5 ps
+                              (SS) and +7.3 ps (FF), in both modes
+``check-outline``     pass    utilization 52.1% routed, channels 4.43 um,
+                              strip 998.68 by 169.83 um, aspect 5.88:1
+``check-port-skew``   pass    insertion 648.6 ps mean at SS (639.6 to 657.4),
+                              513.7 ps at TT (499.1 to 528.3), 435.4 ps at FF
+                              (416.0 to 452.9), all 465 port registers within
+                              650, 515 and 435 ps with their tolerances
+``check-band``        pass    291 sample path buffers and no other cell in the
+                              south band; the 201 north pins at their places
+``handoff-readback``  pass    setup +15.92 ps (partition) and +19.66 ps (top) at
+                              SS, hold +24.33 and +23.47 ps at SS and +9.25 and
+                              +7.26 ps at FF, each equal to sign-off's
+====================  ======  ==================================================
 
 In R15 and R16 check-flat failed with hold -25.8 ps at FF on 27 ``cu_out_data``
 outputs and setup -3.5 ps at SS inside ``reduce_invert``. The hold misses came from

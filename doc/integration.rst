@@ -194,8 +194,13 @@ View                        Made by                               Checked agains
 fast.lib                    with the clock ports undriven; the    views that the top was built and
                             partition's on the flow's             signed off with (R19); the top's
                             extraction, the top's on sign-off's   were not compared with flat timing
-<level>_func/shift.sdc      the constraints of each mode as one   not read back
-                            timer reads them after the tree
+<level>_func/shift.sdc      the constraints of each mode as one   func: timed back with the netlist,
+                            timer reads them after the tree       the SPEF and at the top the
+                                                                  partition's LEF and models by
+                                                                  ``make handoff-readback``: setup
+                                                                  at SS, hold at SS and FF equal
+                                                                  sign-off's (R19); shift: not read
+                                                                  back
 ==========================  ====================================  ===================================
 
 The partition's models rest on the flow's extraction, because the top is built
@@ -220,8 +225,9 @@ scan                        chains are shifted in simulation only; no capture cy
 verification                mutants that survive the testbench were argued unreachable or
                             not seen at the ports from the RTL, not proved
                             (runs/r17_tests.rst)
-views                       the top's abstract and SDC views were not read back by any tool,
-                            and its timing models were not compared with flat timing
+views                       the top's abstract, its timing models and the shift-mode SDC
+                            were not read back by any tool, and the top's models were not
+                            compared with flat timing
 flat timing                 the project's own script, with port delays counted from the
                             top's registers as in sign-off (doc/checks.rst section 2.3)
 partition budgets           ten of the eighteen budget lines of the partition's ports.sdc
