@@ -61,6 +61,11 @@ R16    4ca4d89   antenna_partition    sign-off      +15.9     0           +9.2  
 R16    4ca4d89   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
 R17    2367aab+  precoder             routed        +17.3     0           +7.5  0         0      6,387
 R17    2367aab+  precoder             sign-off      +19.7     0           +7.3  -         0      6,387
+R18    53f3874   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
+R19    6281010   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
+R19    6281010   precoder             sign-off      +19.7     0           +7.3  -         0      6,387
+R19    6281010   antenna_partition    release       +15.9     0           +9.2  -         0      4,024
+R19    6281010   precoder             release       +19.7     0           +7.3  -         0      6,387
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -94,3 +99,6 @@ The record of each run is in its own file:
   ended SIGNOFF PASS (29 checks; setup +15.9 ps at SS, hold +9.2 ps at FF, 42.9 mW,
   equal to R16). The machine was replaced while the top's sign-off ran, so the run
   ended there: no top verdict, own checks or release runs, and no reports kept.
+- R19: r19_release.rst, the release run of release 1.0: ``make signoff`` on a fresh
+  clone of 6281010 with build/ empty, ``signoff run --release`` on each level, the
+  hand-off views, the bus plan and the measured port budgets.
