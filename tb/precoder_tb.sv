@@ -504,11 +504,10 @@ module precoder_tb;
     longint cu_stall_from = -1;
     longint cu_stall_to = -1;
 
-    // cu_in_ready at the last 16 edges, newest in bit 0
-    logic [15:0] cu_ready_trace = '0;
-
-    always @(posedge core_clk)
-        cu_ready_trace <= {cu_ready_trace[14:0], cu_in_ready === 1'b1};
+    // cu_in_ready at every edge from ready_from on, while ready_watch is set
+    bit     ready_watch = 1'b0;
+    longint ready_from = 0;
+    logic   ready_seen [$];
 
     // =========================================================================
     // Expected energy reports
@@ -525,6 +524,8 @@ module precoder_tb;
 
     always @(posedge core_clk) begin
         cycle = cycle + 1;
+        if (ready_watch)
+            ready_seen.push_back(cu_in_ready);
 
         if (!core_rst_n) begin
             core_judged = 1'b0;
@@ -860,6 +861,8 @@ module precoder_tb;
     // Central unit driver
     // =========================================================================
 
+    longint eta_done_edge = -1;
+
     // Sends words first..last of eta set index (word 0 is the header),
     // called at a core negedge, with gap idle cycles before word gap_word.
     task automatic send_eta(int index, int first = 0, int last = 8, int gap_word = -1, int gap = 0);
@@ -882,6 +885,8 @@ module precoder_tb;
                 fail($sformatf("eta set %0d: cu_in_ready low for %0d cycles at word %0d", index, limit, w));
                 break;
             end
+            if (w == 8)
+                eta_done_edge = cycle + 1;
             if (!core_abort)
                 @(negedge core_clk);
         end
@@ -1921,23 +1926,27 @@ module precoder_tb;
     // Eta sets completed while the nu values of an update are formed
     // -------------------------------------------------------------------------
 
+    // Samples of a window symbol that equal those of one of its candidate sets
+    function automatic int set_matches(int index, int set);
+        int checked;
+        int base;
+        int count;
+
+        checked = symbol_word(index, 3);
+        base = sample_base(index) + set * ANTENNAS * checked;
+        count = 0;
+        for (int i = 0; i < ANTENNAS * checked; i++)
+            if (captured[i] === case_words[base + i])
+                count++;
+        return count;
+    endfunction
+
     // The candidate set, in the symbol's sample blocks, that its captured
     // samples match, or -1 for none
     function automatic int live_set(int index);
-        int checked;
-        int base;
-        bit same;
-
-        checked = symbol_word(index, 3);
-        for (int set = 0; set < symbol_word(index, 7); set++) begin
-            base = sample_base(index) + set * ANTENNAS * checked;
-            same = 1'b1;
-            for (int i = 0; i < ANTENNAS * checked; i++)
-                if (captured[i] !== case_words[base + i])
-                    same = 1'b0;
-            if (same)
+        for (int set = 0; set < symbol_word(index, 7); set++)
+            if (set_matches(index, set) == ANTENNAS * symbol_word(index, 3))
                 return set;
-        end
         return -1;
     endfunction
 
@@ -1954,34 +1963,229 @@ module precoder_tb;
     // so a set with eta from both never waits.
     localparam int SECOND_SET = 256;
 
-    // Which of the live set and a new set the symbol at first_edge must show,
-    // from cu_in_ready on the edges around it: 0 the live set, 1 a new set,
-    // -1 either. A set that waits keeps cu_in_ready low, and a swap shows on
-    // that registered output two edges after the port register takes
-    // sym_first at the earliest.
-    function automatic int ready_says(logic [15:0] trace);
-        if (trace[8:3] == 6'b000000)
-            return 1;
-        if (trace[8:0] == 9'h1FF)
-            return 0;
-        return -1;
+    // The first GAIN_STATE read of a step starts this many beats before the
+    // update's last beat, so that its access is made while the update
+    // completes. The second follows it, while the completed set waits.
+    localparam int  READ_LEAD      = 12;
+    localparam real RING_PERIOD_NS = 10.0;
+
+    // Names of the candidate sets, in the order of the sample blocks
+    function automatic string set_name(int set, int first_eta, int second_eta);
+        case (set)
+            0:       return "A (live set)";
+            1:       return $sformatf("B (eta set %0d, previous update)", first_eta);
+            2:       return $sformatf("C (eta set %0d, this update)", first_eta);
+            3:       return $sformatf("D (eta set %0d, previous update)", second_eta);
+            4:       return $sformatf("E (eta set %0d, this update)", second_eta);
+            default: return "no whole set";
+        endcase
+    endfunction
+
+    function automatic string set_summary(int index, int first_eta, int second_eta);
+        string text;
+        int    block;
+
+        block = ANTENNAS * symbol_word(index, 3);
+        text = $sformatf("port 0 tone 0 %08h", captured[0]);
+        for (int set = 0; set < symbol_word(index, 7); set++)
+            text = {text, $sformatf("; %s %08h, %0d of %0d samples equal", set_name(set, first_eta, second_eta),
+                                    case_words[sample_base(index) + set * block], set_matches(index, set), block)};
+        return text;
+    endfunction
+
+    // Edge n as an offset from the update's last beat
+    function automatic string relative(longint n, longint last_beat);
+        if (n >= last_beat)
+            return $sformatf("L+%0d", n - last_beat);
+        return $sformatf("L-%0d", last_beat - n);
+    endfunction
+
+    function automatic bit ready_known(longint n);
+        return n >= ready_from && n - ready_from < ready_seen.size();
+    endfunction
+
+    function automatic string ready_text(longint first, longint last);
+        string text;
+        text = "";
+        for (longint n = first; n <= last; n++)
+            text = {text, ready_known(n) ? $sformatf("%b", ready_seen[n - ready_from]) : "-"};
+        return text;
+    endfunction
+
+    // cu_in_ready is low exactly while a formed set waits. The interface
+    // gives no count of edges from sym_first to cu_in_ready, so the bench
+    // takes one set register between the port register and the output
+    // register: for a sym_first taken at edge E, edge E + 2 still shows
+    // whether a set waited and edge E + 3 the state after a swap.
+    //
+    // Up to edge L + 1 (L the update's last beat) and from the next symbol's
+    // E + 3 on, no set can be formed, so every edge there must be high.
+    // Between them the forming time is free, but each fall needs a set to be
+    // formed (one for each eta set and one at the update's completion), and
+    // a rise needs a swap or the completion, which replaces a waiting set.
+    int ready_edges = 0;
+
+    function automatic void judge_ready(string where, longint last_beat, longint eta_edge,
+                                        longint window_edge, longint next_edge, int chosen,
+                                        string shown, int eta_sets, longint last_eta_edge);
+        longint n;
+        logic   now;
+        logic   previous;
+        bit     fixed;
+        logic   expected;
+        int     wrong;
+        int     rises;
+        int     falls;
+        string  rise_edges;
+        string  fall_edges;
+        string  reason;
+        string  first_wrong;
+        string  timeline;
+
+        timeline = $sformatf("last beat at edge %0d, eta set at %s, sym_first at %s and %s", last_beat,
+                             relative(eta_edge, last_beat), relative(window_edge, last_beat),
+                             relative(next_edge, last_beat));
+        check(last_eta_edge < next_edge,
+              $sformatf("%s: the last eta set completed at %s, after the next sym_first (%s)", where,
+                        relative(last_eta_edge, last_beat), timeline));
+
+        wrong = 0;
+        rises = 0;
+        falls = 0;
+        rise_edges = "";
+        fall_edges = "";
+        first_wrong = "";
+        for (int i = 0; i < ready_seen.size(); i++) begin
+            n = ready_from + i;
+            now = ready_seen[i];
+            previous = (i == 0) ? 1'b1 : ready_seen[i - 1];
+
+            // Edges that the interface fixes
+            fixed = 1'b1;
+            expected = 1'b1;
+            if (n <= last_beat + 1)
+                reason = "no set is formed between the last swap and the update's last beat";
+            else if (n >= next_edge + 3)
+                reason = "the next symbol swapped in the set of this update";
+            else if (n == window_edge + 2 && chosen == 0)
+                reason = {"the window symbol shows ", shown, ", so no set waited at its sym_first"};
+            else if (n == window_edge + 2 && chosen > 0) begin
+                expected = 1'b0;
+                reason = {"the window symbol shows ", shown, ", so that set waited at its sym_first"};
+            end
+            else if (n == window_edge + 3 && chosen > 0)
+                reason = {"the window symbol swapped in ", shown};
+            else if (n == next_edge + 2) begin
+                expected = 1'b0;
+                reason = "the set of this update waits for the next sym_first";
+            end
+            else
+                fixed = 1'b0;
+
+            if (fixed) begin
+                checks++;
+                if (now !== expected) begin
+                    wrong++;
+                    if (wrong == 1)
+                        first_wrong = $sformatf("cu_in_ready %b at edge %s, expected %b because %s (%s to %s: %s)",
+                                                now, relative(n, last_beat), expected, reason,
+                                                relative(n - 4, last_beat), relative(n + 4, last_beat),
+                                                ready_text(n - 4, n + 4));
+                end
+            end
+
+            // Rises and falls between the last beat and the next swap
+            if (n >= last_beat + 2 && n <= next_edge + 2) begin
+                if (now === 1'b1 && previous === 1'b0 && !(n == window_edge + 3 && chosen > 0)) begin
+                    rises++;
+                    rise_edges = {rise_edges, " ", relative(n, last_beat)};
+                end
+                if (now === 1'b0 && previous === 1'b1) begin
+                    falls++;
+                    fall_edges = {fall_edges, " ", relative(n, last_beat)};
+                end
+            end
+        end
+        ready_edges += ready_seen.size();
+
+        if (wrong > 0)
+            fail($sformatf("%s: %s; %0d edges wrong in all (%s)", where, first_wrong, wrong, timeline));
+        check(rises <= 1,
+              $sformatf("%s: cu_in_ready rose at%s, but apart from a swap's edge E + 3 only the update's completion can replace a waiting set (%s)",
+                        where, rise_edges, timeline));
+        check(falls <= eta_sets + 1,
+              $sformatf("%s: cu_in_ready fell at%s, but %0d eta sets and one update form at most %0d sets (%s)",
+                        where, fall_edges, eta_sets, eta_sets + 1, timeline));
+    endfunction
+
+    // A GAIN_STATE read, with the edges between which its access was made.
+    // The access follows the frame's first byte, and the response still has
+    // to pass the eight partition nodes, at least one ring cycle each.
+    task automatic read_gain_state(output int value, output longint first, output longint last);
+        first = cycle;
+        ring_read_value(TOP, GAIN_STATE, value);
+        last = cycle - longint'($floor(ANTENNAS * RING_PERIOD_NS / core_period_ns));
+    endtask
+
+    // Bits 0, 2 and 3 stay set from the first swap on. Bit 1 must agree with
+    // cu_in_ready two edges after the access, wherever in its span that was
+    // made. Where cu_in_ready changed in the span, either value passes.
+    int exact_reads = 0;
+
+    function automatic void judge_gain_state(string where, string when, int value, longint first,
+                                             longint last, longint last_beat);
+        bit    seen_high;
+        bit    seen_low;
+        string says;
+
+        seen_high = 1'b0;
+        seen_low = 1'b0;
+        for (longint n = first + 2; n <= last + 2; n++) begin
+            if (!ready_known(n) || ready_seen[n - ready_from] !== 1'b0)
+                seen_high = 1'b1;
+            if (!ready_known(n) || ready_seen[n - ready_from] !== 1'b1)
+                seen_low = 1'b1;
+        end
+        says = "no set waits";
+        if (value[1])
+            says = "a set waits";
+
+        check(value[7:4] == 4'h0 && value[3] && value[2] && value[0],
+              $sformatf("%s: GAIN_STATE %02h %s, expected 0D or 0F (gains live, eta set received, update completed)",
+                        where, value, when));
+        if (seen_high != seen_low) begin
+            exact_reads++;
+            check(value[1] == seen_low,
+                  $sformatf("%s: GAIN_STATE %02h %s says %s, but cu_in_ready was %b at every edge from %s to %s",
+                            where, value, when, says, seen_high,
+                            relative(first + 2, last_beat), relative(last + 2, last_beat)));
+        end
     endfunction
 
     task automatic run_eta_window();
-        int          steps;
-        int          window;
-        int          block;
-        int          chosen;
-        int          offset;
-        int          event_word;
-        int          pairs;
-        int          first_eta;
-        int          second_eta;
-        int          expected;
-        longint      first_edge;
-        logic [15:0] trace;
-        string       outcome;
-        string       paired;
+        int     steps;
+        int     window;
+        int     chosen;
+        int     offset;
+        int     event_word;
+        int     pairs;
+        int     first_eta;
+        int     second_eta;
+        int     window_value;
+        int     waiting_value;
+        longint last_beat;
+        longint eta_edge;
+        longint window_edge;
+        longint next_edge;
+        longint last_eta_edge;
+        longint window_first;
+        longint window_last;
+        longint waiting_first;
+        longint waiting_last;
+        string  where;
+        string  shown;
+        string  outcome;
+        string  paired;
 
         start_with_update();
         wait_completion();
@@ -2005,60 +2209,83 @@ module precoder_tb;
                 second_eta = -1;
             end
 
-            // First eta set completed at the step's offset
-            fork
-                send_update(1 + (step - 1) % 2, 0, UPDATE_BEATS);
-                send_eta(first_eta, 0, 7);
-            join
-            wait_until_cycle(chan_last_edge + event_word % SECOND_SET - 1);
-            send_eta(first_eta, 8, 8);
-            offset = int'(cycle - chan_last_edge);
+            // cu_in_ready at every edge of the step
+            ready_seen.delete();
+            ready_from = cycle + 1;
+            ready_watch = 1'b1;
+            chan_sent = 0;
 
-            // Window symbol, with the second eta set sent meanwhile
-            for (int i = 0; i < ANTENNAS * TONES; i++)
-                captured[i] = 32'hxxxx_xxxx;
             fork
-                if (second_eta >= 0)
-                    send_eta(second_eta);
                 begin
-                    wait_cycles(SWAP_DELAY - 1);
-                    first_edge = cycle + 1;
+                    // First eta set completed at the step's offset
                     fork
-                        short_symbol(window);
+                        send_update(1 + (step - 1) % 2, 0, UPDATE_BEATS);
+                        send_eta(first_eta, 0, 7);
+                    join
+                    last_beat = chan_last_edge;
+                    wait_until_cycle(last_beat + event_word % SECOND_SET - 1);
+                    send_eta(first_eta, 8, 8);
+                    eta_edge = eta_done_edge;
+                    offset = int'(cycle - last_beat);
+
+                    // Window symbol, with the second eta set sent meanwhile
+                    for (int i = 0; i < ANTENNAS * TONES; i++)
+                        captured[i] = 32'hxxxx_xxxx;
+                    fork
+                        if (second_eta >= 0)
+                            send_eta(second_eta);
                         begin
-                            wait_until_cycle(first_edge + 4);
-                            trace = cu_ready_trace;
+                            wait_cycles(SWAP_DELAY - 1);
+                            short_symbol(window);
+                            window_edge = symbol_first_edge;
                         end
                     join
+                    last_eta_edge = eta_done_edge;
+                    drain_tones();
+                end
+
+                // GAIN_STATE as the update completes, then with its set waiting
+                begin
+                    wait (chan_sent >= UPDATE_BEATS - READ_LEAD);
+                    read_gain_state(window_value, window_first, window_last);
+                    read_gain_state(waiting_value, waiting_first, waiting_last);
                 end
             join
-            drain_tones();
 
-            // Whole set, and the one that cu_in_ready announced
+            // The ring reads end on a ring edge, so drive again from a core negedge
+            @(negedge core_clk);
+
+            // Whole set
+            where = $sformatf("step %0d, eta set %0d cycles after the last beat", step, offset);
+            if (second_eta >= 0)
+                where = {where, " and a second behind it"};
+            where = {where, $sformatf(", symbol %0d", window)};
             chosen = live_set(window);
-            block = ANTENNAS * symbol_word(window, 3);
-            check(chosen >= 0,
-                  $sformatf("eta set %0d cycles after the last beat: symbol %0d is no whole set (port 0 tone 0 %08h, sets A B C %08h %08h %08h)",
-                            offset, window, captured[0], case_words[sample_base(window)],
-                            case_words[sample_base(window) + block], case_words[sample_base(window) + 2 * block]));
-            expected = ready_says(trace);
-            if (chosen >= 0 && expected >= 0)
-                check((chosen > 0) == (expected == 1),
-                      $sformatf("eta set %0d cycles after the last beat: symbol %0d shows set %c, but cu_in_ready around its sym_first (%016b) says %s",
-                                offset, window, 8'(8'h41 + chosen), trace,
-                                expected ? "a new set was waiting" : "no set was waiting"));
+            shown = set_name(chosen, first_eta, second_eta);
+            check(chosen >= 0, {where, ": no whole set; ", set_summary(window, first_eta, second_eta)});
             if (second_eta >= 0)
                 paired = {paired, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
             else
                 outcome = {outcome, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
 
             // The window symbol came after the last beat, so allow twice the bound
-            wait_until_cycle(chan_last_edge + 2 * COMPLETION);
+            wait_until_cycle(last_beat + 2 * COMPLETION);
             short_symbol(window + 1);
+            next_edge = symbol_first_edge;
             drain_tones();
+            ready_watch = 1'b0;
+
+            // cu_in_ready at every edge, GAIN_STATE against it
+            judge_ready(where, last_beat, eta_edge, window_edge, next_edge, chosen, shown,
+                        (second_eta >= 0) ? 2 : 1, last_eta_edge);
+            judge_gain_state(where, "as the update completed", window_value, window_first, window_last, last_beat);
+            judge_gain_state(where, "before the next sym_first", waiting_value, waiting_first, waiting_last,
+                             last_beat);
         end
         $display("%s: live set by eta offset:%s", test_name, outcome);
         $display("%s: live set by eta offset, two eta sets:%s", test_name, paired);
+        $display("%s: cu_in_ready judged at %0d edges, GAIN_STATE read %0d times, %0d of them against cu_in_ready",
+                 test_name, ready_edges, 2 * steps, exact_reads);
 
         // The window symbols start after the update's last ZF row is written,
         // so no write may have waited for their reads.
