@@ -33,6 +33,15 @@ perl -0pe 's/\n\s*scan_out,// or s/,\s*scan_out\s*\)/)/ or die "no scan_out port
 rm -rf "$work/in/stages"
 cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
 
+# Declare the boxes in every stage. The stages instantiate them undeclared, and
+# eqcheck then reads no stage and left the top's placed and routed netlists
+# unproved (exit 2) after about 650 s.
+if [ -n "$box_args" ]; then
+    for stage in "$work"/in/stages/*.v; do
+        cat "$work/in/ref.v.boxes" >> "$stage"
+    done
+fi
+
 # Job
 {
     echo "input_paths:"
@@ -59,6 +68,13 @@ cp -r "$(dirname "$netlist")/stages" "$work/in/stages"
     echo "report_json: 'report.json'"
 } > "$work/job.yaml"
 
+# Exit with eqcheck's own code, so that a difference (1) can be told from no
+# answer (2) or a refused input (3 to 5).
 cd "$work"
-eqcheck --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; exit 1; }
+status=0
+eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+if [ $status -ne 0 ]; then
+    tail -30 eqcheck.log
+    exit $status
+fi
 tail -5 eqcheck.log

@@ -143,6 +143,47 @@ $(FLOW)/%/equivalence/pass: $(FLOW)/%/3_global.odb $(call digest,tools/eqcheck.s
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Equivalence of the synthesized and routed netlists against the RTL
+# ----------------------------------------------------------------------------
+
+EQUIVALENCE_THREADS ?= 4
+EQUIVALENCE = THREADS=$(EQUIVALENCE_THREADS) tools/eqcheck.sh
+
+.PHONY: equivalence test-equivalence
+
+equivalence: $(FLOW)/antenna_partition/equivalence_final/pass $(FLOW)/precoder/equivalence_synth/pass \
+    $(FLOW)/precoder/equivalence_final/pass
+
+# The routed netlist is written with its database.
+$(FLOW)/%/6_final.v: $(FLOW)/%/6_final.odb ;
+
+$(FLOW)/%/equivalence_synth/pass: $$(call digest,$(FLOW)/$$*/1_synth.v tools/eqcheck.sh $(RTL_FILES))
+	rm -f $@
+	$(EQUIVALENCE) $* $(FLOW)/$*/1_synth.v $(@D) $(RTL_FILES)
+	touch $@
+
+$(FLOW)/%/equivalence_final/pass: $$(call digest,$(FLOW)/$$*/6_final.v tools/eqcheck.sh $(RTL_FILES))
+	rm -f $@
+	$(EQUIVALENCE) $* $(FLOW)/$*/6_final.v $(@D) $(RTL_FILES)
+	touch $@
+
+# One XOR2 of the routed partition made XNOR2 must end in a difference
+# (exit 1), not in a time-out or a refused input.
+EQUIVALENCE_FAULT = $(FLOW)/antenna_partition/equivalence_fault
+
+test-equivalence: $(FLOW)/antenna_partition/6_final.v
+	rm -rf $(EQUIVALENCE_FAULT)
+	mkdir -p $(EQUIVALENCE_FAULT)/netlist
+	sed -f tests/cases/equivalence_xor_swap.sed $< > $(EQUIVALENCE_FAULT)/netlist/6_final.v
+	! cmp -s $< $(EQUIVALENCE_FAULT)/netlist/6_final.v
+	cp -r $(FLOW)/antenna_partition/stages $(EQUIVALENCE_FAULT)/netlist/stages
+	$(EQUIVALENCE) antenna_partition $(EQUIVALENCE_FAULT)/netlist/6_final.v $(EQUIVALENCE_FAULT)/work $(RTL_FILES) \
+	    > $(EQUIVALENCE_FAULT)/check.log 2>&1; \
+	    status=$$?; echo "test-equivalence: exit $$status"; test $$status = 1
+	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(EQUIVALENCE_FAULT)/work/eqcheck.log
+	grep -E "Found difference|Verdict" $(EQUIVALENCE_FAULT)/work/eqcheck.log
+
+# ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
 
