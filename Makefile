@@ -27,9 +27,9 @@ all: route-partition views route-top
 
 # Sign-off of both levels on layouts rebuilt from the committed files, the
 # partition first, since the top's check of its levels reads the partition's
-# verdict; then the own checks on both.
+# verdict; then the own checks on both and the equivalence proofs.
 signoff: signoff-partition signoff-top
-	$(MAKE) -k checks
+	$(MAKE) -k checks equivalence
 
 signoff-partition: route-partition views
 	signoff run signoff/antenna_partition.toml -j $(THREADS)
@@ -131,10 +131,10 @@ chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
 .PHONY: test-check-band test-check-pin-order
 
-checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
+checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band flat-budgets
 
 test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew \
-    test-check-band test-check-pin-order test-flat-budgets
+    test-check-band test-check-pin-order test-flat-budgets test-equivalence
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -264,25 +264,43 @@ test-check-flat: check-export
 	grep -q "flat_timing: func  setup SS  WNS *-" $(CHECKS)/flat_fault/func.log
 	grep "WNS" $(CHECKS)/flat_fault/func.log
 
-# Partition port budgets against flat timing, a report: only a budget that
-# cannot be read or measured fails it.
+# Partition port budgets against flat timing, one mode and corner a session:
+# max budgets at SS and min budgets at FF. A line that the top's leg overruns
+# at any instance fails, as does a budget that cannot be read or measured.
+BUDGET_SESSIONS = func_SS func_FF shift_SS shift_FF
+
 flat-budgets: check-export
 	mkdir -p $(CHECKS)/flat
-	$(FLAT) CHECK_MODE=func $(CHECK_TIMER) scripts/flat_budgets.tcl > $(CHECKS)/flat/budgets.log 2>&1; \
-	status=$$?; \
-	grep -E "^flat_budgets: (FAIL|.* measured| +unconnected)" $(CHECKS)/flat/budgets.log; \
-	grep -q "^flat_budgets: \(FAIL\|.* budget lines measured\)" $(CHECKS)/flat/budgets.log \
-	    || { tail -5 $(CHECKS)/flat/budgets.log; echo "flat-budgets: FAIL: the timer did not finish"; exit 1; }; \
-	exit $$status
+	rm -f $(CHECKS)/flat/budgets_*.rows
+	@for session in $(BUDGET_SESSIONS); do \
+	    mode=$${session%_*}; corner=$${session#*_}; \
+	    $(FLAT) CHECK_MODE=$$mode CHECK_CORNERS=$$corner $(CHECK_TIMER) scripts/flat_budgets.tcl \
+	        > $(CHECKS)/flat/budgets_$$session.log 2>&1; \
+	    grep -E "^flat_budgets: (FAIL|.* measured| +unconnected)" $(CHECKS)/flat/budgets_$$session.log; \
+	    grep -q "^flat_budgets: .* budget lines measured" $(CHECKS)/flat/budgets_$$session.log \
+	        || { tail -5 $(CHECKS)/flat/budgets_$$session.log; echo "flat-budgets: FAIL $$session: the timer did not finish"; exit 1; }; \
+	done
+	tclsh scripts/budget_table.tcl $(CHECKS)/flat/budgets.rst $(foreach session,$(BUDGET_SESSIONS),$(CHECKS)/flat/budgets_$(session).rows)
 
-# A budget line with an option that the report does not read must stop it.
+# A budget line with an option that the report does not read must stop it,
+# and a line tightened below its measured leg must fail it.
 test-flat-budgets: check-export
 	mkdir -p $(CHECKS)/budgets_fault
 	sed -f tests/cases/budget_unread_option.sed constraints/antenna_partition/ports.sdc > $(CHECKS)/budgets_fault/ports.sdc
 	! cmp -s constraints/antenna_partition/ports.sdc $(CHECKS)/budgets_fault/ports.sdc
-	! $(FLAT) CHECK_OUT=$(CHECKS)/budgets_fault CHECK_MODE=func CHECK_PORT_BUDGETS=$(CHECKS)/budgets_fault/ports.sdc \
+	! $(FLAT) CHECK_OUT=$(CHECKS)/budgets_fault CHECK_MODE=func CHECK_CORNERS=SS \
+	    CHECK_PORT_BUDGETS="$(CHECKS)/budgets_fault/ports.sdc constraints/antenna_partition/func.sdc" \
 	    $(CHECK_TIMER) scripts/flat_budgets.tcl > $(CHECKS)/budgets_fault/budgets.log 2>&1
 	grep -E "^flat_budgets: FAIL cannot read the budget line: .*-clock_fall.*inv_\*" $(CHECKS)/budgets_fault/budgets.log
+	sed -f tests/cases/budget_tight_line.sed constraints/antenna_partition/ports.sdc > $(CHECKS)/budgets_fault/tight.sdc
+	! cmp -s constraints/antenna_partition/ports.sdc $(CHECKS)/budgets_fault/tight.sdc
+	rm -f $(CHECKS)/budgets_fault/*.rows
+	$(FLAT) CHECK_OUT=$(CHECKS)/budgets_fault CHECK_MODE=func CHECK_CORNERS=SS \
+	    CHECK_PORT_BUDGETS="$(CHECKS)/budgets_fault/tight.sdc constraints/antenna_partition/func.sdc" \
+	    $(CHECK_TIMER) scripts/flat_budgets.tcl > $(CHECKS)/budgets_fault/tight.log 2>&1
+	! tclsh scripts/budget_table.tcl $(CHECKS)/budgets_fault/tight.rst $(CHECKS)/budgets_fault/budgets_func_SS.rows \
+	    > $(CHECKS)/budgets_fault/tight_table.log
+	grep -E "^flat-budgets: FAIL|overrun: inv_\* func input -max" $(CHECKS)/budgets_fault/tight_table.log
 
 # ----------------------------------------------------------------------------
 # Outline: utilization, channels, strip aspect

@@ -2,26 +2,33 @@
 # flat_budgets.tcl: partition port budgets against flat timing
 # ============================================================================
 
-# A budget that cannot be read or measured stops the report with exit 1. A
-# negative budget slack is reported and does not fail.
+# One mode and one corner a session: max budgets at SS, min budgets at FF.
+# The rows go to a file that scripts/budget_table.tcl puts together. A
+# budget that cannot be read or measured stops the session with exit 1.
 proc abort {text} {
     puts "flat_budgets: FAIL $text"
     exit 1
 }
 
 # ----------------------------------------------------------------------------
-# Budget lines of the partition
+# Budget lines of the partition in this mode
 # ----------------------------------------------------------------------------
 
-set budget_file constraints/antenna_partition/ports.sdc
+# ports.sdc holds the lines of both modes, and the mode's own file those of
+# the core scan chains.
+set check_mode $::env(CHECK_MODE)
+set budget_files [list constraints/antenna_partition/ports.sdc constraints/antenna_partition/$check_mode.sdc]
 if {[info exists ::env(CHECK_PORT_BUDGETS)]} {
-    set budget_file $::env(CHECK_PORT_BUDGETS)
+    set budget_files $::env(CHECK_PORT_BUDGETS)
 }
-if {[catch {open $budget_file} channel]} {
-    abort "cannot open $budget_file"
+set text ""
+foreach file $budget_files {
+    if {[catch {open $file} channel]} {
+        abort "cannot open $file"
+    }
+    append text [read $channel] "\n"
+    close $channel
 }
-set text [read $channel]
-close $channel
 
 # Every port delay line must be read in full, because an option passed by
 # would change what the line budgets.
@@ -64,63 +71,40 @@ foreach line [split $text "\n"] {
 }
 foreach check {setup hold} {
     if {![dict exists $uncertainty $check] || ![string is double -strict [dict get $uncertainty $check]]} {
-        abort "no $check uncertainty in $budget_file"
+        abort "no $check uncertainty in $budget_files"
     }
 }
 if {![llength $budgets]} {
-    abort "no budget line in $budget_file"
+    abort "no budget line in $budget_files"
 }
 
 # ----------------------------------------------------------------------------
-# Flat design
+# Flat design at one corner
 # ----------------------------------------------------------------------------
 
 source scripts/flat_load.tcl
 
-puts "flat_budgets: [llength $budgets] budget lines from $budget_file"
+if {[llength $corners] != 1 || $corners ni {SS FF}} {
+    abort "one corner a session, SS or FF, not $corners"
+}
+set corner [lindex $corners 0]
+set delay_here [dict get {SS max FF min} $corner]
+puts "flat_budgets: [llength $budgets] budget lines from $budget_files, $check_mode mode, -$delay_here lines at $corner"
 
 set period_of {}
 foreach clock [all_clocks] {
     dict set period_of [get_name $clock] [get_property $clock period]
 }
 
-# Times of one clock's rising edge at a pin, from report_arrival,
-# report_required or report_slack: {rise_early rise_late fall_early
-# fall_late}, with an empty item where a transition has no time.
-proc edge_times {command pin corner clock} {
-    with_output_to_variable text [list $command -scene $corner -digits 6 $pin]
-    set head "([get_name [get_clocks $clock]] ^) "
-    foreach line [split $text "\n"] {
-        set line [string trim $line]
-        if {[string first $head $line] != 0} continue
-        if {![regexp {r\s+(\S+):(\S+)\s+f\s+(\S+):(\S+)} $line -> rise_early rise_late fall_early fall_late]} {
-            abort "cannot read $command at [get_full_name $pin], $corner: $line"
-        }
-        return [lmap time [list $rise_early $rise_late $fall_early $fall_late] {
-            expr {[string is double -strict $time] ? $time : ""}
-        }]
-    }
-    abort "no $clock time from $command at [get_full_name $pin], $corner"
-}
-
-# The earliest or latest of the given items, which must not all be empty
-proc extreme {which pin values} {
-    set times [lsearch -all -inline -not -exact $values ""]
-    if {![llength $times]} {
-        abort "no rise or fall time at $pin"
-    }
-    return [tcl::mathfunc::$which {*}$times]
-}
-
 # ----------------------------------------------------------------------------
 # Reference register of each partition
 # ----------------------------------------------------------------------------
 
-# The partition's sign-off runs each corner alone, so its port delays count
-# from the register nearest its own mean at that corner. The same choice is
-# made here over the registers of each instance, with clock gates and
-# macros left out. A rise at the register is kept as {early late}.
-proc partition_references {clock corner} {
+# The partition's sign-off counts its port delays from the register nearest
+# its own mean at the corner of the session. The same choice is made here
+# over the registers of each instance, with clock gates and macros left out,
+# midway between each register's early and late arrival.
+proc partition_references {clock} {
     global partitions
     set arrivals {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -130,9 +114,10 @@ proc partition_references {clock corner} {
         set cell [get_cells -of_objects $pin]
         if {[get_property $cell is_macro]} continue
         if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} continue
-        lassign [edge_times report_arrival $pin $corner $clock] early late
-        if {$early eq "" || $late eq ""} {
-            abort "no rising $clock at $name, $corner"
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            abort "no rising $clock at $name"
         }
         dict lappend arrivals $instance [list $name $early $late]
     }
@@ -155,35 +140,36 @@ proc partition_references {clock corner} {
         }
         dict set references $instance $best
         puts [format "flat_budgets: reference %-8s %-2s %-14s %8.1f %8.1f ps  %s" \
-            $clock $corner $instance [lindex $best 1] [lindex $best 2] [lindex $best 0]]
+            $clock $::corner $instance [lindex $best 1] [lindex $best 2] [lindex $best 0]]
     }
     return $references
 }
 
 set references {}
 foreach clock [lsort -unique [lmap line $budgets {lindex $line 5}]] {
-    foreach corner {SS FF} {
-        dict set references $clock $corner [partition_references $clock $corner]
-    }
+    dict set references $clock [partition_references $clock]
 }
 
 # ----------------------------------------------------------------------------
 # Budget slack at every partition pin
 # ----------------------------------------------------------------------------
 
-# With R the reference register's clock arrival (late at SS, early at FF),
-# T the period and u the uncertainty, the partition assumes at its pins:
+# With R the reference register's clock arrival (late at SS, early at FF,
+# the sides on which sign-off's timer takes a reference pin), T the period
+# and u the uncertainty, the partition assumes at its pins:
 #   input  -max D  latest arrival     R + D
 #   input  -min D  earliest arrival   R + D
 #   output -max D  latest required    T + R - D - u(setup)
 #   output -min D  earliest required  R - D + u(hold)
-# A hierarchical pin holds no time of its own. An input is measured at every
-# leaf load of the partition's own net behind the pin, because one top net
-# can feed several partitions, and an output at the leaf driver of that net.
-# A port bit that synthesis left unconnected inside has nothing to time and
-# is listed instead.
-proc budget_at {pin direction delay budget clock corner reference} {
-    global period_of uncertainty
+# Arrival A and required time Q are read at the leaf pin on the timer's
+# paths of the line's clock. A path that ends at an output delay of the top
+# takes the reference spread, as sign-off times it. A hierarchical pin holds
+# no time of its own: an input is measured at every leaf load of the
+# partition's own net behind the pin, because one top net can feed several
+# partitions, and an output at the leaf driver of that net. A port bit that
+# synthesis left unconnected inside has nothing to time and is listed.
+proc budget_at {pin direction delay budget clock reference} {
+    global period_of uncertainty corner
     set name [get_full_name $pin]
     set net [get_nets -quiet $name]
     if {[llength $net] != 1} {
@@ -211,26 +197,45 @@ proc budget_at {pin direction delay budget clock corner reference} {
     set worst ""
     foreach leaf $leaves {
         set leaf_name [get_full_name $leaf]
-        set slacks [edge_times report_slack $leaf $corner $clock]
-        switch $direction,$delay {
-            input,max {
-                set arrival [extreme max $leaf_name [lmap {early late} [edge_times report_arrival $leaf $corner $clock] {set late}]]
-                set slack [expr {$reference + $budget - $arrival}]
+        set times {}
+        set path_slack ""
+        foreach path [find_timing_paths -through $leaf -path_delay $delay -scenes $corner \
+                          -group_path_count 100 -endpoint_path_count 1] {
+            set side [expr {$direction eq "input" ? [$path source_clk] : [$path target_clk]}]
+            if {[catch {get_name $side} side_name] || $side_name ne $clock} continue
+            set credit [expr {[signoff_slack $path $corner] - [get_property $path slack]}]
+            foreach point [get_property $path points] {
+                if {[$point pin] ne $leaf} continue
+                if {$direction eq "input"} {
+                    lappend times [sta::time_sta_ui [$point arrival]]
+                } elseif {$delay eq "max"} {
+                    lappend times [expr {[sta::time_sta_ui [$point required]] + $credit}]
+                } else {
+                    lappend times [expr {[sta::time_sta_ui [$point required]] - $credit}]
+                }
             }
-            input,min {
-                set arrival [extreme min $leaf_name [lmap {early late} [edge_times report_arrival $leaf $corner $clock] {set early}]]
-                set slack [expr {$arrival - ($reference + $budget)}]
-            }
-            output,max {
-                set required [extreme min $leaf_name [lmap {hold setup} [edge_times report_required $leaf $corner $clock] {set setup}]]
-                set slack [expr {$required - ([dict get $period_of $clock] + $reference - $budget - [dict get $uncertainty setup])}]
-            }
-            output,min {
-                set required [extreme max $leaf_name [lmap {hold setup} [edge_times report_required $leaf $corner $clock] {set hold}]]
-                set slack [expr {($reference - $budget + [dict get $uncertainty hold]) - $required}]
+            set slack [signoff_slack $path $corner]
+            if {$path_slack eq "" || $slack < $path_slack} {
+                set path_slack $slack
             }
         }
-        set path_slack [extreme min $leaf_name [lmap {hold setup} $slacks {expr {$delay eq "max" ? $setup : $hold}}]]
+        if {![llength $times]} {
+            abort "no $clock path through $leaf_name at $corner"
+        }
+        switch $direction,$delay {
+            input,max {
+                set slack [expr {$reference + $budget - [tcl::mathfunc::max {*}$times]}]
+            }
+            input,min {
+                set slack [expr {[tcl::mathfunc::min {*}$times] - ($reference + $budget)}]
+            }
+            output,max {
+                set slack [expr {[tcl::mathfunc::min {*}$times] - ([dict get $period_of $clock] + $reference - $budget - [dict get $uncertainty setup])}]
+            }
+            output,min {
+                set slack [expr {($reference - $budget + [dict get $uncertainty hold]) - [tcl::mathfunc::max {*}$times]}]
+            }
+        }
         if {$worst eq "" || $slack < [lindex $worst 0]} {
             set worst [list $slack $leaf_name $path_slack]
         }
@@ -239,15 +244,18 @@ proc budget_at {pin direction delay budget clock corner reference} {
 }
 
 set rows {}
+set index 0
 foreach line $budgets {
     lassign $line group ports direction delay budget clock
-    set corner [expr {$delay eq "max" ? "SS" : "FF"}]
+    incr index
+    if {$delay ne $delay_here} continue
     set worst ""
     set pin_count 0
     set leaf_count 0
     set unconnected {}
+    set by_instance {}
     foreach instance $partitions {
-        lassign [dict get $references $clock $corner $instance] register early late
+        lassign [dict get $references $clock $instance] register early late
         set reference [expr {$delay eq "max" ? $late : $early}]
         set pins {}
         foreach port $ports {
@@ -262,8 +270,9 @@ foreach line $budgets {
                 lappend pins $pin
             }
         }
+        set instance_worst ""
         foreach pin $pins {
-            set found [budget_at $pin $direction $delay $budget $clock $corner $reference]
+            set found [budget_at $pin $direction $delay $budget $clock $reference]
             if {$found eq ""} {
                 dict lappend unconnected [lindex [split [get_full_name $pin] /] 1] $instance
                 continue
@@ -271,17 +280,27 @@ foreach line $budgets {
             lassign $found slack leaf path_slack leaves
             incr pin_count
             incr leaf_count $leaves
+            if {$instance_worst eq "" || $slack < $instance_worst} {
+                set instance_worst $slack
+            }
             if {$worst eq "" || $slack < [lindex $worst 0]} {
                 set worst [list $slack $instance [get_full_name $pin] $leaf $path_slack]
             }
+        }
+        if {$instance_worst ne ""} {
+            lappend by_instance [format %.1f $instance_worst]
+        } else {
+            lappend by_instance -
         }
     }
     if {$worst eq ""} {
         abort "$group: no pin of the group is connected inside a partition"
     }
     lassign $worst slack instance pin leaf path_slack
+    set leg [expr {$delay eq "max" ? $budget - $slack : $budget + $slack}]
     puts [format "flat_budgets: %-46s %-6s -%-3s %6s ps  %d pins (%d leaf pins) measured, %d unconnected, worst %7.1f ps at %s, flat slack %7.1f ps" \
         $group $direction $delay $budget $pin_count $leaf_count [llength [concat {*}[dict values $unconnected]]] $slack $leaf $path_slack]
+    puts "flat_budgets:   budget slack by instance, P0 to P7: [join $by_instance { }] ps"
     set everywhere {}
     foreach port [lsort -dictionary [dict keys $unconnected]] {
         set instances [dict get $unconnected $port]
@@ -294,43 +313,15 @@ foreach line $budgets {
     if {[llength $everywhere]} {
         puts "flat_budgets:   unconnected inside every partition: [join $everywhere { }]"
     }
-    lappend rows [list $group $direction $delay $budget $clock $corner $slack $pin $leaf $path_slack $pin_count \
-        [llength [concat {*}[dict values $unconnected]]]]
+    lappend rows [list $index $group $check_mode $direction $delay $budget $clock $corner [format %.1f $leg] [format %.1f $slack] \
+        $pin $leaf [format %.1f $path_slack] $pin_count [llength [concat {*}[dict values $unconnected]]] $by_instance]
 }
 
-# ----------------------------------------------------------------------------
-# Table
-# ----------------------------------------------------------------------------
-
-set header {Ports Delay {Budget (ps)} Clock Corner {Budget slack (ps)} {Partition pin} {Leaf pin} {Flat slack (ps)} Measured Unconnected}
-set cells [list $header]
+set rows_file [open $out_dir/budgets_${check_mode}_$corner.rows w]
 foreach row $rows {
-    lassign $row group direction delay budget clock corner slack pin leaf path_slack pin_count unconnected_count
-    lappend cells [list "``$group``" "$direction -$delay" $budget $clock $corner \
-        [format %.1f $slack] "``$pin``" "``$leaf``" [format %.1f $path_slack] $pin_count $unconnected_count]
+    puts $rows_file $row
 }
-set widths [lmap title $header {string length $title}]
-foreach row $cells {
-    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
-}
-set rule [join [lmap width $widths {string repeat = $width}] "  "]
-set table [open $out_dir/budgets.rst w]
-foreach row [list rule $header rule {*}[lrange $cells 1 end] rule] {
-    if {$row eq "rule"} {
-        puts $table $rule
-    } else {
-        puts $table [string trimright [join [lmap width $widths cell $row {format %-*s $width $cell}] "  "]]
-    }
-}
-close $table
-
-set negative 0
-foreach row $rows {
-    if {[lindex $row 6] < 0} {
-        incr negative
-    }
-}
-set worst [lindex [lsort -real -index 6 $rows] 0]
-puts [format "flat_budgets: %d budget lines measured, %d with negative budget slack, worst %.1f ps (%s %s -%s)" \
-    [llength $rows] $negative [lindex $worst 6] [lindex $worst 0] [lindex $worst 1] [lindex $worst 2]]
+close $rows_file
+set negative [llength [lmap row $rows {expr {[lindex $row 9] < 0 ? 1 : [continue]}}]]
+puts "flat_budgets: [llength $rows] budget lines measured in $check_mode mode at $corner, $negative with negative budget slack"
 exit 0

@@ -6,6 +6,9 @@ source flow/common/kit.tcl
 set mode     $::env(CHECK_MODE)
 set out_dir  $::env(CHECK_OUT)
 set corners  {SS TT FF}
+if {[info exists ::env(CHECK_CORNERS)]} {
+    set corners $::env(CHECK_CORNERS)
+}
 set partitions {}
 for {set index 0} {$index < 8} {incr index} {
     lappend partitions u_partition_$index
@@ -54,19 +57,18 @@ foreach instance $partitions {
 # budget names: on the layouts of R16, 650.6, 518.4 and 442.0 ps at SS, TT
 # and FF, against 643.1, 503.1 and 422.5 ps for the top's own registers.
 # ports.sdc calls this procedure where it exists: the top register nearest
-# the top registers' mean at every corner, with clock gates and macros left
-# out, as the top's sign-off chooses it one corner at a time.
+# the mean of the top's registers, with clock gates and macros left out.
+# Each register counts midway between its earliest and latest arrival over
+# the corners of the session, which is exact in a session of one corner, as
+# sign-off runs them.
 proc flat_port_reference {clock} {
-    global corners
     if {!$::clock_tree_built} {
         return [list -clock $clock]
     }
     foreach other [all_clocks] {
         set_propagated_clock $other
     }
-    set head "([get_name [get_clocks $clock]] ^) r "
     set latency {}
-    set sum {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
         if {[string match u_partition_* $name]} continue
@@ -79,36 +81,84 @@ proc flat_port_reference {clock} {
             }
         }
         if {$gate} continue
-        foreach corner $corners {
-            with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
-            set at [string first $head $text]
-            if {$at < 0 || [scan [string range $text $at+[string length $head] end] %f:%f early late] != 2} {
-                error "flat_port_reference: no arrival of $clock at $name, $corner"
-            }
-            set time [expr {($early + $late) / 2}]
-            dict set latency $name $corner $time
-            dict set sum $corner [expr {([dict exists $sum $corner] ? [dict get $sum $corner] : 0.0) + $time}]
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        if {![string is double -strict $early] || ![string is double -strict $late]} {
+            error "flat_port_reference: no arrival of $clock at $name"
         }
+        dict set latency $name [expr {($early + $late) / 2}]
     }
     if {![dict size $latency]} {
         error "flat_port_reference: $clock reaches no register of the top"
     }
-    set count [dict size $latency]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $latency]] / [dict size $latency]}]
     set best ""
-    dict for {name times} $latency {
-        set off 0.0
-        dict for {corner time} $times {
-            set off [expr {max($off, abs($time - [dict get $sum $corner] / $count))}]
-        }
+    dict for {name time} $latency {
+        set off [expr {abs($time - $mean)}]
         if {$best eq "" || $off < $best_off} {
             set best $name
             set best_off $off
         }
     }
-    set means [lmap corner $corners {format "%s %.1f" $corner [expr {[dict get $sum $corner] / $count}]}]
-    puts [format "flat_port_reference: %s from %s, %.1f ps at worst from the mean of %d top registers (%s ps)" \
-        $clock $best $best_off $count [join $means ", "]]
+    puts [format "flat_port_reference: %s from %s, %.1f ps from the mean of %d top registers (%.1f ps, %s)" \
+        $clock $best $best_off [dict size $latency] $mean [join $::corners " "]]
+    set ::port_reference($clock) [get_pins $best]
     return [list -clock $clock -reference_pin [get_pins $best]]
+}
+
+# ----------------------------------------------------------------------------
+# Port delays as sign-off times them
+# ----------------------------------------------------------------------------
+
+# Early and late clock arrival at a register, from its own checks at one
+# corner: a setup check captures on the early arrival and a hold check on
+# the late one.
+proc register_arrivals {cell clock scene} {
+    set times {}
+    foreach delay {max min} {
+        set time ""
+        foreach path [find_timing_paths -to $cell -path_delay $delay -scenes $scene -group_path_count 1] {
+            if {[get_name [$path target_clk]] eq $clock && ![$path is_output_delay]} {
+                set time [sta::time_sta_ui [$path target_clk_delay]]
+            }
+        }
+        if {$time eq ""} {
+            error "register_arrivals: no $delay check of $clock at [get_full_name $cell], $scene"
+        }
+        lappend times $time
+    }
+    return $times
+}
+
+# Sign-off's timer times an output delay with a reference pin against that
+# pin's late arrival in a setup check and its early arrival in a hold check,
+# the sides of the data path. The flat timer takes the other side, as for a
+# register, so its slack at such an output is short by the spread between
+# the reference's late and early arrival at that corner. No clock path is
+# shared, because the top's tree and the partitions' trunk part at the
+# core_clk port, so reconvergence credits nothing here.
+proc reference_spread {clock scene} {
+    global reference_spreads
+    if {![info exists reference_spreads($clock,$scene)]} {
+        lassign [register_arrivals [get_cells -of_objects $::port_reference($clock)] $clock $scene] early late
+        set reference_spreads($clock,$scene) [expr {$late - $early}]
+        puts [format "flat_port_reference: %s at %s, early %.1f ps, late %.1f ps, spread %.1f ps" \
+            $clock $scene $early $late $reference_spreads($clock,$scene)]
+    }
+    return $reference_spreads($clock,$scene)
+}
+
+# Slack of a path end as sign-off reads it
+proc signoff_slack {path scene} {
+    set slack [get_property $path slack]
+    if {![$path is_output_delay]} {
+        return $slack
+    }
+    set clock [get_name [$path target_clk]]
+    if {![info exists ::port_reference($clock)]} {
+        return $slack
+    }
+    return [expr {$slack + [reference_spread $clock $scene]}]
 }
 
 # Port delays count from the registers' mean clock arrival once both

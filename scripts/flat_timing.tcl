@@ -34,10 +34,6 @@ proc say {text} {
     puts $report $text
 }
 
-proc slack_of {path} {
-    get_property $path slack
-}
-
 # Boundary paths: bus stations into the partitions, Gram gather into
 # reduce_invert, coefficient return into the partitions, and the sample
 # ports
@@ -49,50 +45,72 @@ set boundary_kinds [list \
     return_to_partition  [list -from [get_cells u_reduce_invert.*] -through $partition_inputs] \
     partition_to_sample  [list -through $partition_outputs -to [get_ports sample*]]]
 
+# The largest credit that an output delay can get at a corner, so that a
+# path short of the worst by less than it is looked at again
+proc largest_credit {scene} {
+    set credit 0.0
+    foreach clock [array names ::port_reference] {
+        set credit [expr {max($credit, [reference_spread $clock $scene])}]
+    }
+    return $credit
+}
+
+# The worst path of a selection as sign-off reads it
+proc worst_of {selection delay scene} {
+    set worst ""
+    set paths [find_timing_paths {*}$selection -path_delay $delay -scenes $scene -group_path_count 1]
+    if {![llength $paths]} {
+        return ""
+    }
+    set bound [expr {[tcl::mathfunc::min {*}[lmap path $paths {get_property $path slack}]] + [largest_credit $scene]}]
+    foreach path [find_timing_paths {*}$selection -path_delay $delay -scenes $scene -slack_max $bound \
+                      -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [signoff_slack $path $scene]
+        if {$worst eq "" || $slack < [lindex $worst 0]} {
+            set worst [list $slack $path]
+        }
+    }
+    return $worst
+}
+
 set failed 0
 foreach {check delay corner} {setup max SS hold min SS hold min FF} {
-    set worst ""
-    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
-        set slack [slack_of $path]
-        if {$worst eq "" || $slack < $worst} {
-            set worst $slack
-        }
+    if {$corner ni $corners} continue
+    set worst [worst_of {} $delay $corner]
+    if {$worst eq ""} {
+        error "no timed path for $check at $corner"
     }
     set total 0.0
     set violators 0
     foreach path [find_timing_paths -path_delay $delay -scenes $corner -slack_max 0 \
                       -group_path_count 1000000 -endpoint_path_count 1] {
-        set total [expr {$total + [slack_of $path]}]
-        incr violators
+        set slack [signoff_slack $path $corner]
+        if {$slack < 0} {
+            set total [expr {$total + $slack}]
+            incr violators
+        }
     }
-    if {$worst eq ""} {
-        error "no timed path for $check at $corner"
-    }
-    if {$worst < 0} {
+    if {[lindex $worst 0] < 0} {
         incr failed
     }
     say [format "flat_timing: %-5s %-5s %-2s  WNS %9.1f ps  TNS %10.1f ps  %6d violating endpoints" \
-        $mode $check $corner $worst $total $violators]
+        $mode $check $corner [lindex $worst 0] $total $violators]
 
     # Worst path of each kind across a partition boundary
     foreach {kind selection} $boundary_kinds {
-        set worst_path ""
-        foreach path [find_timing_paths {*}$selection -path_delay $delay -scenes $corner -group_path_count 1] {
-            if {$worst_path eq "" || [slack_of $path] < [slack_of $worst_path]} {
-                set worst_path $path
-            }
-        }
+        set worst_path [worst_of $selection $delay $corner]
         if {$worst_path eq ""} {
             say "flat_timing: $mode $check $corner: no $kind path"
             incr failed
             continue
         }
+        lassign $worst_path slack path
         say [format "flat_timing: %-5s %-5s %-2s  %-22s %9.1f ps  %s -> %s" $mode $check $corner $kind \
-            [slack_of $worst_path] [get_full_name [get_property $worst_path startpoint]] \
-            [get_full_name [get_property $worst_path endpoint]]]
+            $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
     }
 }
 
+# The timer's own reports, without the credit at the output ports
 report_checks -path_delay max -scenes SS -group_path_count 3 -format end > $out_dir/flat_${mode}_paths.txt
 report_checks -path_delay min -scenes FF -group_path_count 3 -format end >> $out_dir/flat_${mode}_paths.txt
 report_checks -path_delay max -scenes SS -digits 1 >> $out_dir/flat_${mode}_paths.txt

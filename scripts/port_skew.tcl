@@ -47,11 +47,7 @@ dict for {corner target} $targets {
     lassign $target insertion tolerance
     set arrivals {}
     foreach name [dict keys $registers] {
-        set pin [get_pins $name/CLK]
-        with_output_to_variable text { report_arrival -scene $corner -digits 3 $pin }
-        if {![regexp {\(core_clk \^\) r ([\d.-]+):([\d.-]+)} $text -> early late]} {
-            error "no core_clk arrival at $name/CLK at $corner"
-        }
+        lassign [register_arrivals [get_cells $name] core_clk $corner] early late
         lappend arrivals [list [expr {($early + $late) / 2}] $name]
     }
     set arrivals [lsort -real -index 0 $arrivals]
