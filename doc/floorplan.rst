@@ -379,46 +379,74 @@ which times the partitions by their views.
 5.2 Partition port budgets
 --------------------------
 
-Each budget gives the partition what the top's leg leaves of the period. A station
-serves four partitions within 250 um, and ``reduce_invert`` reaches the far partitions
-over about 500 um, at about 0.9 ps/um of repeated wire at SS. A scan flop takes about
-90 ps from clock to output and 32 ps of setup at SS. The budgets are given in the
-following table, against the mean clock arrival at the partition's registers.
+Each budget line gives the top's leg to the partition pin its worst measured length
+at the eight instances plus a guard band, and leaves the partition the rest of the
+period. A leg is the budget at which the line's budget slack is zero (doc/checks.rst
+section 2.3), counted from the partition's reference register, the register nearest
+the mean clock arrival of the instance. The guard band follows one rule:
 
-=================================================  ===========  ============  ==============
-Ports                                              Input (ps)   Output (ps)   Clock
-=================================================  ===========  ============  ==============
-``sym_*``, ``chan_*`` inputs, ``core_rst_n``       0 to 450                   ``core_clk``
-``chan_credit``                                                 0 to 600      ``core_clk``
-``gram_*``                                                      0 to 700      ``core_clk``
-``inv_*``                                          0 to 650                   ``core_clk``
-``sample_*``                                                    0 to 400      ``core_clk``
-``scan_in[3:0]``, ``scan_out[3:0]``                0 to 300     0 to 600      ``core_clk``
-``ring_*``, ``scan_in[4]``, ``scan_out[4]``        0 to 4,000   0 to 4,000    ``ring_clk``
-=================================================  ===========  ============  ==============
+- A max budget is the worst leg at SS plus 2% of the period of the line's clock, 18.1
+  ps at ``core_clk`` in the func mode and 200 ps at ``ring_clk`` and at the 10 ns
+  ``core_clk`` of the shift mode, rounded up to 5 ps.
+- A min budget is the worst leg at FF less 10 ps, a little over the hold uncertainty,
+  rounded down to 5 ps, and never above 0, so the partition keeps its own hold margin
+  at its inputs. Hold does not scale with the period, so this guard is the same at
+  every clock.
 
-The following table derives each budget from the top's leg. The leg's need includes
-the 5% late derate, and the partition's share is the period less the uncertainty and
-the budget.
+The legs were measured by ``make flat-budgets`` on two rounds of layouts, R21 (the
+partition laid out against first estimates of these budgets, the top against its views,
+with sign-off's extraction of the top) and R22 (both levels laid out again against the
+budgets derived from R21, with the router's extraction). Each line takes its worst leg
+over both rounds, because the top's hold buffers and the partition's clock tree move
+the legs by up to 150 ps (``scan_out[3:0]`` at P7) from one round to the next. The
+following table gives each line, with the partition's share T - u - D of a max budget D.
 
-=========================  ============================================  ==========  ==========  ===========
-Ports                      Top's leg                                     Need (ps)   Budget      Share (ps)
-=========================  ============================================  ==========  ==========  ===========
-station inputs             station clock to output, 250 um               331         in 450      427
-``chan_credit``            250 um, credit station setup                  270         out 600     277
-``gram_*``                 500 um, ``reduce_invert`` setup               506         out 700     177
-``inv_*``                  return register clock to output, 500 um       567         in 650      227
-``sample_*``               0.6 um to the die edge, top budget of 320     350         out 400     477
-``scan_out[3:0]``          4.4 um channel, next partition's input        5           out 600     277
-``scan_in[3:0]``           previous partition's share, channel hop       282         in 300      577
-ring and its chain         one channel hop at 10 ns                      5           4,000       5,973
-=========================  ============================================  ==========  ==========  ===========
+==============================  ======  ===============  ===========  ======  ===========  ===============  ======
+Ports                           Mode    Max leg (ps)     Max budget   Share   Min leg      Min budget (ps)  Clock
+==============================  ======  ===============  ===========  ======  ===========  ===============  ======
+station inputs (1)              both    576.3 at P0      in 595       282     36.5 at P4   in 0             core
+``chan_credit``                 both    504.1 at P0      out 525      352     -32.9 at P2  out -45          core
+``gram_*``                      both    714.0 at P0      out 735      142     -14.4 at P4  out -25          core
+``inv_*``                       both    619.8 at P0      in 640       237     51.6 at P3   in 0             core
+``sample_*``                    both    421.7 at P0      out 440      437     19.3 at P7   out 0            core
+``scan_in[3:0]``                func    505.7 at P0      in 525       352     56.2 at P0   in 0             core
+``scan_out[3:0]``               func    547.0 at P7      out 570      307     -4.7 at P3   out -15          core
+``scan_in[3:0]``                shift   505.7 at P0      in 710       9,263   56.2 at P0   in 0             core
+``scan_out[3:0]``               shift   547.0 at P7      out 750      9,223   -4.7 at P3   out -15          core
+ring inputs (2)                 both    4,123.6 at P0    in 4,325     5,648   47.7 at P0   in 0             ring
+ring outputs (3)                both    4,031.8 at P7    out 4,235    5,738   -15.8 at P2  out -30          ring
+==============================  ======  ===============  ===========  ======  ===========  ===============  ======
 
-Every input of the partition is registered at its pin and every output comes from a
-register next to its pin, so each share holds a port buffer, at most one gate and a
-flop. At P0 the core chains come from the top's west pins, whose input delay is
-therefore 290 ps rather than the 400 ps of the top's own chain 5. Every port has the
-driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at the top.
+(1) ``sym_*``, ``chan_valid``, ``chan_first``, ``chan_data*`` and ``core_rst_n``.
+(2) ``ring_in_*``, ``ring_rst_n`` and ``scan_in[4]``. (3) ``ring_out_*`` and
+``scan_out[4]``.
+
+The budgets stand in constraints/antenna_partition/ports.sdc, but those of the core
+scan chains, which stand in the file of each mode. The chains shift only in the shift
+mode, where ``core_clk`` runs at 10 ns and their lines get that mode's guard. The scan
+flop keeps its setup and hold checks on SI with ``scan_en`` low, so the func mode times
+the same wires at the core clock, and those lines are derived from the same legs with
+the func mode's guard. They carry no data in that mode.
+
+A leg holds what the top adds between its own register or port and the partition pin,
+and the clock offset between the two ends. The ring lines count the top's own port
+budget of 4,000 ps plus the hop to P0 or from P7. The min lines carry the offset between
+the partitions' reference registers and the top's capture registers. At FF the credit
+station that takes ``chan_credit`` from P2 is clocked 55 ps after P2's reference
+register (late against early), and its gate and hold time cover only part of that, so
+P2 must hold ``chan_credit`` 33 ps past its own clock. ``gram_*`` and the ring outputs
+need 14 and 16 ps in the same way. The core chains reach P0 from the top's west pins, whose
+input delay is 290 ps, over about 230 um and six hold buffers of the top, which account
+for the longest chain leg.
+
+The smallest share, 142 ps for ``gram_*``, holds the partition's own side of that path
+(119 ps from the reference clock to the pin at P0 on R21, for the clock to output, one
+gate, a hold buffer and the port buffer) with 23 ps to spare, so no leg was moved in the
+layout. The top's own hold buffers make the longest legs of ``scan_out[3:0]`` and the
+core chains, since the top's flow pads those paths for hold at its own ports. Every
+input of the partition is registered at its pin and every output comes from a register
+next to its pin. Every port has the driver BUFx4_ASAP7_75t_R and a load of 10 fF, as at
+the top.
 
 5.3 Measured budget slack
 -------------------------

@@ -37,41 +37,42 @@ model = ["tb/models/fakeram_256x64.v"]
 # Symbol and channel buses and the core reset, from the top's bus stations
 [[timing.port]]
 name      = ["core_rst_n", "sym_*", "chan_valid", "chan_first", "chan_data*"]
-input_ns  = [0.0, 0.45]
+input_ns  = [0.0, 0.595]
 
 # Credit back to the channel station
 [[timing.port]]
 name      = ["chan_credit"]
-output_ns = [0.0, 0.60]
+output_ns = [-0.045, 0.525]
 
 # Gram gather and coefficient return, wired straight to reduce_invert
 [[timing.port]]
 name      = ["gram_*"]
-output_ns = [0.0, 0.70]
+output_ns = [-0.025, 0.735]
 
 [[timing.port]]
 name      = ["inv_*"]
-input_ns  = [0.0, 0.65]
+input_ns  = [0.0, 0.64]
 
 # Samples, to the die's south edge
 [[timing.port]]
 name      = ["sample_*"]
-output_ns = [0.0, 0.40]
+output_ns = [0.0, 0.44]
 
-# Core scan chains, from and to the neighbouring partitions
+# Core scan chains, from and to the neighbouring partitions, at least the
+# functional mode's budgets
 [[timing.port]]
 name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
-input_ns  = [0.0, 0.30]
+input_ns  = [0.0, 0.525]
 
 [[timing.port]]
 name      = ["scan_out[0]", "scan_out[1]", "scan_out[2]", "scan_out[3]"]
-output_ns = [0.0, 0.60]
+output_ns = [-0.015, 0.57]
 
 # Register ring and its scan chain
 [[timing.port]]
 name      = ["ring_rst_n", "ring_in_*", "ring_out_*", "scan_in[4]", "scan_out[4]"]
-input_ns  = [0.0, 4.0]
-output_ns = [0.0, 4.0]
+input_ns  = [0.0, 4.325]
+output_ns = [-0.03, 4.235]
 
 # Neighbouring blocks: the top's stations and repeaters
 [[timing.port]]

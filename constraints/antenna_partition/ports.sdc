@@ -36,27 +36,27 @@ set ring [at_mean_arrival ring_clk]
 # ----------------------------------------------------------------------------
 
 set station_inputs [get_ports {core_rst_n sym_* chan_valid chan_first chan_data*}]
-set_input_delay {*}$core -max 450 $station_inputs
+set_input_delay {*}$core -max 595 $station_inputs
 set_input_delay {*}$core -min 0   $station_inputs
 
-set_output_delay {*}$core -max 600 [get_ports chan_credit]
-set_output_delay {*}$core -min 0   [get_ports chan_credit]
+set_output_delay {*}$core -max 525 [get_ports chan_credit]
+set_output_delay {*}$core -min -45 [get_ports chan_credit]
 
 # ----------------------------------------------------------------------------
 # Gram gather and coefficient return, wired straight to reduce_invert
 # ----------------------------------------------------------------------------
 
-set_output_delay {*}$core -max 700 [get_ports gram_*]
-set_output_delay {*}$core -min 0   [get_ports gram_*]
+set_output_delay {*}$core -max 735 [get_ports gram_*]
+set_output_delay {*}$core -min -25 [get_ports gram_*]
 
-set_input_delay {*}$core -max 650 [get_ports inv_*]
+set_input_delay {*}$core -max 640 [get_ports inv_*]
 set_input_delay {*}$core -min 0   [get_ports inv_*]
 
 # ----------------------------------------------------------------------------
 # Samples, to the die's south edge
 # ----------------------------------------------------------------------------
 
-set_output_delay {*}$core -max 400 [get_ports sample_*]
+set_output_delay {*}$core -max 440 [get_ports sample_*]
 set_output_delay {*}$core -min 0   [get_ports sample_*]
 
 # ----------------------------------------------------------------------------
@@ -65,19 +65,10 @@ set_output_delay {*}$core -min 0   [get_ports sample_*]
 
 set ring_inputs  [get_ports {ring_rst_n ring_in_* scan_in[4]}]
 set ring_outputs [get_ports {ring_out_* scan_out[4]}]
-set_input_delay  {*}$ring -max 4000 $ring_inputs
+set_input_delay  {*}$ring -max 4325 $ring_inputs
 set_input_delay  {*}$ring -min 0    $ring_inputs
-set_output_delay {*}$ring -max 4000 $ring_outputs
-set_output_delay {*}$ring -min 0    $ring_outputs
-
-# ----------------------------------------------------------------------------
-# Core scan chains
-# ----------------------------------------------------------------------------
-
-set_input_delay  {*}$core -max 300 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_input_delay  {*}$core -min 0   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set_output_delay {*}$core -max 600 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
-set_output_delay {*}$core -min 0   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set_output_delay {*}$ring -max 4235 $ring_outputs
+set_output_delay {*}$ring -min -30  $ring_outputs
 
 # ----------------------------------------------------------------------------
 # Ring to core crossings
