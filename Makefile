@@ -127,7 +127,7 @@ chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 
 .PHONY: checks check-export check-cells check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band
 .PHONY: flat-budgets test-flat-budgets
-.PHONY: check-scan-fault check-reset-x-fault check-outline-fault
+.PHONY: check-scan-fault check-reset-x-fault check-outline-fault check-outline-routed-fault test-check-outline-routed
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
 .PHONY: test-check-band test-check-pin-order
 
@@ -306,19 +306,27 @@ test-flat-budgets: check-export
 # Outline: utilization, channels, strip aspect
 # ----------------------------------------------------------------------------
 
-# Utilization is read from the floorplan check's own line, whatever its
-# verdict on the other items, which ci-floorplan judges.
+# The partition's floorplan check judges its utilization with its other
+# targets, by the measured figure once the nets are routed and by the
+# expected growth before. The outline check reads that figure and measures
+# the channels and the aspect. Either verdict failing fails the target.
 define outline
-	mkdir -p $(4)
-	test -f $(1) && test -f $(2)
-	-CHECK_LEVEL=antenna_partition CHECK_DEF=$(1) $(CHECK_DEF_READER) scripts/check_floorplan.tcl > $(4)/floorplan.log 2>&1
-	tclsh scripts/check_outline.tcl $(3) $(4)/floorplan.log $(1) $(2)
+	@mkdir -p $(4)
+	@for def in $(1) $(2); do test -f $$def || { echo "check-outline: FAIL no layout $$def"; exit 1; }; done
+	CHECK_LEVEL=antenna_partition CHECK_DEF=$(1) $(CHECK_DEF_READER) scripts/check_floorplan.tcl > $(4)/floorplan.log 2>&1; \
+	    floorplan=$$?; grep "check_floorplan: utilization" $(4)/floorplan.log; \
+	    grep "check_floorplan: FAIL" $(4)/floorplan.log | head -10; \
+	    grep -q "^check_floorplan: \(PASS\|[0-9]* faults\)" $(4)/floorplan.log \
+	        || { tail -5 $(4)/floorplan.log; echo "check-outline: FAIL, the floorplan check did not finish"; floorplan=1; }; \
+	    tclsh scripts/check_outline.tcl $(3) $(4)/floorplan.log $(1) $(2); outline=$$?; \
+	    test $$floorplan = 0 || echo "check-outline: FAIL, the partition's floorplan check found" \
+	        "$$(sed -n 's/^check_floorplan: \([0-9]*\) faults$$/\1/p' $(4)/floorplan.log) faults ($(4)/floorplan.log)"; \
+	    test $$floorplan = 0 -a $$outline = 0
 endef
 
 check-outline:
 	$(call outline,$(FLOW)/antenna_partition/$(call newest_stage,antenna_partition).def,$(FLOW)/precoder/$(call newest_stage,precoder).def,$(call newest_stage,antenna_partition),$(CHECKS)/outline)
 
-# P7 is moved 98 um east of P6, so the channel check must fail.
 # The top's floorplan check, with the south band, on its newest stage
 check-band:
 	@mkdir -p $(CHECKS)/band
@@ -367,34 +375,118 @@ test-bus-plan:
 # Hand-off views timed back from their own files
 # ----------------------------------------------------------------------------
 
-# Each level's netlist, functional SDC and SPEF from build/handoff, with the
-# partition's LEF and models at the top, one corner a session; setup at SS and
-# hold at SS and FF must equal sign-off's figures.
-READBACK = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl
+# Each level's netlist, SDC of each mode and SPEF from build/handoff, with the
+# partition's LEF and models at the top, one corner a session. Setup at SS and
+# hold at SS and FF must equal sign-off's figures of the same mode. Each
+# level's abstract must match its layout and netlist, and the top's models
+# the netlist timed with its parasitics at each corner. The three parts run
+# with -k, so that each gives its verdict.
+READBACK       = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl
+MODEL_READBACK = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_model.tcl
+READBACK_LOGS  = $(foreach level,antenna_partition precoder,$(foreach mode,func shift,$(foreach corner,SS FF,\
+                 $(CHECKS)/readback/$(level)_$(mode)_$(corner).log)))
+MODEL_LOGS     = $(foreach view,netlist model,$(foreach corner,SS TT FF,$(CHECKS)/readback/precoder_$(view)_$(corner).log))
+SIGNOFF_RUNS   = build/signoff
 
-.PHONY: handoff-readback test-handoff-readback
+# The layout that sign-off judged, else the flow's own
+signoff_layout = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/layout/final.def) $(FLOW)/$(1)/6_final.def)
+
+.PHONY: handoff-readback handoff-readback-timing handoff-readback-abstract handoff-readback-models
+.PHONY: test-handoff-readback test-handoff-readback-shift test-handoff-readback-abstract test-handoff-readback-models
 
 handoff-readback:
-	@mkdir -p $(CHECKS)/readback
-	for level in antenna_partition precoder; do \
-	    for corner in SS FF; do \
-	        READBACK_LEVEL=$$level READBACK_CORNER=$$corner READBACK_DIR=$(HANDOFF) $(READBACK) \
-	            > $(CHECKS)/readback/$${level}_$$corner.log 2>&1 || true; \
-	    done; \
-	done
-	python3 scripts/handoff_compare.py build/signoff $(CHECKS)/readback/*_SS.log $(CHECKS)/readback/*_FF.log
+	$(MAKE) --no-print-directory -k handoff-readback-timing handoff-readback-abstract handoff-readback-models
 
-# The top's SDC with 10 ps more setup uncertainty must fail the comparison.
-test-handoff-readback:
+handoff-readback-timing:
+	@mkdir -p $(CHECKS)/readback
+	@status=0; \
+	for level in antenna_partition precoder; do \
+	    for mode in func shift; do \
+	        for corner in SS FF; do \
+	            READBACK_LEVEL=$$level READBACK_MODE=$$mode READBACK_CORNER=$$corner READBACK_DIR=$(HANDOFF) $(READBACK) \
+	                > $(CHECKS)/readback/$${level}_$${mode}_$$corner.log 2>&1 \
+	                || { tail -3 $(CHECKS)/readback/$${level}_$${mode}_$$corner.log; status=1; }; \
+	        done; \
+	    done; \
+	done; \
+	python3 scripts/handoff_compare.py $(SIGNOFF_RUNS) $(READBACK_LOGS) || status=1; \
+	exit $$status
+
+handoff-readback-abstract:
+	@mkdir -p $(CHECKS)/readback
+	@status=0; \
+	for layout in $(foreach level,antenna_partition precoder,$(level):$(call signoff_layout,$(level))); do \
+	    level=$${layout%%:*}; \
+	    READBACK_LEVEL=$$level READBACK_VIEW=abstract READBACK_DIR=$(HANDOFF) READBACK_DEF=$${layout#*:} \
+	        $(MODEL_READBACK) > $(CHECKS)/readback/$${level}_abstract.log 2>&1 || status=1; \
+	    grep "^handoff_model: \(abstract\|FAIL\)" $(CHECKS)/readback/$${level}_abstract.log \
+	        || { tail -3 $(CHECKS)/readback/$${level}_abstract.log; status=1; }; \
+	done; \
+	exit $$status
+
+handoff-readback-models:
+	@mkdir -p $(CHECKS)/readback
+	@status=0; \
+	for corner in SS TT FF; do \
+	    for view in netlist model; do \
+	        READBACK_LEVEL=precoder READBACK_VIEW=$$view READBACK_CORNER=$$corner READBACK_DIR=$(HANDOFF) \
+	            READBACK_OUT=$(CHECKS)/readback $(MODEL_READBACK) > $(CHECKS)/readback/precoder_$${view}_$$corner.log 2>&1 \
+	            || { tail -3 $(CHECKS)/readback/precoder_$${view}_$$corner.log; status=1; }; \
+	    done; \
+	done; \
+	python3 scripts/handoff_model_compare.py $(MODEL_LOGS) || status=1; \
+	exit $$status
+
+# The top's functional SDC with 10 ps more setup uncertainty must fail the
+# comparison, and so must each case of the three targets after it.
+test-handoff-readback: test-handoff-readback-shift test-handoff-readback-abstract test-handoff-readback-models
 	@mkdir -p $(CHECKS)/readback_fault
 	sed -f tests/cases/handoff_setup_uncertainty.sed $(HANDOFF)/precoder/precoder_func.sdc > $(CHECKS)/readback_fault/precoder_func.sdc
 	! cmp -s $(HANDOFF)/precoder/precoder_func.sdc $(CHECKS)/readback_fault/precoder_func.sdc
-	-READBACK_LEVEL=precoder READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) READBACK_SDC=$(CHECKS)/readback_fault/precoder_func.sdc \
-	    $(READBACK) > $(CHECKS)/readback_fault/precoder_SS.log 2>&1
-	! python3 scripts/handoff_compare.py build/signoff $(CHECKS)/readback_fault/precoder_SS.log \
+	READBACK_LEVEL=precoder READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) READBACK_SDC=$(CHECKS)/readback_fault/precoder_func.sdc \
+	    $(READBACK) > $(CHECKS)/readback_fault/precoder_func_SS.log 2>&1
+	! python3 scripts/handoff_compare.py $(SIGNOFF_RUNS) $(CHECKS)/readback_fault/precoder_func_SS.log \
 	    > $(CHECKS)/readback_fault/compare.log
 	cat $(CHECKS)/readback_fault/compare.log
-	grep -q "^handoff_compare: FAIL precoder SS setup .* difference -10.00 ps" $(CHECKS)/readback_fault/compare.log
+	grep -q "^handoff_compare: FAIL precoder func SS setup .* difference -10.00 ps" $(CHECKS)/readback_fault/compare.log
+
+# The top's shift-mode SDC with 10 ps more hold uncertainty on both clocks
+test-handoff-readback-shift:
+	@mkdir -p $(CHECKS)/readback_shift_fault
+	sed -f tests/cases/handoff_shift_hold_uncertainty.sed $(HANDOFF)/precoder/precoder_shift.sdc \
+	    > $(CHECKS)/readback_shift_fault/precoder_shift.sdc
+	! cmp -s $(HANDOFF)/precoder/precoder_shift.sdc $(CHECKS)/readback_shift_fault/precoder_shift.sdc
+	READBACK_LEVEL=precoder READBACK_MODE=shift READBACK_CORNER=FF READBACK_DIR=$(HANDOFF) \
+	    READBACK_SDC=$(CHECKS)/readback_shift_fault/precoder_shift.sdc $(READBACK) > $(CHECKS)/readback_shift_fault/precoder_shift_FF.log 2>&1
+	! python3 scripts/handoff_compare.py $(SIGNOFF_RUNS) $(CHECKS)/readback_shift_fault/precoder_shift_FF.log \
+	    > $(CHECKS)/readback_shift_fault/compare.log
+	cat $(CHECKS)/readback_shift_fault/compare.log
+	grep -q "^handoff_compare: FAIL precoder shift FF hold .* difference -10.00 ps" $(CHECKS)/readback_shift_fault/compare.log
+
+# The top's abstract with cu_in_valid moved to the south edge
+test-handoff-readback-abstract:
+	@mkdir -p $(CHECKS)/readback_abstract_fault
+	sed -f tests/cases/handoff_pin_moved.sed $(HANDOFF)/precoder/precoder.lef > $(CHECKS)/readback_abstract_fault/precoder.lef
+	! cmp -s $(HANDOFF)/precoder/precoder.lef $(CHECKS)/readback_abstract_fault/precoder.lef
+	! READBACK_LEVEL=precoder READBACK_VIEW=abstract READBACK_DIR=$(HANDOFF) READBACK_DEF=$(call signoff_layout,precoder) \
+	    READBACK_LEF=$(CHECKS)/readback_abstract_fault/precoder.lef $(MODEL_READBACK) > $(CHECKS)/readback_abstract_fault/abstract.log 2>&1
+	grep "^handoff_model: \(abstract\|FAIL\)" $(CHECKS)/readback_abstract_fault/abstract.log
+	grep -q "^handoff_model: FAIL abstract: cu_in_valid on M[0-9] south in the abstract, on M[0-9] north in the layout" \
+	    $(CHECKS)/readback_abstract_fault/abstract.log
+
+# The slow model with cu_out_valid launched on the falling clock edge
+test-handoff-readback-models:
+	@mkdir -p $(CHECKS)/readback_model_fault
+	sed -f tests/cases/handoff_model_falling_edge.sed $(HANDOFF)/precoder/precoder_slow.lib > $(CHECKS)/readback_model_fault/precoder_slow.lib
+	! cmp -s $(HANDOFF)/precoder/precoder_slow.lib $(CHECKS)/readback_model_fault/precoder_slow.lib
+	READBACK_LEVEL=precoder READBACK_VIEW=netlist READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) \
+	    $(MODEL_READBACK) > $(CHECKS)/readback_model_fault/precoder_netlist_SS.log 2>&1
+	READBACK_LEVEL=precoder READBACK_VIEW=model READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) READBACK_OUT=$(CHECKS)/readback_model_fault \
+	    READBACK_LIB=$(CHECKS)/readback_model_fault/precoder_slow.lib $(MODEL_READBACK) > $(CHECKS)/readback_model_fault/precoder_model_SS.log 2>&1
+	! python3 scripts/handoff_model_compare.py $(CHECKS)/readback_model_fault/precoder_netlist_SS.log \
+	    $(CHECKS)/readback_model_fault/precoder_model_SS.log > $(CHECKS)/readback_model_fault/compare.log
+	cat $(CHECKS)/readback_model_fault/compare.log
+	grep -q "^handoff_model_compare: FAIL SS cu_out_valid late_rise .* difference +4[0-9][0-9].[0-9]* ps" $(CHECKS)/readback_model_fault/compare.log
 
 # Two north pins swapped must fail the order table.
 test-check-pin-order:
@@ -405,7 +497,9 @@ test-check-pin-order:
 	grep -q "FAIL pin order: sym_data\[1\] at x" $(CHECKS)/pin_order_fault/check.log
 	grep "check_floorplan: FAIL" $(CHECKS)/pin_order_fault/check.log
 
-test-check-outline:
+# P7 moved east to x = 1,000 um must fail the channel to P6, and the
+# routed partition with its top 14 rows removed must fail its utilization.
+test-check-outline: test-check-outline-routed
 	mkdir -p $(CHECKS)/outline_fault
 	sed -f tests/cases/outline_wide_channel.sed $(FLOW)/precoder/$(call newest_stage,precoder).def > $(CHECKS)/outline_fault/precoder.def
 	! $(MAKE) --no-print-directory check-outline-fault > $(CHECKS)/outline_fault/check.log 2>&1
@@ -414,6 +508,18 @@ test-check-outline:
 
 check-outline-fault:
 	$(call outline,$(FLOW)/antenna_partition/$(call newest_stage,antenna_partition).def,$(CHECKS)/outline_fault/precoder.def,$(call newest_stage,antenna_partition),$(CHECKS)/outline_fault)
+
+test-check-outline-routed:
+	mkdir -p $(CHECKS)/outline_routed_fault
+	sed -f tests/cases/outline_short_core.sed $(FLOW)/antenna_partition/6_final.def > $(CHECKS)/outline_routed_fault/antenna_partition.def
+	! cmp -s $(FLOW)/antenna_partition/6_final.def $(CHECKS)/outline_routed_fault/antenna_partition.def
+	! $(MAKE) --no-print-directory check-outline-routed-fault > $(CHECKS)/outline_routed_fault/check.log 2>&1
+	grep -q "check_floorplan: FAIL utilization: 5[3-9].[0-9]% routed, over 53%" $(CHECKS)/outline_routed_fault/floorplan.log
+	grep -q "check-outline: FAIL partition utilization 5[3-9].[0-9]% over 53.0%" $(CHECKS)/outline_routed_fault/check.log
+	grep "utilization" $(CHECKS)/outline_routed_fault/check.log
+
+check-outline-routed-fault:
+	$(call outline,$(CHECKS)/outline_routed_fault/antenna_partition.def,$(FLOW)/precoder/$(call newest_stage,precoder).def,outline_short_core,$(CHECKS)/outline_routed_fault)
 
 # ----------------------------------------------------------------------------
 # Insertion delay and skew at the port registers

@@ -190,21 +190,38 @@ if {$utilization_of eq "rows"} {
 } else {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 }
-set placed [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
-set routed [expr {($cell_area * $routed_growth + $tap_area + $macro_area) / $core_area}]
-puts [format "check_floorplan: utilization %.1f%% placed, %.1f%% expected routed, target %.0f%%" \
-    [expr {100 * $placed}] [expr {100 * $routed}] [expr {100 * $utilization_target}]]
-if {$routed > $utilization_target} {
-    fault [format "utilization: %.1f%% expected after routing, over %.0f%%" \
-        [expr {100 * $routed}] [expr {100 * $utilization_target}]]
+
+# Placed cells are judged with the growth that routing will add. Once the
+# nets carry wires that growth has happened, so the measured figure is judged.
+set wired_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        incr wired_nets
+    }
+}
+set measured [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+if {$wired_nets > 0} {
+    set judged $measured
+    set basis  "routed"
+    puts [format "check_floorplan: utilization %.1f%% routed, target %.0f%%, %d nets routed" \
+        [expr {100 * $measured}] [expr {100 * $utilization_target}] $wired_nets]
+} else {
+    set judged [expr {($cell_area * $routed_growth + $tap_area + $macro_area) / $core_area}]
+    set basis  "expected after routing"
+    puts [format "check_floorplan: utilization %.1f%% placed, %.1f%% expected routed, target %.0f%%" \
+        [expr {100 * $measured}] [expr {100 * $judged}] [expr {100 * $utilization_target}]]
+}
+if {$judged > $utilization_target} {
+    fault [format "utilization: %.1f%% %s, over %.0f%%" [expr {100 * $judged}] $basis [expr {100 * $utilization_target}]]
 }
 
 # ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
-# Each chain is walked from its scan_in through SI and QN, across buffers,
-# to its scan_out. Every scan flop must lie on exactly one chain, and all
+# Each chain is walked from its scan_in through SI and QN, across buffers
+# and inverters, to its scan_out. Timing repair splits a chain's net with
+# pairs of inverters as well as buffers. Every scan flop must lie on exactly one chain, and all
 # flops of a chain on that chain's clock.
 proc driven_scan_inputs {net} {
     set found {}
@@ -214,7 +231,7 @@ proc driven_scan_inputs {net} {
         set master [[$inst getMaster] getName]
         if {$pin eq "SI"} {
             lappend found $inst
-        } elseif {[string match BUF* $master] && $pin eq "A"} {
+        } elseif {[regexp {^(BUF|INV)} $master] && $pin eq "A"} {
             lappend found {*}[driven_scan_inputs [[$inst findITerm Y] getNet]]
         }
     }
@@ -229,7 +246,7 @@ proc reaches_port {net port} {
     }
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
             if {[reaches_port [[$inst findITerm Y] getNet] $port]} {
                 return 1
             }

@@ -11,7 +11,6 @@ set utilization_limit 53.0
 set channel_limit     10.0
 set aspect_target     6.0
 set aspect_tolerance  0.10
-set routed_stages     {5_2_route 6_final}
 
 set faults {}
 proc fault {text} {
@@ -30,17 +29,15 @@ proc read_file {name} {
 # Partition utilization
 # ----------------------------------------------------------------------------
 
-# Before routing the check's estimate of growth counts. After it the cells
-# are final and the placed figure is the routed one.
-if {![regexp {utilization ([\d.]+)% placed, ([\d.]+)% expected routed} [read_file $floorplan_log] -> placed expected]} {
-    error "no utilization line in $floorplan_log"
-}
-if {$stage in $routed_stages} {
-    set utilization $placed
-    set basis "routed"
+# The floorplan check measures a routed layout and estimates a placed one,
+# deciding by whether the nets carry wires.
+set floorplan_text [read_file $floorplan_log]
+if {[regexp {utilization ([\d.]+)% routed, target} $floorplan_text -> utilization]} {
+    set basis "routed, $stage"
+} elseif {[regexp {utilization ([\d.]+)% placed, ([\d.]+)% expected routed} $floorplan_text -> placed utilization]} {
+    set basis "expected after routing, $placed% placed, $stage"
 } else {
-    set utilization $expected
-    set basis "expected after routing, $placed% placed"
+    error "no utilization line in $floorplan_log"
 }
 if {$utilization > $utilization_limit} {
     fault "partition utilization $utilization% over $utilization_limit%"

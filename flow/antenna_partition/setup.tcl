@@ -91,10 +91,11 @@ foreach vt $kit_vts {
 # ----------------------------------------------------------------------------
 
 # Utilization counts cells, taps and memories over the core on the routed
-# partition; placed cells still grow by up to routed_growth.
+# partition; placed cells still grow by up to routed_growth. The placed cell
+# area grew by 3.6% (R19) and 3.2% (R24) up to the routed layout.
 set utilization_of     core
 set utilization_target 0.53
-set routed_growth      1.05
+set routed_growth      1.04
 
 set pin_edges {
     core_clk      north M5
