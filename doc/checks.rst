@@ -94,50 +94,79 @@ once both levels have a tree. A driven net without parasitics, other than a tie
 cell's or one without loads, fails the check.
 
 The port delays count from the top register nearest the mean clock arrival of the
-top's own registers at every corner, with clock gates and memories left out, which is
-the reference that the top's flow and sign-off take with the partitions as macros.
-The partitions' registers outnumber the top's, and with them in the mean the
-reference moved to an arrival that no port budget names (on R16's layouts, 442.0 ps
-at FF against 422.5 ps for the top's registers). The log names the reference register
-and the means at each corner. The report gives WNS, TNS and the number
-of violating endpoints for setup at SS and hold at SS and FF, and for each the worst
-path of each kind across a partition's boundary: bus station to partition, partition
-to ``reduce_invert`` (Gram gather), ``reduce_invert`` to partition (coefficient
-return) and partition to sample port. A kind without a path fails the check.
+top's own registers, with clock gates and memories left out, which is the reference
+that the top's flow and sign-off take with the partitions as macros. The partitions'
+registers outnumber the top's, and with them in the mean the reference moved to an
+arrival that no port budget names (on R16's layouts, 442.0 ps at FF against 422.5 ps
+for the top's registers). Each register counts midway between its earliest and latest
+clock arrival over the corners of the session, read from the timer's pin properties.
+In a session of one corner, as sign-off runs them, that is the corner's own mean.
 
-The target ``flat-budgets`` reports, in the same flat timing of the func mode, how
-each budget line of the partition's ports.sdc holds at the eight instances. The
-budget D counts from the clock arrival R of the instance's own reference register,
-the register nearest the mean of its registers at that corner, taken late at SS and
-early at FF. An input is measured at every leaf load of the partition's net behind the
-pin, by its latest arrival A at SS or its earliest at FF, because one top net can feed
-several partitions. An output is measured at the leaf driver of that net by its
-required time Q. The budget slack is given by the following table, with T the period
-and u the uncertainty of the partition's ports.sdc.
+Sign-off's timer times an output delay with a reference pin against the reference's
+late arrival in a setup check and its early arrival in a hold check, on the side of
+the data path. The flat timer takes the other side, as it does for a capturing
+register. The flat check therefore adds, to every path that ends at an output delay
+with a reference pin, the spread between the reference's late and early arrival at
+that corner (84.1 ps for ``core_clk`` at SS and 56.7 ps at FF on R21's layouts). The spread is read from
+the reference register's own setup and hold checks, which capture on its early and its
+late arrival. Reconvergence credits nothing on these paths, because the top's tree and
+the partitions' trunk part at the ``core_clk`` port, and the timer removes the
+pessimism of every shared clock path itself. The log names the reference register and
+the spread at each corner.
 
-==========  ======  ============================
-Budget      Corner  Budget slack
-==========  ======  ============================
-input max   SS      R + D - A
-input min   FF      A - (R + D)
-output max  SS      Q - (T + R - D - u(setup))
-output min  FF      (R - D + u(hold)) - Q
-==========  ======  ============================
+The report gives WNS, TNS and the number of violating endpoints for setup at SS and
+hold at SS and FF, and for each the worst path of each kind across a partition's
+boundary: bus station to partition, partition to ``reduce_invert`` (Gram gather),
+``reduce_invert`` to partition (coefficient return) and partition to sample port. A
+kind without a path fails the check. The timer's own path reports, without the credit,
+are written beside the report.
 
-The worst budget slack of each line, its pin and the flat slack there are written to
-build/checks/flat/budgets.rst. A negative budget slack is reported and does not fail
-the target. It fails when a budget line cannot be read or a connected pin has no
-time. Port bits without a load inside the partition (``inv_data[61:53]``) are listed
-instead of measured.
+The target ``flat-budgets`` measures, in the same flat timing, how each budget line of
+the partition's constraints holds at the eight instances: the lines of ports.sdc and,
+for the core scan chains, those of the mode's own file, in the func and the shift
+mode. Each mode and corner is a session of its own, max lines at SS and min lines at
+FF. The budget D counts from the clock arrival R of the instance's own reference
+register, the register nearest the mean of its registers at that corner, taken late at
+SS and early at FF, which are the sides that sign-off's timer takes for the partition's
+port delays. An input is measured at every leaf load of the partition's net behind the
+pin, by its latest arrival A at SS or its earliest at FF on the timer's paths of the
+line's clock, because one top net can feed several partitions. An output is measured at
+the leaf driver of that net by its required time Q on the paths that end at the line's
+clock, with the credit above where a path ends at an output delay of the top. The budget
+slack is given by the following table, with T the period and u the uncertainty of the
+partition's ports.sdc.
+
+==========  ======  ============================  ==============
+Budget      Corner  Budget slack                  Leg
+==========  ======  ============================  ==============
+input max   SS      R + D - A                     A - R
+input min   FF      A - (R + D)                   A - R
+output max  SS      Q - (T + R - D - u(setup))    T + R - u - Q
+output min  FF      (R - D + u(hold)) - Q         R + u - Q
+==========  ======  ============================  ==============
+
+The leg is the budget at which the line's slack is zero, so a max budget must be at
+least its leg and a min budget at most its leg. The worst instance of each line, its
+leg, its budget slack, its pin and the flat slack there are written to
+build/checks/flat/budgets.rst by scripts/budget_table.tcl, and the log gives the
+budget slack at each instance. The target fails on a negative budget slack at any
+instance, on a budget line that cannot be read and on a connected pin without a path of
+the line's clock. Port bits without a load inside the partition (``inv_data[61:53]``)
+are listed instead of measured.
 
 2.4 Outline
 -----------
 
 The partition's utilization is the floorplan check's own figure, cells, taps and
-memories over the core, without fillers. Before routing the figure expected after
-routing is judged, and after it the placed one. Channels are the gaps between
-neighbouring partitions in the top's DEF, and the aspect is the die's width over its
-height.
+memories over the core, without fillers. A layout whose signal nets carry wires is
+judged by its measured figure, because routing has already added its cells. A placed
+layout is judged by the figure expected after routing, with the placed cells grown by
+4% (``routed_growth`` of the partition's setup.tcl), a little over the 3.6% and 3.2% by
+which they grew up to the routed layouts of R19 and R24. The target first runs the whole
+floorplan check on the partition's newest stage and fails on any of its faults. It
+then reads that utilization and judges it against the specification's 53%, with the
+channels and the aspect. Channels are the gaps between neighbouring partitions in the
+top's DEF, and the aspect is the die's width over its height.
 
 2.5 Port skew
 -------------
@@ -161,51 +190,143 @@ The check fails at once when either level's newest stage has no clock tree.
 ---------------------
 
 The target ``handoff-readback`` reads back, after ``make handoff``, what the hand-off
-gives an integrator of each level: its netlist, its functional SDC and its SPEF from
-build/handoff/<level>/, and at the top the partition's abstract and its timing model
-of the corner, with the kit's libraries. One session is run for each corner, SS and
-FF, since the models were written one corner a session. Every clock must be
-propagated. scripts/handoff_compare.py then compares the worst setup slack at SS and
-the worst hold slack at SS and FF with the functional figures of the level's sign-off
-report (build/signoff/<level>/report.json), within 0.5 ps. A session without its
-result line, a missing figure or a larger difference fails. The top's own abstract and
-timing models and the shift-mode SDC are not read back.
+gives an integrator of each level. It runs the three parts below with ``make -k``, so
+that each gives its verdict, and fails when any of them fails. Every session loads
+one corner, because the models were written one corner a session.
+
+``handoff-readback-timing`` reads each level's netlist, its SDC of the func and of the
+shift mode and its SPEF from build/handoff/<level>/, and at the top the partition's
+abstract and timing model of the corner, with the kit's libraries. One session is run
+for each mode at SS and at FF. Every clock must be propagated.
+scripts/handoff_compare.py then compares the worst setup slack at SS and the worst
+hold slack at SS and FF with the figures of the same mode in the level's sign-off
+report (build/signoff/<level>/report.json, for example ``setup_slack_shift_SS_ns``),
+within 0.5 ps. A session without its result line, a missing figure or a larger
+difference fails.
+
+``handoff-readback-abstract`` reads each level's layout, sign-off's
+build/signoff/<level>/layout/final.def or else the flow's 6_final.def, and then the
+level's hand-off abstract as a library macro. Every port bit of the hand-off netlist
+must have a pin of the same direction in the abstract, on the same layer and die edge
+as in the layout and with the same shape. Every signal pin of the abstract must be a
+port of the netlist, and the macro must have the size of the die.
+
+``handoff-readback-models`` times the top twice at each of SS, TT and FF. One session
+links the hand-off netlist with its SPEF and the partition's model of the corner. The
+other places the top's own abstract and model of the corner (``precoder_slow``,
+``_typical`` or ``_fast``) as the only instance of a wrapper with the netlist's
+ports. Both read constraints/precoder/views.sdc, the SDC from which
+flow/common/handoff.tcl writes the models, with its clock ports undriven and its 5%
+derates. Each session gives, for each edge, the required time at every input for
+setup and for hold with the capturing clock, and the latest and earliest arrival at
+every output from the edge at the clock port with the launching clock. The inputs'
+delays are removed before the outputs are measured, so that only clocked paths reach
+them, and the required times do not depend on those delays.
+scripts/handoff_model_compare.py fails on a figure that only one session gives, on a
+different clock and on a difference of more than 2.5 ps.
+
+The limit covers the interpolation in the models' load and slew tables. It was set on
+the top that ``make route-top`` built just before commit 715a818, with the extraction
+and figures of a sign-off timing run (``--only slack``) of that top, and with models
+written by flow/common/handoff.tcl into a scratch folder. At SS every port but the
+two resets agreed within 2.14 ps (``scan_out[6]``, latest fall). The models' clock
+insertion arcs, pulse width, minimum period and pin capacitances are not compared.
+
+2.7 Equivalence
+---------------
+
+The target ``equivalence`` proves three netlists equal to the RTL: the partition's
+routed netlist, the top's synthesized netlist and the top's routed netlist. Each proof
+runs in a folder of its own (build/flow/antenna_partition/equivalence_final,
+build/flow/precoder/equivalence_synth and build/flow/precoder/equivalence_final) and
+writes its pass file only when the checker proves equivalence. A difference, a proof
+still open at the end of its 900 s budget and a refused input all fail. Each proof
+reads its netlist and the RTL by content and runs on 4 threads. The CI proof of the
+partition's placed netlist (``ci-equivalence``) is set up in the same way.
+
+The reference is the level's RTL without the scan outputs, which become inner wires of
+a copy of the netlist. ``scan_en`` is held at 0 and both resets are held for four
+cycles at the start. Registers are not paired by name, and the compare points are the
+outputs and the pins of the memories, which are compared as black boxes. At the top
+the eight partitions are black boxes too, so the top's proofs rest on the partition's
+own. Filler and tap cells have no outputs and are left out. The synthesis stages of the
+level guide the search. They instantiate the partitions without declaring them, and a
+stage that cannot be linked is not read, so the declarations are added to a copy of
+each stage. Without them the proof of the top's routed netlist was still open after
+649 s, with 448 registers of the RTL not related to the netlist's, and with them it
+ends in 15 s.
+
+The results are given in the following table, with wall times on 4 threads. The
+netlists are those of a ``make signoff`` run of commit 534dd45 that was stopped during
+the top's sign-off, and the partition's is the one that this run signed off.
+
+=============================  ======  ==============  =========
+Netlist                        Result  Compare points  Wall time
+=============================  ======  ==============  =========
+partition, routed (6_final.v)  pass    618             17 s
+top, synthesized (1_synth.v)   pass    2,244           14 s
+top, routed (6_final.v)        pass    2,244           15 s
+=============================  ======  ==============  =========
+
+``test-equivalence`` makes the first XOR2 of the routed partition an XNOR2
+(tests/cases/equivalence_xor_swap.sed) and passes only when the proof ends with a
+difference. On the same partition netlist the difference was found at
+``sample_data[0]`` 37 cycles after reset, in 227 s.
+
+The scan mode, glitches on clocks and resets, and the power netlists (6_final_power.v)
+are not proved. Scan shifting is simulated by ``check-scan``.
 
 3 Failing cases
 ===============
 
 Each check is seen to fail on the bad input of the following table. A test target
 passes only when its check fails in the expected way. ``make -k test-checks`` runs
-all of them but ``test-bus-plan`` and ``test-handoff-readback``, which read a
-sign-off run of the top and the hand-off views.
+all of them but ``test-bus-plan`` and the four hand-off cases, which read a sign-off
+run of the top and the hand-off views. ``test-check-outline`` runs
+``test-check-outline-routed`` first, and ``test-handoff-readback`` the three hand-off
+cases after it.
 
-==========================  ====================================================  ==============================
-Target                      Bad input                                             Expected failure
-==========================  ====================================================  ==============================
-``test-check-scan``         tests/cases/scan_enable_open.sed: the first scan      a partition chain fails
-                            flop's SE tied low
-``test-check-reset-x``      tests/cases/reset_x_unreset.sed: ``cu_in_ready``      ``cu_in_ready`` unknown
-                            kept through reset
-``test-check-slvt``         tests/cases/slvt_heavy.sed: every RVT cell of the     share over 28%
-                            partition made SLVT
-``test-check-flat``         tests/cases/flat_late_capture.sdc: 400 ps of          negative setup WNS
-                            setup uncertainty on ``core_clk``
-``test-check-outline``      tests/cases/outline_wide_channel.sed: P7 moved to     channel P6 to P7 over 10 um
-                            x = 1,000 um
-``test-check-port-skew``    tests/cases/port_skew_late_clock.sdc: 1 ns of         port registers outside the
-                            source latency on ``core_clk``                        window
-``test-check-band``         tests/cases/band_faults.tcl: a ``symbol_scaler``      one other cell in the band
-                            cell set down on the band's lowest row
-``test-check-pin-order``    tests/cases/pin_order_faults.tcl: ``sym_data[0]``     both pins away from their
-                            and ``sym_data[1]`` swapped                           places
-``test-flat-budgets``       tests/cases/budget_unread_option.sed: the ``inv_*``   the budget line cannot be
-                            max budget given ``-clock_fall``                      read
-``test-bus-plan``           tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
-                            symbol station renamed                                no net
-``test-handoff-readback``   tests/cases/handoff_setup_uncertainty.sed: 10 ps      setup at SS 10 ps below
-                            more setup uncertainty on ``core_clk`` in the         sign-off's
-                            top's hand-off SDC
-==========================  ====================================================  ==============================
+==================================  ====================================================  ==============================
+Target                              Bad input                                             Expected failure
+==================================  ====================================================  ==============================
+``test-check-scan``                 tests/cases/scan_enable_open.sed: the first scan      a partition chain fails
+                                    flop's SE tied low
+``test-check-reset-x``              tests/cases/reset_x_unreset.sed: ``cu_in_ready``      ``cu_in_ready`` unknown
+                                    kept through reset
+``test-check-slvt``                 tests/cases/slvt_heavy.sed: every RVT cell of the     share over 28%
+                                    partition made SLVT
+``test-check-flat``                 tests/cases/flat_late_capture.sdc: 400 ps of          negative setup WNS
+                                    setup uncertainty on ``core_clk``
+``test-check-outline``              tests/cases/outline_wide_channel.sed: P7 moved to     channel P6 to P7 over 10 um
+                                    x = 1,000 um
+``test-check-outline-routed``       tests/cases/outline_short_core.sed: the routed        routed utilization over 53%
+                                    partition's top 14 rows removed, so its core is       in both the floorplan check
+                                    2.8% shorter                                          and the outline check
+``test-check-port-skew``            tests/cases/port_skew_late_clock.sdc: 1 ns of         port registers outside the
+                                    source latency on ``core_clk``                        window
+``test-check-band``                 tests/cases/band_faults.tcl: a ``symbol_scaler``      one other cell in the band
+                                    cell set down on the band's lowest row
+``test-check-pin-order``            tests/cases/pin_order_faults.tcl: ``sym_data[0]``     both pins away from their
+                                    and ``sym_data[1]`` swapped                           places
+``test-flat-budgets``               tests/cases/budget_unread_option.sed: the ``inv_*``   the budget line cannot be
+                                    max budget given ``-clock_fall``                      read
+                                    tests/cases/budget_tight_line.sed: the ``inv_*``      ``inv_*`` input max overrun,
+                                    max budget set to 450 ps, below its leg               verdict FAIL
+``test-bus-plan``                   tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
+                                    symbol station renamed                                no net
+``test-handoff-readback``           tests/cases/handoff_setup_uncertainty.sed: 10 ps      func setup at SS 10 ps below
+                                    more setup uncertainty on ``core_clk`` in the         sign-off's
+                                    top's hand-off SDC
+``test-handoff-readback-shift``     tests/cases/handoff_shift_hold_uncertainty.sed: 10    shift hold at FF 10 ps below
+                                    ps more hold uncertainty on both clocks in the top's  sign-off's
+                                    shift-mode SDC
+``test-handoff-readback-abstract``  tests/cases/handoff_pin_moved.sed: ``cu_in_valid``    the pin on the south edge in
+                                    moved to the south edge of the top's abstract         the abstract, on the north
+                                                                                          edge in the layout
+``test-handoff-readback-models``    tests/cases/handoff_model_falling_edge.sed:           arrival at ``cu_out_valid``
+                                    ``cu_out_valid`` launched on the falling edge of      about half a period later in
+                                    ``core_clk`` in the top's slow model                  the model
+==================================  ====================================================  ==============================
 
 4 Results
 =========

@@ -2,16 +2,18 @@
 # handoff_readback.tcl: a level's hand-off views timed back from their files
 # ============================================================================
 
-# Reads, for one level and one corner, only what make handoff wrote: the
-# level's netlist, its functional SDC and its SPEF, and for the top the
-# partition's LEF and timing model of that corner. One corner a session, as
-# the models were written. The worst setup and hold slack is printed for
-# scripts/handoff_compare.py, which compares it with sign-off's figures.
+# Reads, for one level, one mode and one corner, only what make handoff
+# wrote: the level's netlist, its SDC of that mode and its SPEF, and for the
+# top the partition's LEF and timing model of that corner. One corner a
+# session, as the models were written. The worst setup and hold slack is
+# printed for scripts/handoff_compare.py, which compares it with sign-off's
+# figures.
 source flow/common/kit.tcl
 set level  $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
 set dir    $::env(READBACK_DIR)
-set sdc    $dir/$level/${level}_func.sdc
+set mode   [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
+set sdc    $dir/$level/${level}_$mode.sdc
 if {[info exists ::env(READBACK_SDC)]} {
     set sdc $::env(READBACK_SDC)
 }
@@ -52,4 +54,4 @@ foreach clock [all_clocks] {
 }
 set setup [sta::format_time [sta::worst_slack_cmd max] 2]
 set hold  [sta::format_time [sta::worst_slack_cmd min] 2]
-puts "handoff_readback: $level $corner setup $setup ps hold $hold ps"
+puts "handoff_readback: $level $mode $corner setup $setup ps hold $hold ps"

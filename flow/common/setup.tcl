@@ -41,10 +41,11 @@ if {[info exists ::env(FLOW_CORNERS)]} {
     }
     read_liberty $kit_memory_lib
 
-    # The top places the partition from the views of its own run.
+    # The top places the partition from the views of its own run, and a
+    # session of one corner, such as a hand-off model's, takes that corner's.
     if {$level eq "precoder"} {
         read_lef $views/antenna_partition.lef
-        read_liberty $views/antenna_partition_slow.lib
+        read_liberty $views/antenna_partition_[dict get $corner_roles $corner].lib
     }
 }
 
