@@ -155,8 +155,10 @@ Chain  Clock       Flops   Route
 6      ring_clk    47      the top's ring node
 =====  ==========  ======  =================================================
 
-Chains 0 to 3 go straight into P0, whose budget at its pins is 300 ps, so the test
-controller must deliver ``scan_in[0:3]`` within 290 ps of the agreed clock at SS.
+Chains 0 to 3 go straight into P0. The top times ``scan_in[0:3]`` against an input
+delay of 290 ps, so the test controller must deliver them within 290 ps of the agreed
+clock at SS. The top's wires and hold buffers then take the rest of P0's budget of 525
+ps (func) and 710 ps (shift) at its pins (doc/floorplan.rst section 5.2).
 
 6 Power
 =======

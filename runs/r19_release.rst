@@ -135,6 +135,57 @@ models were not compared with flat timing. No scan capture or pattern generation
 run. DRC ran on the windows that sign-off draws (37 of 182 at the partition, 340 of 1,700
 at the top), not on the whole die.
 
+6.1 What the sign-off checks left out
+-------------------------------------
+
+The sign-off command prints a note wherever a check leaves something out or rests on
+an estimate, and this record first gave none of them. R19's logs were lost with its
+machine, so run R20 repeated the sign-off on release 1.0's layouts, rebuilt from commit
+534dd45 with the same cell counts (28,262 and 46,596): the partition's whole run, which
+ended SIGNOFF PASS with the same figures as R19, and at the top the groups that carry
+notes (structure, equiv, crossings, lvs, electrical, slack, corners, power, rtl, ir,
+drc), with the same slack as R19 (+19.66 ps setup and +7.26 ps hold). The notes are
+given in the following table. The first row is the one that matters
+most: the sign-off command's own equivalence check of the RTL did not prove every
+compare point.
+
+==========================  ===========================================================
+Check                       Note
+==========================  ===========================================================
+rtl (partition)             not a full proof: 708 of 10,983 compare points (the MAC
+                            lanes' products, ``imag_by_imag`` and others) rest on 20,000
+                            random cycles
+rtl (top)                   not a full proof: 245 of 22,500 compare points
+                            (``u_reduce_invert``: ``fallback``, ``newton_carry`` and
+                            others) rest on 20,000 random cycles
+rtl, equiv (both)           compared only with ``scan_en`` = 0; the scan outputs are
+                            not compared
+drc (both)                  the deck ran on sampled windows, 37 of the partition's 182
+                            and 340 of the top's 1,700; 12,410 markers in 10 rules
+                            (partition) and 507,337 in 19 rules (top) that stock blocks
+                            break too are not judged
+lvs (both)                  ASAP7 has no LVS deck: metal and vias were traced to the
+                            cells' pins and no device was extracted; the memories are
+                            taken as their LEF pins, and at the top the partition is
+                            traced to its pins and not checked inside
+crossings (both)            the shift mode was not searched; an input timed against a
+                            clock is taken as synchronous unless a crossing names it;
+                            structure only (Gray coding, pulse widths and data stability
+                            are left to the testbench); at the top the crossings inside
+                            the partition are not seen, and one listed crossing
+                            (``u_station_symbol_west.data_out[89]``) was not verified
+slack, corners (both)       paths through a memory are estimates (typical-only model);
+                            one set of RC rules serves the slow and the fast corner; at
+                            the top the partition is timed by its Liberty views, not flat
+electrical (both)           neither Liberty nor the SDC limits fanout
+power, ir (both)            activity from a run without cell delays, so glitch power is
+                            left out; memory power only as stated (2.5 mW), so power and
+                            IR drop are estimates; static drop with ideal supplies
+bench (partition)           tested through the top, as the eight partition instances
+coverage (partition)        one point in constant code is not counted
+mutants (partition)         control survivors 92, 101 and 103 (runs/r17_tests.rst)
+==========================  ===========================================================
+
 7 Known weaknesses
 ==================
 
