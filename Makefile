@@ -534,6 +534,30 @@ check-port-skew: check-export
 	    || { tail -5 $(CHECKS)/flat/port_skew.log; echo "check-port-skew: FAIL, the timer did not finish"; exit 1; }; \
 	    echo "check-port-skew: $$(sed -n 's/^port_skew: verdict //p' $(CHECKS)/flat/port_skew.log) ($(stage_read))"; exit $$status
 
+# Worst sign-off paths across each level's boundary, by budget line (a report
+# read from sign-off's endpoint tables, after make signoff).
+.PHONY: boundary-slack
+boundary-slack:
+	@mkdir -p $(CHECKS)/boundary
+	@for level in antenna_partition precoder; do \
+	    python3 scripts/boundary_slack.py $$level build/signoff/$$level > $(CHECKS)/boundary/$$level.txt \
+	        || { cat $(CHECKS)/boundary/$$level.txt; exit 1; }; \
+	    grep " func " $(CHECKS)/boundary/$$level.txt; \
+	done
+
+# core_clk's arrivals along the top's trunk and at the port registers, one
+# corner a session (a report behind check-port-skew, not a check).
+.PHONY: clock-arrivals
+clock-arrivals: check-export
+	@test "$(clock_tree)" = 1 || { echo "clock-arrivals: FAIL no clock tree to measure ($(stage_read))"; exit 1; }
+	@mkdir -p $(CHECKS)/flat
+	@for corner in SS FF; do \
+	    $(FLAT) CHECK_MODE=func CHECK_CORNERS=$$corner $(CHECK_TIMER) scripts/clock_arrivals.tcl \
+	        > $(CHECKS)/flat/clock_arrivals_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECKS)/flat/clock_arrivals_$$corner.log; echo "clock-arrivals: FAIL at $$corner"; exit 1; }; \
+	    grep "^clock_arrivals:" $(CHECKS)/flat/clock_arrivals_$$corner.log | grep -v repeater; \
+	done
+
 # The late source latency moves every port register off its target, with
 # or without a tree, so the measurement is forced on.
 test-check-port-skew: check-export
