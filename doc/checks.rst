@@ -332,10 +332,9 @@ Target                              Bad input                                   
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of the release run R19 (``make signoff`` on a fresh clone of commit
-6281010, build/ empty), with the parasitics of that run's sign-off of each level. The
-figures equal those of R17, whose layouts R19 repeats. ``handoff-readback`` ran on the
-same run's hand-off views, from the scripts of the commit that adds it.
+6_final stage, of run R26 (``make signoff`` on a fresh clone of commit d3711dd,
+build/ empty), with the parasitics of that run's sign-off of each level, and
+``handoff-readback`` ran on the same run's hand-off views.
 
 ====================  ======  ==================================================
 Target                Result  Figure
@@ -347,21 +346,32 @@ Target                Result  Figure
 ``check-reset-x``     pass    12 control outputs known and every sample 0 for
                               400 core and 40 ring cycles after a minimum reset,
                               on the RTL and on the netlists
-``check-slvt``        pass    partition 18.9%, top 20.3%
-``check-flat``        pass    setup WNS +9.9 ps (func, SS), hold WNS +23.5 ps
-                              (SS) and +7.3 ps (FF), in both modes
-``check-outline``     pass    utilization 52.1% routed, channels 4.43 um,
+``check-slvt``        pass    partition 16.6%, top 19.7%
+``check-flat``        pass    setup WNS +11.1 ps (func, SS), hold WNS +23.6 ps
+                              (SS) and +8.0 ps (FF), in both modes
+``check-outline``     pass    utilization 52.6% routed, channels 4.43 um,
                               strip 998.68 by 169.83 um, aspect 5.88:1
-``check-port-skew``   pass    insertion 648.6 ps mean at SS (639.6 to 657.4),
-                              513.7 ps at TT (499.1 to 528.3), 435.4 ps at FF
-                              (416.0 to 452.9), all 465 port registers within
-                              650, 515 and 435 ps with their tolerances
-``check-band``        pass    291 sample path buffers and no other cell in the
+``check-port-skew``   FAIL    SS 647.0 ps mean (636.6 to 660.4), TT 518.0 ps
+                              (507.2 to 531.8), FF 443.5 ps (431.3 to 457.6):
+                              98 port registers over 435 + 20 ps at FF
+``check-band``        pass    the sample path buffers and no other cell in the
                               south band; the 201 north pins at their places
-``handoff-readback``  pass    setup +15.92 ps (partition) and +19.66 ps (top) at
-                              SS, hold +24.33 and +23.47 ps at SS and +9.25 and
-                              +7.26 ps at FF, each equal to sign-off's
+``flat-budgets``      FAIL    36 lines in two modes, 32 hold; ``gram_*``
+                              out-min -2.6 ps and ``chan_credit`` out-min -0.9
+                              ps at P4, FF, in each mode
+``equivalence``       pass    partition 6_final, top 1_synth and 6_final
+                              equivalent to the RTL
+``handoff-readback``  FAIL    functional setup and hold equal sign-off's at the
+                              partition, hold everywhere; shift setup +1.86 ps
+                              (partition) and +74.13 ps (top), top functional
+                              setup +0.79 ps; top models' reset inputs +366 to
+                              +586 ps of setup; abstracts pass
 ====================  ======  ==================================================
+
+The three failures stand in signoff/pending; runs/r26_signoff.rst section 6 and
+doc/floorplan.rst sections 5.3 and 6.2 give their causes as read so far. On release
+1.0's layouts (R19) check-port-skew and check-flat passed, with the flat check of
+that release (no reference credit).
 
 In R15 and R16 check-flat failed with hold -25.8 ps at FF on 27 ``cu_out_data``
 outputs and setup -3.5 ps at SS inside ``reduce_invert``. The hold misses came from

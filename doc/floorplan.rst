@@ -451,58 +451,69 @@ the top.
 5.3 Measured budget slack
 -------------------------
 
-``make flat-budgets`` measures each budget line of constraints/antenna_partition/ports.sdc
-at all eight instances in the flat timing of both levels (functional mode, sign-off's
-extraction of each level, doc/checks.rst section 2.3 gives the formulas). The following
-table gives the worst instance of each line on the release layouts of run R19; a
-negative budget slack means that the top's leg, or the partition's side in the flat
-timing, takes more of the period than the budget assumed.
+``make flat-budgets`` measures each budget line of the partition at all eight instances
+in the flat timing of both levels, in the func and the shift mode, with sign-off's
+extraction of each level (doc/checks.rst section 2.3 gives the formulas). The following
+table gives the worst instance of each line on the layouts of run R26 (``make signoff``
+on a fresh clone of commit d3711dd, whose budgets are those of section 5.2); a negative
+budget slack means that the top's leg takes more of the period than the budget
+assumed.
 
-.. Table written by scripts/flat_budgets.tcl (build/checks/flat/budgets.rst), to be regenerated rather than edited.
+.. Table written by scripts/budget_table.tcl (build/checks/flat/budgets.rst), to be regenerated rather than edited.
 
-===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
-Ports                                                Delay        Budget (ps)  Clock     Corner  Budget slack (ps)  Partition pin                       Leaf pin                        Flat slack (ps)  Measured  Unconnected
-===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
-``$station_inputs``                                  input -max   450          core_clk  SS      -116.5             ``u_partition_0/chan_data[31]``     ``u_partition_0/input1301/A``   107.6            1248      0
-``$station_inputs``                                  input -min   0            core_clk  FF      33.2               ``u_partition_4/sym_exponent[1]``   ``u_partition_4/input1480/A``   14.2             1248      0
-``chan_credit``                                      output -max  600          core_clk  SS      118.4              ``u_partition_6/chan_credit``       ``u_partition_6/output1504/Y``  258.5            8         0
-``chan_credit``                                      output -min  0            core_clk  FF      -1.5               ``u_partition_5/chan_credit``       ``u_partition_5/output1504/Y``  48.8             8         0
-``gram_*``                                           output -max  700          core_clk  SS      18.6               ``u_partition_1/gram_data[56]``     ``u_partition_1/output1556/Y``  83.1             520       0
-``gram_*``                                           output -min  0            core_clk  FF      -15.5              ``u_partition_6/gram_data[19]``     ``u_partition_6/output1515/Y``  36.2             520       0
-``inv_*``                                            input -max   650          core_clk  SS      28.2               ``u_partition_0/inv_data[36]``      ``u_partition_0/input1373/A``   17.8             448       72
-``inv_*``                                            input -min   0            core_clk  FF      41.1               ``u_partition_3/inv_data[36]``      ``u_partition_3/input1373/A``   35.6             448       72
-``sample_*``                                         output -max  400          core_clk  SS      -67.0              ``u_partition_7/sample_data[3]``    ``u_partition_7/output1604/Y``  261.4            264       0
-``sample_*``                                         output -min  0            core_clk  FF      -26.4              ``u_partition_6/sample_valid``      ``u_partition_6/output1611/Y``  30.5             264       0
-``$ring_inputs``                                     input -max   4000         ring_clk  SS      -109.4             ``u_partition_0/scan_in[4]``        ``u_partition_0/input1414/A``   5706.1           88        0
-``$ring_inputs``                                     input -min   0            ring_clk  FF      45.3               ``u_partition_0/scan_in[4]``        ``u_partition_0/input1414/A``   21.8             88        0
-``$ring_outputs``                                    output -max  4000         ring_clk  SS      -109.4             ``u_partition_7/ring_out_data[4]``  ``u_partition_7/output1574/Y``  5661.9           80        0
-``$ring_outputs``                                    output -min  0            ring_clk  FF      -17.8              ``u_partition_2/scan_out[4]``       ``u_partition_2/output1616/Y``  50.1             80        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      input -max   300          core_clk  SS      -213.9             ``u_partition_0/scan_in[3]``        ``u_partition_0/input1413/A``   162.0            32        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      input -min   0            core_clk  FF      52.4               ``u_partition_0/scan_in[1]``        ``u_partition_0/input1411/A``   43.7             32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  output -max  600          core_clk  SS      126.6              ``u_partition_7/scan_out[3]``       ``u_partition_7/output1615/Y``  231.3            32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  output -min  0            core_clk  FF      -11.2              ``u_partition_7/scan_out[1]``       ``u_partition_7/output1613/Y``  37.7             32        0
-===================================================  ===========  ===========  ========  ======  =================  ==================================  ==============================  ===============  ========  ===========
+===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
+Ports                                                Mode   Delay        Budget (ps)  Clock     Corner  Leg (ps)  Budget slack (ps)  Worst partition pin                 Flat slack (ps)  Measured  Unconnected
+===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
+``$station_inputs``                                  func   input -max   595          core_clk  SS      547.0     48.0               ``u_partition_0/chan_data[3]``      104.6            1248      0
+``$station_inputs``                                  func   input -min   0            core_clk  FF      49.2      49.2               ``u_partition_4/sym_data[2]``       35.9             1248      0
+``chan_credit``                                      func   output -max  525          core_clk  SS      433.1     91.9               ``u_partition_7/chan_credit``       221.4            8         0
+``chan_credit``                                      func   output -min  -45          core_clk  FF      -45.9     -0.9               ``u_partition_4/chan_credit``       36.4             8         0
+``gram_*``                                           func   output -max  735          core_clk  SS      625.5     109.5              ``u_partition_1/gram_data[37]``     160.4            520       0
+``gram_*``                                           func   output -min  -25          core_clk  FF      -27.6     -2.6               ``u_partition_4/gram_data[23]``     13.2             520       0
+``inv_*``                                            func   input -max   640          core_clk  SS      583.9     56.1               ``u_partition_0/inv_data[36]``      68.5             448       72
+``inv_*``                                            func   input -min   0            core_clk  FF      73.9      73.9               ``u_partition_3/inv_data[11]``      71.2             448       72
+``sample_*``                                         func   output -max  440          core_clk  SS      405.5     34.5               ``u_partition_5/sample_data[16]``   323.5            264       0
+``sample_*``                                         func   output -min  0            core_clk  FF      19.4      19.4               ``u_partition_7/sample_data[14]``   79.3             264       0
+``$ring_inputs``                                     func   input -max   4325         ring_clk  SS      4114.0    211.0              ``u_partition_0/scan_in[4]``        5682.3           88        0
+``$ring_inputs``                                     func   input -min   0            ring_clk  FF      48.8      48.8               ``u_partition_0/scan_in[4]``        19.9             88        0
+``$ring_outputs``                                    func   output -max  4235         ring_clk  SS      4012.0    223.0              ``u_partition_7/ring_out_data[7]``  5743.5           80        0
+``$ring_outputs``                                    func   output -min  -30          ring_clk  FF      1.8       31.8               ``u_partition_2/scan_out[4]``       69.4             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -max   525          core_clk  SS      505.4     19.6               ``u_partition_0/scan_in[3]``        112.5            32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -min   0            core_clk  FF      65.3      65.3               ``u_partition_1/scan_in[2]``        92.0             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -max  570          core_clk  SS      376.9     193.1              ``u_partition_7/scan_out[3]``       339.4            32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -min  -15          core_clk  FF      25.2      40.2               ``u_partition_3/scan_out[3]``       82.0             32        0
+``$station_inputs``                                  shift  input -max   595          core_clk  SS      547.0     48.0               ``u_partition_0/chan_data[3]``      9200.4           1248      0
+``$station_inputs``                                  shift  input -min   0            core_clk  FF      49.2      49.2               ``u_partition_4/sym_data[2]``       35.9             1248      0
+``chan_credit``                                      shift  output -max  525          core_clk  SS      433.1     91.9               ``u_partition_7/chan_credit``       9317.2           8         0
+``chan_credit``                                      shift  output -min  -45          core_clk  FF      -45.9     -0.9               ``u_partition_4/chan_credit``       36.4             8         0
+``gram_*``                                           shift  output -max  735          core_clk  SS      625.5     109.5              ``u_partition_1/gram_data[37]``     9256.2           520       0
+``gram_*``                                           shift  output -min  -25          core_clk  FF      -27.6     -2.6               ``u_partition_4/gram_data[23]``     13.2             520       0
+``inv_*``                                            shift  input -max   640          core_clk  SS      583.9     56.1               ``u_partition_0/inv_data[36]``      9164.3           448       72
+``inv_*``                                            shift  input -min   0            core_clk  FF      73.9      73.9               ``u_partition_3/inv_data[11]``      71.2             448       72
+``sample_*``                                         shift  output -max  440          core_clk  SS      405.5     34.5               ``u_partition_5/sample_data[16]``   9419.3           264       0
+``sample_*``                                         shift  output -min  0            core_clk  FF      19.4      19.4               ``u_partition_7/sample_data[14]``   79.3             264       0
+``$ring_inputs``                                     shift  input -max   4325         ring_clk  SS      4114.0    211.0              ``u_partition_0/scan_in[4]``        5682.3           88        0
+``$ring_inputs``                                     shift  input -min   0            ring_clk  FF      48.8      48.8               ``u_partition_0/scan_in[4]``        19.9             88        0
+``$ring_outputs``                                    shift  output -max  4235         ring_clk  SS      4012.0    223.0              ``u_partition_7/ring_out_data[7]``  5743.5           80        0
+``$ring_outputs``                                    shift  output -min  -30          ring_clk  FF      1.8       31.8               ``u_partition_2/scan_out[4]``       69.4             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -max   710          core_clk  SS      505.4     204.6              ``u_partition_0/scan_in[3]``        9208.2           32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -min   0            core_clk  FF      65.3      65.3               ``u_partition_1/scan_in[2]``        92.0             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -max  750          core_clk  SS      376.9     373.1              ``u_partition_7/scan_out[3]``       9435.2           32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -min  -15          core_clk  FF      25.2      40.2               ``u_partition_3/scan_out[3]``       82.0             32        0
+===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
 
-Ten of the eighteen lines overrun their budget, and every path through them still has
-a positive flat slack (last but two columns), so the chip's timing holds; what does not
-hold is the budget as a contract for those lines. The overruns have these causes, read
-from the paths:
-
-- Station inputs (-116.5 ps at P0) and ``scan_in[3:0]`` (-213.9 ps at P0): the legs are
-  longer than the estimates of the derivation table. The core chains' inputs at P0 run
-  about 230 um from the top's west pins, where the derivation allowed a few
-  picoseconds of wire.
-- ``sample_*`` output max (-67.0 ps at P7): the flat timing measures the partition's
-  side from one reference register, whose clock path it derates by 5% without credit
-  for the trunk that it shares with the launch; the partition's own sign-off, against
-  the mean arrival, meets this budget.
-- Output min lines (-1.5 to -26.4 ps) and the ring lines (-109.4 ps of 10 ns, where the
-  top's own port budget of 4,000 ps leaves nothing for the channel hop): the budgets of
-  0 and 4,000 ps were set without the hop and clock offsets that the flat timing sees.
-
-The budgets are not renegotiated in release 1.0, because each change moves the
-partition's layout and its sign-off; the flat check, not the budget lines, is what
-judges the boundary. doc/integration.rst section 8 lists this as a known limit.
+Sixteen of the eighteen lines hold at every instance, with at least 19.4 ps. Two min
+lines overrun at P4 at FF: ``gram_*`` by 2.6 ps and ``chan_credit`` by 0.9 ps, so the
+target fails on R26 and both stand in signoff/pending (``partition_budgets``). Every
+flat path across those pins passes (hold +13.2 and +36.4 ps). The same layouts held
+every line, worst +6.4 ps, when the top's wires were read from the router's extraction
+(R23); sign-off's extraction moves these two legs by a few picoseconds past the 10 ps
+guard of section 5.2, which was taken from legs that R21 and R22 measured on other top
+layouts. The capture registers of these lines (the credit station and
+``reduce_invert``) are clocked later than P4's reference register by more than the
+budgets allow. P4 hangs on the east half of the clock trunk, which reaches its taps
+14 ps earlier at FF than the west half (section 6.2), so a trunk that balances both
+halves would shorten these legs; that is not yet laid out or measured.
 
 6 Clock plan
 ============
@@ -569,6 +580,23 @@ derivation, which check-port-skew holds the layout to. The earlier plan of 450, 
 and 270 ps assumed 300 ps of trunk to P7, about 0.32 ps a micron, which no trunk on
 M6 or M7 reached. The port budgets are unchanged, because they count from the mean
 arrival.
+
+The layouts of run R26 (fresh clone of d3711dd, partition laid out against the budgets
+of section 5.2) miss the FF target: the mean is 443.5 ps, and 98 port registers, the
+sample registers of P0 to P2 and most of P3, lie up to 457.6 ps, over 435 + 20 ps. SS
+(647.0 ps) and TT (518.0 ps) hold. Read with sign-off's extraction, one corner a
+session, the trunk's west half reaches its hub 6.8 ps and its taps about 14 ps later
+than the east half at FF (``clock_trunk_0_hub`` 314.0 against ``clock_trunk_1_hub``
+307.2 ps; taps 394.8 to 397.8 against 379.4 to 384.0 ps), and 7 and 15 ps later at SS,
+although every tap is the same length of trunk from the middle hub. Each westward leg
+of 125 um is slower than the eastward one. Release 1.0's layouts (R19, rebuilt from
+6281010 this session) show the same split, P0's sample registers at 452.5 ps against
+P6's 438.2 ps at FF, inside the tolerance by 2.5 ps. In R26 the partition reaches its
+sample registers 4.9 ps later at FF than release 1.0's partition, and the strip's port
+registers come 15.8 ps later at FF with SS unchanged (420.0 to 435.8 ps mean). The
+west half's extra delay is the cause that a change in the layout can remove; it is
+listed in signoff/pending (``port_skew``) until a balanced trunk is laid out and
+measured.
 
 Inside the partition the six memories are taken off the tree while it is built, and
 each then gets a buffer of its own beside the leaf buffer of its nearest register

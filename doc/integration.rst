@@ -227,16 +227,20 @@ scan                        chains are shifted in simulation only; no capture cy
 verification                mutants that survive the testbench were argued unreachable or
                             not seen at the ports from the RTL, not proved
                             (runs/r17_tests.rst)
-views                       the top's abstract, its timing models and the shift-mode SDC
-                            were not read back by any tool, and the top's models were not
-                            compared with flat timing
+views                       read back by make handoff-readback on R26: the shift-mode SDCs
+                            differ from sign-off's setup by +1.86 ps (partition) and
+                            +74.13 ps (top), the top's functional setup by +0.79 ps, and
+                            the top's timing models give core_rst_n and ring_rst_n 366
+                            to 586 ps more setup time than the netlist; the abstracts
+                            match (signoff/pending, handoff_readback)
 flat timing                 the project's own script, with port delays counted from the
-                            top's registers as in sign-off (doc/checks.rst section 2.3)
-partition budgets           ten of the eighteen budget lines of the partition's ports.sdc
-                            are overrun in the flat timing of the release layouts (R19,
-                            doc/floorplan.rst section 5.3): the station inputs by 116.5 ps
-                            and scan_in[3:0] by 213.9 ps at P0, the sample outputs by
-                            67.0 ps, the ring lines by 109.4 ps of 10 ns and the output
-                            minimums by 1.5 to 26.4 ps; every flat path across those pins
-                            passes, so the budgets are no contract for those lines
+                            top's registers as in sign-off and the reference's spread
+                            added at output delays (doc/checks.rst section 2.3)
+partition budgets           the budgets of release 1.1's derivation (doc/floorplan.rst
+                            section 5.2) hold on 16 of 18 lines in R26; gram_* and
+                            chan_credit out-min are overrun at P4 at FF by 2.6 and 0.9 ps
+                            (signoff/pending, partition_budgets); release 1.0's layouts
+                            overran ten lines
+clock insertion             at FF the sample registers of P0 to P3 reach 457.6 ps, over
+                            the 435 +/- 20 ps of section 3 (signoff/pending, port_skew)
 ==========================  ==============================================================

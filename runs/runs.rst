@@ -66,6 +66,15 @@ R19    6281010   antenna_partition    sign-off      +15.9     0           +9.2  
 R19    6281010   precoder             sign-off      +19.7     0           +7.3  -         0      6,387
 R19    6281010   antenna_partition    release       +15.9     0           +9.2  -         0      4,024
 R19    6281010   precoder             release       +19.7     0           +7.3  -         0      6,387
+R20    534dd45   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
+R21    34605f4+  antenna_partition    routed        -1.7      -           -4.4  0         0      -
+R22    34605f4+  antenna_partition    routed        +0.6      0           -     0         0      -
+R23    34605f4+  antenna_partition    routed        +0.8      0           -     0         0      4,111
+R24    715a818   antenna_partition    routed        +0.8      0           -     0         0      4,111
+R25    b7cf7bb   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
+R26    d3711dd   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
+R26    d3711dd   precoder             routed        +43.3     0           -     0         0      6,409
+R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  -         0      6,409
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -102,3 +111,12 @@ The record of each run is in its own file:
 - R19: r19_release.rst, the release run of release 1.0: ``make signoff`` on a fresh
   clone of 6281010 with build/ empty, ``signoff run --release`` on each level, the
   hand-off views, the bus plan and the measured port budgets.
+- R20 to R25: r20_budgets.rst, the partition's port budgets derived again from the
+  legs measured at all eight instances, the rounds of layouts against them, and the
+  two fresh-clone runs (R24, R25) before R26. R25 ended when its machine restarted
+  during the top's sign-off.
+- R26: r26_signoff.rst, ``make signoff`` on a fresh clone of d3711dd with build/ empty:
+  both levels SIGNOFF PASS and every equivalence proof passed, but check-port-skew and
+  flat-budgets failed, so it is no release run. The sample ports before and after the
+  reference credit, the boundary paths of both levels before and after the new
+  budgets, and the hand-off readback are in it.
