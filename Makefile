@@ -545,6 +545,15 @@ boundary-slack:
 	    grep " func " $(CHECKS)/boundary/$$level.txt; \
 	done
 
+# Routed length of each net of the top's clock trunk (a report).
+.PHONY: trunk-wires
+trunk-wires:
+	@test -f $(FLOW)/precoder/6_final.odb || { echo "trunk-wires: FAIL no routed top"; exit 1; }
+	@mkdir -p $(CHECKS)/flat
+	@TRUNK_DB=$(FLOW)/precoder/6_final.odb $(CHECK_TIMER) scripts/trunk_wires.tcl > $(CHECKS)/flat/trunk_wires.log 2>&1 \
+	    || { tail -5 $(CHECKS)/flat/trunk_wires.log; exit 1; }; \
+	grep "^trunk_wires:" $(CHECKS)/flat/trunk_wires.log | sort
+
 # core_clk's arrivals along the top's trunk and at the port registers, one
 # corner a session (a report behind check-port-skew, not a check).
 .PHONY: clock-arrivals
