@@ -588,8 +588,11 @@ sample registers of P0 to P2 and most of P3, lie up to 457.6 ps, over 435 + 20 p
 session, the trunk's west half reaches its hub 6.8 ps and its taps about 14 ps later
 than the east half at FF (``clock_trunk_0_hub`` 314.0 against ``clock_trunk_1_hub``
 307.2 ps; taps 394.8 to 397.8 against 379.4 to 384.0 ps), and 7 and 15 ps later at SS,
-although every tap is the same length of trunk from the middle hub. Each westward leg
-of 125 um is slower than the eastward one. Release 1.0's layouts (R19, rebuilt from
+although every tap is the same length of trunk from the middle hub. ``make
+trunk-wires`` on R26's routed top shows why: the west half's nets are routed longer
+than their east twins, 165.3 against 138.9 um from the level-1 repeater to the
+quarter-span hub, 295.3 against 277.7 um from that hub, and 156.4 and 158.7 against
+146.8 um from the last hubs to the taps, each for the same straight distance. Release 1.0's layouts (R19, rebuilt from
 6281010 this session) show the same split, P0's sample registers at 452.5 ps against
 P6's 438.2 ps at FF, inside the tolerance by 2.5 ps. In R26 the partition reaches its
 sample registers 4.9 ps later at FF than release 1.0's partition, and the strip's port

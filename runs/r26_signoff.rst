@@ -164,7 +164,9 @@ items stand in signoff/pending (``handoff_readback``).
 - check-port-skew: the 98 registers over 455 ps at FF are the sample registers of P0
   to P3. ``make clock-arrivals`` shows the trunk's west half reaching its taps about
   14 ps later at FF, and 17 ps later at SS, than its east half, with every tap the same
-  length of trunk from the middle hub; each westward leg is slower. The partition laid
+  length of trunk from the middle hub. ``make trunk-wires`` gives the cause: the west
+  half's nets are routed 12 to 26 um longer than their east twins for the same
+  straight distance (165.3 against 138.9 um on the level-1 leg). The partition laid
   out against the new budgets reaches its sample registers 4.9 ps later at FF than
   release 1.0's. doc/floorplan.rst section 6.2 gives the figures.
 - flat-budgets: the min lines of ``gram_*`` and ``chan_credit`` at P4, whose capture
