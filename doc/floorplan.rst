@@ -592,7 +592,11 @@ although every tap is the same length of trunk from the middle hub. ``make
 trunk-wires`` on R26's routed top shows why: the west half's nets are routed longer
 than their east twins, 165.3 against 138.9 um from the level-1 repeater to the
 quarter-span hub, 295.3 against 277.7 um from that hub, and 156.4 and 158.7 against
-146.8 um from the last hubs to the taps, each for the same straight distance. Release 1.0's layouts (R19, rebuilt from
+146.8 um from the last hubs to the taps, each for the same straight distance. In the
+routed DEF the west half's nets climb in a staircase of short M6 pieces joined by M7
+jogs (``clock_trunk_0_repeater_1_net`` wanders between y = 138.0 and 147.3 um), where
+their east twins keep nearer one M6 track (``clock_trunk_1_repeater_1_net`` between
+137.3 and 144.8 um); why the router found no straight M6 track there was not read. Release 1.0's layouts (R19, rebuilt from
 6281010 this session) show the same split, P0's sample registers at 452.5 ps against
 P6's 438.2 ps at FF, inside the tolerance by 2.5 ps. In R26 the partition reaches its
 sample registers 4.9 ps later at FF than release 1.0's partition, and the strip's port
