@@ -74,7 +74,7 @@ $(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb $(call digest,flow/common/image.tcl
 # Stages after placement repair setup at SS and hold at FF in one session.
 ROUTE_STAGE = $(STAGE) FLOW_CORNERS="SS FF"
 
-$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/$$*/clock.tcl flow/common/vt_limit.tcl)
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/$$*/clock.tcl flow/common/vt_limit.tcl $$(wildcard tools/$$*_hooks.tcl))
 	$(ROUTE_STAGE) $(PNR) flow/common/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
 	cat $(@D)/cts_report.txt
 
