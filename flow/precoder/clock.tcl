@@ -185,6 +185,9 @@ proc trunk_tree {name pins x_from input level} {
     set first [lindex $pins 0 0]
     set last  [lindex $pins end 0]
     set x [expr {($first + $last) / 2.0}]
+    if {$level == 0} {
+        set x [expr {$x - $::trunk_hub_west}]
+    }
     set y [level_y $level]
     set net [trunk_leg $name $x_from $x $y $input]
     if {[llength $pins] == 1} {
@@ -198,6 +201,9 @@ proc trunk_tree {name pins x_from input level} {
     trunk_tree ${name}0 [lrange $pins 0 [expr {$half - 1}]] $x $hub [expr {$level + 1}]
     trunk_tree ${name}1 [lrange $pins $half end] $x $hub [expr {$level + 1}]
 }
+# The middle hub stands this far west of the taps' midpoint, to even out
+# the two halves' delay (see Trunk wires below)
+set trunk_hub_west 20.0
 trunk_tree clock_trunk_ $partition_pins $root_x $root 0
 
 # ----------------------------------------------------------------------------
@@ -215,6 +221,47 @@ foreach name $trunk_cells {
     if {$net_name ni $tap_names} {
         assign_ndr -ndr clock_trunk -net $net_name
     }
+}
+
+# ----------------------------------------------------------------------------
+# Trunk wires
+# ----------------------------------------------------------------------------
+
+# The trunk runs along the strip's south edge, where the strip's own wires
+# fill M6 about twice as densely over P0 to P3 as over P4 to P7 (R26's DEF).
+# Routed freely, each trunk net took a detour of 15 to 45 um, partly on M4,
+# and the west half's nets carried up to 27% more resistance than their east
+# twins of the same length, so the west taps came 13 to 16 ps later at FF
+# (R26 and two trial layouts). Each net of the tree is therefore kept to M6
+# and M7 and given a greatest length of its pins' half-perimeter plus a
+# share, which also routes it ahead of the signal nets. The middle hub stands
+# west of the taps' midpoint by trunk_hub_west (above), which shortens the
+# west half and lengthens the east half by that much, since routing alone
+# left the halves apart. The strip's delay line runs straight in the strip's
+# middle and keeps its free route.
+set trunk_wire_share 0.15
+set trunk_layers     M6-M7
+source tools/precoder_hooks.tcl
+set trunk_lengths {}
+foreach name $trunk_cells {
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    if {![string match clock_trunk_* $name] || [$net getName] in $tap_names} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [expr {$span * (1.0 + $trunk_wire_share)}]
+    hook_trunk_routing [$net getName] $trunk_layers $length
+    lappend trunk_lengths [format "%s %.1f %.1f" [$net getName] $span $length]
+}
+puts "clock: [llength $trunk_lengths] trunk nets on $trunk_layers, at most their half-perimeter plus [expr {round($trunk_wire_share * 100)}]%"
+foreach line $trunk_lengths {
+    puts "clock: trunk net [lindex $line 0] half-perimeter [lindex $line 1] um, greatest length [lindex $line 2] um"
 }
 
 set_dont_touch [get_cells $trunk_cells]
