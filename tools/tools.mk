@@ -134,6 +134,21 @@ $(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition
 	        || { tail -20 $(FLOW)/antenna_partition/views_$$corner.log; exit 1; }; \
 	done
 
+# The partition's slow and fast views with the arcs of its budgeted ports
+# holding its port budgets, for the top's stages after placement
+BUDGET_VIEWS = $(addprefix $(FLOW)/antenna_partition/budget/antenna_partition_budget,_slow.lib _fast.lib)
+
+$(FLOW)/antenna_partition/budget/antenna_partition_budget_%.lib: $(FLOW)/antenna_partition/views/antenna_partition.lef \
+    $(call digest,scripts/budget_views.tcl scripts/budget_lines.tcl flow/common/kit.tcl constraints/antenna_partition/ports.sdc \
+    constraints/antenna_partition/func.sdc constraints/antenna_partition/views.sdc)
+	mkdir -p $(@D)
+	BUDGET_CORNER=$(if $(filter slow,$*),SS,FF) BUDGET_VIEW=$(FLOW)/antenna_partition/views/antenna_partition_$*.lib BUDGET_OUT=$@ \
+	    BUDGET_NETLIST=$(FLOW)/antenna_partition/6_final.v BUDGET_SPEF=$(FLOW)/antenna_partition/6_final.spef \
+	    $(PNR) scripts/budget_views.tcl > $(@D)/budget_$*.log 2>&1 || { tail -5 $(@D)/budget_$*.log; exit 1; }
+	grep "^budget_views: .* pins given" $(@D)/budget_$*.log
+
+$(FLOW)/precoder/4_cts.odb: $(call digest,$(BUDGET_VIEWS))
+
 # ----------------------------------------------------------------------------
 # Equivalence of the CI netlist against the RTL
 # ----------------------------------------------------------------------------
@@ -195,10 +210,17 @@ include tools/checks.mk
 
 # From the routed databases and sign-off's extraction of each level: GDS,
 # LEF abstract, timing models at SS, TT and FF, netlists, SPEF at each
-# corner and the constraints of each mode. The partition's abstract and
-# models are its views for the top; the top's are written from its views
-# mode, with sign-off's extraction.
-HANDOFF = build/handoff
+# corner and the constraints of each mode at each corner. The partition's
+# abstract and models are its views for the top; the top's are written from
+# its views mode, with sign-off's extraction. The constraints are those that
+# sign-off timed: a mode's SDC counts the port delays from the register
+# nearest the mean clock arrival, which depends on the corner and on the
+# timer's view of the layout, so each mode's SDC is written at each corner
+# with the reference register that sign-off's run named there
+# (scripts/handoff_sdc.tcl). The SDCs need the level's netlist, SPEF and, at
+# the top, the partition's views in build/handoff, so they come after those.
+HANDOFF     = build/handoff
+HANDOFF_SDC = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_sdc.tcl
 
 handoff: route-partition views route-top
 	@for level in antenna_partition precoder; do \
@@ -208,6 +230,8 @@ handoff: route-partition views route-top
 	    done; \
 	done
 	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/antenna_partition
+	cp $(PARTITION)/views/antenna_partition.lef $(PARTITION)/views/antenna_partition_*.lib $(HANDOFF)/antenna_partition/
 	for level in antenna_partition precoder; do \
 	    mkdir -p $(HANDOFF)/$$level; \
 	    cp $(FLOW)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
@@ -216,19 +240,23 @@ handoff: route-partition views route-top
 	    for corner in SS TT FF; do \
 	        cp build/signoff/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef; \
 	    done; \
-	    for mode in views func shift; do \
+	    for mode in func shift; do \
 	        for corner in SS TT FF; do \
-	            test $$mode = views -o $$corner = SS || continue; \
-	            test $$level = antenna_partition -a $$mode = views && continue; \
-	            FLOW_LEVEL=$$level FLOW_OUT=$(FLOW)/$$level FLOW_CORNER=$$corner HANDOFF_MODE=$$mode \
-	                HANDOFF_DIR=$(HANDOFF)/$$level/work THREADS=$(THREADS) $(PNR) flow/common/handoff.tcl \
-	                > $(HANDOFF)/$$level/handoff_$${mode}_$$corner.log 2>&1 \
-	                || { tail -20 $(HANDOFF)/$$level/handoff_$${mode}_$$corner.log; exit 1; }; \
+	            HANDOFF_LEVEL=$$level HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) \
+	                HANDOFF_SIGNOFF_SDC=build/signoff/$$level/timing/$$mode/$$corner/effective.sdc \
+	                $(HANDOFF_SDC) > $(HANDOFF)/$$level/handoff_sdc_$${mode}_$$corner.log 2>&1 \
+	                || { tail -5 $(HANDOFF)/$$level/handoff_sdc_$${mode}_$$corner.log; exit 1; }; \
+	            grep "written," $(HANDOFF)/$$level/handoff_sdc_$${mode}_$$corner.log; \
 	        done; \
 	    done; \
-	    mv $(HANDOFF)/$$level/work/*.sdc $(HANDOFF)/$$level/; \
+	    test $$level = antenna_partition && continue; \
+	    for corner in SS TT FF; do \
+	        FLOW_LEVEL=$$level FLOW_OUT=$(FLOW)/$$level FLOW_CORNER=$$corner HANDOFF_MODE=views \
+	            HANDOFF_DIR=$(HANDOFF)/$$level/work THREADS=$(THREADS) $(PNR) flow/common/handoff.tcl \
+	            > $(HANDOFF)/$$level/handoff_views_$$corner.log 2>&1 \
+	            || { tail -20 $(HANDOFF)/$$level/handoff_views_$$corner.log; exit 1; }; \
+	    done; \
 	done
 	mv $(HANDOFF)/precoder/work/*.lib $(HANDOFF)/precoder/work/precoder.lef $(HANDOFF)/precoder/
-	cp $(PARTITION)/views/antenna_partition.lef $(PARTITION)/views/antenna_partition_*.lib $(HANDOFF)/antenna_partition/
 	rm -rf $(HANDOFF)/*/work
 	ls -l $(HANDOFF)/*
