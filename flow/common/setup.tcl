@@ -19,7 +19,11 @@ if {[info exists ::env(FLOW_CORNER)]} {
 set corner_roles {SS slow TT typical FF fast}
 set views [file dirname $out_dir]/antenna_partition/views
 
-# Stages after placement time setup at SS and hold at FF in one session.
+# Stages after placement time setup at SS and hold at FF in one session. The
+# top's take the partition's budget views there (scripts/budget_views.tcl),
+# so that they close the top against the partition's port budgets: setup
+# and the late clock to output at SS, hold and the early clock to output at
+# FF hold what each budget leaves the partition.
 if {[info exists ::env(FLOW_CORNERS)]} {
     set corners $::env(FLOW_CORNERS)
     define_corners {*}$corners
@@ -29,7 +33,11 @@ if {[info exists ::env(FLOW_CORNERS)]} {
         }
         read_liberty -corner $name $kit_memory_lib
         if {$level eq "precoder"} {
-            read_liberty -corner $name $views/antenna_partition_[dict get $corner_roles $name].lib
+            set budget_view [file dirname $views]/budget/antenna_partition_budget_[dict get $corner_roles $name].lib
+            if {$name ni {SS FF} || ![file readable $budget_view]} {
+                error "setup: no budget view of the partition at $name ($budget_view)"
+            }
+            read_liberty -corner $name $budget_view
         }
     }
     if {$level eq "precoder"} {
