@@ -441,8 +441,8 @@ handoff-readback-models:
 # comparison, and so must each case of the three targets after it.
 test-handoff-readback: test-handoff-readback-shift test-handoff-readback-abstract test-handoff-readback-models
 	@mkdir -p $(CHECKS)/readback_fault
-	sed -f tests/cases/handoff_setup_uncertainty.sed $(HANDOFF)/precoder/precoder_func.sdc > $(CHECKS)/readback_fault/precoder_func.sdc
-	! cmp -s $(HANDOFF)/precoder/precoder_func.sdc $(CHECKS)/readback_fault/precoder_func.sdc
+	sed -f tests/cases/handoff_setup_uncertainty.sed $(HANDOFF)/precoder/precoder_func_SS.sdc > $(CHECKS)/readback_fault/precoder_func.sdc
+	! cmp -s $(HANDOFF)/precoder/precoder_func_SS.sdc $(CHECKS)/readback_fault/precoder_func.sdc
 	READBACK_LEVEL=precoder READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) READBACK_SDC=$(CHECKS)/readback_fault/precoder_func.sdc \
 	    $(READBACK) > $(CHECKS)/readback_fault/precoder_func_SS.log 2>&1
 	! python3 scripts/handoff_compare.py $(SIGNOFF_RUNS) $(CHECKS)/readback_fault/precoder_func_SS.log \
@@ -453,9 +453,9 @@ test-handoff-readback: test-handoff-readback-shift test-handoff-readback-abstrac
 # The top's shift-mode SDC with 10 ps more hold uncertainty on both clocks
 test-handoff-readback-shift:
 	@mkdir -p $(CHECKS)/readback_shift_fault
-	sed -f tests/cases/handoff_shift_hold_uncertainty.sed $(HANDOFF)/precoder/precoder_shift.sdc \
+	sed -f tests/cases/handoff_shift_hold_uncertainty.sed $(HANDOFF)/precoder/precoder_shift_FF.sdc \
 	    > $(CHECKS)/readback_shift_fault/precoder_shift.sdc
-	! cmp -s $(HANDOFF)/precoder/precoder_shift.sdc $(CHECKS)/readback_shift_fault/precoder_shift.sdc
+	! cmp -s $(HANDOFF)/precoder/precoder_shift_FF.sdc $(CHECKS)/readback_shift_fault/precoder_shift.sdc
 	READBACK_LEVEL=precoder READBACK_MODE=shift READBACK_CORNER=FF READBACK_DIR=$(HANDOFF) \
 	    READBACK_SDC=$(CHECKS)/readback_shift_fault/precoder_shift.sdc $(READBACK) > $(CHECKS)/readback_shift_fault/precoder_shift_FF.log 2>&1
 	! python3 scripts/handoff_compare.py $(SIGNOFF_RUNS) $(CHECKS)/readback_shift_fault/precoder_shift_FF.log \

@@ -13,7 +13,7 @@ set level  $::env(READBACK_LEVEL)
 set corner $::env(READBACK_CORNER)
 set dir    $::env(READBACK_DIR)
 set mode   [expr {[info exists ::env(READBACK_MODE)] ? $::env(READBACK_MODE) : "func"}]
-set sdc    $dir/$level/${level}_$mode.sdc
+set sdc    $dir/$level/${level}_${mode}_$corner.sdc
 if {[info exists ::env(READBACK_SDC)]} {
     set sdc $::env(READBACK_SDC)
 }

@@ -1,11 +1,11 @@
 # ============================================================================
-# handoff.tcl: abstract, timing model and constraints of a level
+# handoff.tcl: abstract and timing model of a level
 # ============================================================================
 
-# One session for each corner and mode, because a timing model written with
-# several corners loaded takes the slow clock-to-output. The timing models
-# and the abstract come from the views mode, whose clock ports are
-# undriven, and the constraints from the functional and shift modes.
+# One session for each corner, because a timing model written with several
+# corners loaded takes the slow clock-to-output. The timing models and the
+# abstract come from the views mode, whose clock ports are undriven. The
+# constraints of each mode are sign-off's own (make handoff).
 source flow/common/setup.tcl
 
 read_db $out_dir/6_final.odb
@@ -18,12 +18,10 @@ read_spef build/signoff/$level/parasitics/$corner.spef
 
 file mkdir $handoff
 set role [dict get {SS slow TT typical FF fast} $corner]
-if {$mode eq "views"} {
-    write_timing_model -library_name ${level}_$role $handoff/${level}_$role.lib
-    if {$corner eq "SS"} {
-        write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
-    }
-}
 if {$mode ne "views"} {
-    write_sdc $handoff/${level}_$mode.sdc
+    error "handoff: mode $mode; the models and the abstract come from the views mode"
+}
+write_timing_model -library_name ${level}_$role $handoff/${level}_$role.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $handoff/$level.lef
 }
