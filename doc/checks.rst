@@ -194,10 +194,14 @@ gives an integrator of each level. It runs the three parts below with ``make -k`
 that each gives its verdict, and fails when any of them fails. Every session loads
 one corner, because the models were written one corner a session.
 
-``handoff-readback-timing`` reads each level's netlist, its SDC of the func and of the
-shift mode and its SPEF from build/handoff/<level>/, and at the top the partition's
-abstract and timing model of the corner, with the kit's libraries. One session is run
-for each mode at SS and at FF. Every clock must be propagated.
+``handoff-readback-timing`` reads each level's netlist, its SDC of the func or the
+shift mode at the corner (<level>_<mode>_<corner>.sdc) and its SPEF from
+build/handoff/<level>/, and at the top the partition's abstract and timing model of the
+corner, with the kit's libraries. One session is run for each mode at SS and at FF.
+Every clock must be propagated. The hand-off SDCs are written by
+scripts/handoff_sdc.tcl, one for each mode and corner, with each port delay's
+reference register set to the one that sign-off's run named for that mode and corner,
+because the register nearest the mean arrival changes with the corner and the timer.
 scripts/handoff_compare.py then compares the worst setup slack at SS and the worst
 hold slack at SS and FF with the figures of the same mode in the level's sign-off
 report (build/signoff/<level>/report.json, for example ``setup_slack_shift_SS_ns``),

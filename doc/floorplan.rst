@@ -515,6 +515,53 @@ budgets allow. P4 hangs on the east half of the clock trunk, which reaches its t
 14 ps earlier at FF than the west half (section 6.2), so a trunk that balances both
 halves would shorten these legs; that is not yet laid out or measured.
 
+5.4 The top closed against the budgets
+--------------------------------------
+
+Up to R27 the top's stages timed the partition by its own views, the timing of the
+routed partition as it stands. Its repair then saw the real partition's slack on every
+boundary path and spent nothing on a path that only the budget would fail: it left
+boundary paths on slower cells and longer buffer chains where the flat slack was
+large. R27 (the top laid out again with the balanced trunk) moved the station inputs'
+leg at P7 by 103 ps against R26 and failed three lines with sign-off's extraction
+(station inputs -22.6 ps at P7, ``chan_credit`` -14.5 ps and ``gram_*`` -13.2 ps min),
+while every flat path passed.
+
+From commit 62be7f8 on, the top's stages after placement (clock tree, global and
+detailed routing, ECO, final report) time the partition by its budget views instead:
+copies of its slow and fast views in which the arcs of every port under a ``core_clk``
+budget line hold what the line leaves the partition, written by
+scripts/budget_views.tcl from the budgets of section 5.2 and the partition's reference
+register at SS and FF:
+
+==================  ===========================================================
+Arc                 Value
+==================  ===========================================================
+input setup, SS     T - u(setup) - D - Li(late) - S
+output late, SS     (Li(late) + T - u(setup) - D) / 1.05
+input hold, FF      Li(early) + D - u(hold) - S + 10 ps
+output early, FF    (Li(early) - D + u(hold) - 10 ps) / 0.95
+==================  ===========================================================
+
+D is the line's budget, T the period, u the partition's uncertainty and Li the clock
+arrival at the reference register counted from the partition's clock pin (140.9 ps
+late at SS and 74.2 ps early at FF on R26's partition). S is the clock's own spread at
+the partition pin, 5% each way of the clock plan's insertion less the partition's own
+mean (52.0 ps at SS, 35.4 ps at FF), because a budget counts an input from the
+reference register's late arrival at SS and early one at FF while the top times an
+input pin against the other side of the clock there. The clock to output is divided by
+the top's derate, which the top applies to the partition's arcs again. The 10 ps keep
+each min budget in hand for the difference between the router's extraction, which the
+stages time, and sign-off's. The ring's lines keep the partition's own arcs: they
+budget the chip's ring through the top's ports, and between two partitions an output
+and an input budget of the ring in series exceed its 10 ns period, while the real hops
+keep over 5 ns. Sign-off, the flat checks and the hand-off still use the partition's
+own views.
+
+On a trial layout of the top so built (R26's partition, router's extraction), make
+flat-budgets held all 36 lines, worst +18.2 ps (``sample_*`` min at FF), where the same
+top laid out against the partition's own views failed three (R27).
+
 6 Clock plan
 ============
 
@@ -529,13 +576,13 @@ registers.
 ---------
 
 The trunk runs along the strip's lowest rows, right above the partitions' clock pins.
-A root buffer beside the pin drives a leg east to a hub at the die's middle, and hubs
+A root buffer beside the pin drives a leg east to a hub near the die's middle, and hubs
 then split it in halves, at the middle between the partitions that each half serves,
-down to one tap right above each partition's clock pin. Every tap is therefore 437 um
-of trunk from the middle hub. Its buffers are BUFx16f, at most 125 um apart, each on
-a fixed site, one row up for each level of hubs so that a repeater and a hub never
-meet. The trunk's nets take M6 and M7 at the layers' width and double spacing. Two
-other forms were laid out and extracted first (R14), and both were slower:
+down to one tap right above each partition's clock pin. Its buffers are BUFx16f, at
+most 125 um apart, each on a fixed site, one row up for each level of hubs so that a
+repeater and a hub never meet. The trunk's nets take M6 and M7 at the layers' width and
+double spacing. Two other forms were laid out and extracted first (R14), and both were
+slower:
 
 ==================================================  ==================================
 Trunk                                               Extracted arrival at P7's pin, SS
@@ -548,6 +595,23 @@ The tree builder makes the strip's tree from the pin, with the partitions' pins 
 off ``core_clk`` meanwhile, because it balances the branches behind the strip's eight
 clock gates only on a tree that it builds from the clock's source. A first trial with
 the builder working below the taps left those branches up to 420 ps apart (R14).
+
+Routed freely, the trunk's two halves did not match (R26, section 6.2). The strip's
+own wires fill M6 in the trunk's band about twice as densely over P0 to P3 as over P4
+to P7 (14.8 against 7.9 mm of M6 wire between y = 136 and 150 um in each 125 um of x,
+R26's DEF), and every trunk net took a detour of 15 to 45 um over its pins'
+half-perimeter, the west half's partly on M4 and through more vias. At the same length
+the west half's nets carried up to 27% more resistance (5,105 against 4,031 ohm on the
+level-1 hub nets of a trial layout with the lengths matched), so matched lengths alone
+left the west taps 16 ps later at FF. flow/precoder/clock.tcl therefore gives each net
+of the tree the layer range M6 to M7 and a greatest length of 1.15 times its pins'
+half-perimeter, through laypnr's own net routing setting (tools/precoder_hooks.tcl),
+which also routes those nets ahead of the signal nets; and it stands the middle hub 20
+um west of the taps' midpoint, which shortens the west half by that much and gives the
+east half's first leg a second repeater. The strip's delay line runs straight in the
+strip's middle (0.3 to 3.7 um over its half-perimeter) and keeps its free route. With
+sign-off's extraction of the first layout so built (R27), the port registers lie within
+425.7 to 444.0 ps at FF (R26: 431.3 to 457.6 ps).
 
 6.2 Insertion targets
 ---------------------
@@ -596,14 +660,18 @@ quarter-span hub, 295.3 against 277.7 um from that hub, and 156.4 and 158.7 agai
 routed DEF the west half's nets climb in a staircase of short M6 pieces joined by M7
 jogs (``clock_trunk_0_repeater_1_net`` wanders between y = 138.0 and 147.3 um), where
 their east twins keep nearer one M6 track (``clock_trunk_1_repeater_1_net`` between
-137.3 and 144.8 um); why the router found no straight M6 track there was not read. Release 1.0's layouts (R19, rebuilt from
-6281010 this session) show the same split, P0's sample registers at 452.5 ps against
+137.3 and 144.8 um). The cause, read later from the same DEF, is the strip's denser M6
+wiring over P0 to P3 (section 6.1). Release 1.0's layouts (R19, rebuilt from 6281010)
+show the same split, P0's sample registers at 452.5 ps against
 P6's 438.2 ps at FF, inside the tolerance by 2.5 ps. In R26 the partition reaches its
 sample registers 4.9 ps later at FF than release 1.0's partition, and the strip's port
-registers come 15.8 ps later at FF with SS unchanged (420.0 to 435.8 ps mean). The
-west half's extra delay is the cause that a change in the layout can remove; it is
-listed in signoff/pending (``port_skew``) until a balanced trunk is laid out and
-measured.
+registers come 15.8 ps later at FF with SS unchanged (420.0 to 435.8 ps mean).
+
+The trunk of section 6.1, with its nets held to M6 and M7 and its middle hub moved
+west, was first laid out in run R27 (the top laid out again on commit d6c6316 with
+R26's partition). With sign-off's extraction every port register holds its target at
+every corner: FF mean 434.4 ps, 425.7 to 444.0 ps, skew 18.3 ps; TT 508.8 ps, 499.3 to
+521.4 ps; SS 637.7 ps, 623.0 to 655.8 ps (check-port-skew PASS).
 
 Inside the partition the six memories are taken off the tree while it is built, and
 each then gets a buffer of its own beside the leaf buffer of its nearest register

@@ -196,13 +196,12 @@ View                        Made by                               Checked agains
 fast.lib                    with the clock ports undriven; the    views that the top was built and
                             partition's on the flow's             signed off with (R19); the top's
                             extraction, the top's on sign-off's   were not compared with flat timing
-<level>_func/shift.sdc      the constraints of each mode as one   func: timed back with the netlist,
-                            timer reads them after the tree       the SPEF and at the top the
-                                                                  partition's LEF and models by
-                                                                  ``make handoff-readback``: setup
-                                                                  at SS, hold at SS and FF equal
-                                                                  sign-off's (R19); shift: not read
-                                                                  back
+<level>_<mode>_<corner>.sdc  the constraints of the func and the   timed back with the netlist, the
+                            shift mode at SS, TT and FF, written  SPEF and at the top the
+                            after the tree with each port         partition's LEF and models by
+                            delay's reference register as         ``make handoff-readback``: setup
+                            sign-off named it at that corner      at SS, hold at SS and FF against
+                            (scripts/handoff_sdc.tcl)             sign-off's (doc/checks.rst 2.6)
 ==========================  ====================================  ===================================
 
 The partition's models rest on the flow's extraction, because the top is built
