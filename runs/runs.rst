@@ -75,6 +75,7 @@ R25    b7cf7bb   antenna_partition    sign-off      +11.8     0           +9.7  
 R26    d3711dd   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
 R26    d3711dd   precoder             routed        +43.3     0           -     0         0      6,409
 R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  -         0      6,409
+R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3  -         0      6,401
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -120,3 +121,6 @@ The record of each run is in its own file:
   flat-budgets failed, so it is no release run. The sample ports before and after the
   reference credit, the boundary paths of both levels before and after the new
   budgets, and the hand-off readback are in it.
+- R27: r27_trunk.rst, the balanced clock trunk laid out at the top with R26's
+  partition and signed off (port skew held, three budget lines failed), the trunk
+  trials before it, and trial layouts of the top against the partition's budget views.
