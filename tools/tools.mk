@@ -138,7 +138,10 @@ $(FLOW)/antenna_partition/views/antenna_partition.lef: $(FLOW)/antenna_partition
 # holding its port budgets, for the top's stages after placement
 BUDGET_VIEWS = $(addprefix $(FLOW)/antenna_partition/budget/antenna_partition_budget,_slow.lib _fast.lib)
 
-$(FLOW)/antenna_partition/budget/antenna_partition_budget_%.lib: $(FLOW)/antenna_partition/views/antenna_partition.lef \
+# A static pattern rule, because the stamp rule, which the top's clock tree
+# stage reaches the views through, may not stand twice in one chain of
+# implicit rules.
+$(BUDGET_VIEWS): $(FLOW)/antenna_partition/budget/antenna_partition_budget_%.lib: $(FLOW)/antenna_partition/views/antenna_partition.lef \
     $(call digest,scripts/budget_views.tcl scripts/budget_lines.tcl flow/common/kit.tcl constraints/antenna_partition/ports.sdc \
     constraints/antenna_partition/func.sdc constraints/antenna_partition/views.sdc)
 	mkdir -p $(@D)
