@@ -9,31 +9,34 @@
 # timing view in which every arc of a budgeted port that the corner decides
 # holds what the budget leaves the partition:
 #
-#   SS, input -max D:   setup       T - u(setup) - D - Li(late) - S
+#   SS, input -max D:   setup       T - u(setup) - D - Li(late)
 #   SS, output -max D:  late  clock to output   (Li(late) + T - u(setup) - D) / 1.05
-#   FF, input -min D:   hold        Li(early) + D - u(hold) - S + G
+#   FF, input -min D:   hold        Li(early) + D - u(hold) + G
 #   FF, output -min D:  early clock to output   (Li(early) - D + u(hold) - G) / 0.95
 #
 # T is the period of the line's clock in the functional mode, u the
 # partition's uncertainty, and Li the clock arrival, late or early, at the
 # partition's reference register, counted from its clock pin: the register
 # nearest the mean arrival of its registers, clock gates and macros left
-# out, as sign-off and make flat-budgets pick it. The budgets count an input
-# from the reference register's late arrival at SS and its early one at FF,
-# while the top times an input pin against the other side of the clock at
-# that pin, so S takes off the clock's own spread there: the derates of 5%
-# each way of the whole clock path to the pin, whose mean is the clock
-# plan's insertion at the port registers less the partition's own mean
-# insertion. The top derates every cell's delay by 5% each way, the
-# partition's arcs too, while the budgets count from arrivals that carry
-# the derates already, so the clock to output is divided by the derate.
-# Setup and hold arcs are checks, which the derates leave. G keeps 10 ps
-# of each min budget in hand for the router's extraction, which the top's
-# stages time, against sign-off's: on one pair of layouts (R23 and R26) the
-# min legs moved by up to 9 ps between the two. The max budgets have the
-# stages' setup margin of 25 ps for that. Arcs of other
-# ports, and the other side of each arc, keep the partition's own values. The clock's input pins and the reset's recovery
-# arcs are left as they are.
+# out, as sign-off and make flat-budgets pick it. These are the arcs of a
+# partition that uses its budgets in full, as its own sign-off counts them
+# from its clock pin. The top times an input pin against the other side of
+# the clock at that pin (early at SS, late at FF), so such a partition asks
+# the top for the clock's own spread at the pin more than make flat-budgets
+# counts, which takes the reference register's late arrival at SS and early
+# one at FF. A first form took that spread off the arcs (52.0 ps at SS, 35.4
+# ps at FF on R26's partition); the top then held every budget line in flat
+# timing but missed sign-off by 0.96 ps on an inv_* input of P0 (R28). The
+# top derates every cell's delay by 5% each way, the partition's arcs too,
+# while the budgets count from arrivals that carry the derates already, so
+# the clock to output is divided by the derate. Setup and hold arcs are
+# checks, which the derates leave. G keeps 10 ps of each min budget in hand
+# for the router's extraction, which the top's stages time, against
+# sign-off's: on one pair of layouts (R23 and R26) the min legs moved by up
+# to 9 ps between the two. The max budgets have the stages' setup margin of
+# 25 ps for that. Arcs of other ports, and the other side of each arc, keep
+# the partition's own values. The clock's input pins and the reset's
+# recovery arcs are left as they are.
 #
 # Environment: BUDGET_CORNER (SS or FF), BUDGET_VIEW (the partition's view of
 # that corner), BUDGET_OUT (the view written), and the partition's routed
@@ -49,9 +52,7 @@ if {$corner ni {SS FF}} {
     abort "corner $corner; the budgets decide setup at SS and hold at FF"
 }
 
-# Clock plan's mean insertion at the port registers (doc/floorplan.rst 6.2)
-# and the derates of constraints/precoder/ports.sdc
-set plan_insertion {SS 650 FF 435}
+# The derates of constraints/precoder/ports.sdc
 set derate 0.05
 set hold_guard 10
 
@@ -122,8 +123,6 @@ set delay_here [dict get {SS max FF min} $corner]
 # more than the 10 ns of ring_clk; the real hops keep over 5 ns in hand
 # (make flat-budgets), so the ring's arcs keep the partition's own values.
 set budget_clocks {core_clk}
-set core_spread [expr {2 * $derate * ([dict get $plan_insertion $corner] - [dict get $mean_of core_clk])}]
-puts [format "budget_views: %s core_clk spread at the partition pin %.1f ps" $corner $core_spread]
 set target {}
 foreach line $budgets {
     lassign $line group ports direction delay budget clock
@@ -139,11 +138,10 @@ foreach line $budgets {
     set period [dict get $period_of $clock]
     set u_setup [dict get $uncertainty setup]
     set u_hold [dict get $uncertainty hold]
-    set spread [expr {$clock eq "core_clk" ? $core_spread : 0}]
     switch $direction,$delay {
-        input,max  { set kind setup; set value [expr {$period - $u_setup - $budget - $late - $spread}] }
+        input,max  { set kind setup; set value [expr {$period - $u_setup - $budget - $late}] }
         output,max { set kind late;  set value [expr {($late + $period - $u_setup - $budget) / (1 + $derate)}] }
-        input,min  { set kind hold;  set value [expr {$early + $budget - $u_hold - $spread + $hold_guard}] }
+        input,min  { set kind hold;  set value [expr {$early + $budget - $u_hold + $hold_guard}] }
         output,min { set kind early; set value [expr {($early - $budget + $u_hold - $hold_guard) / (1 - $derate)}] }
     }
     set count 0
