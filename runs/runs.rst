@@ -76,6 +76,8 @@ R26    d3711dd   antenna_partition    sign-off      +11.8     0           +9.7  
 R26    d3711dd   precoder             routed        +43.3     0           -     0         0      6,409
 R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  -         0      6,409
 R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3  -         0      6,401
+R28    635f073   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
+R28    0d354bb   precoder             sign-off      -1.0      -1.0        -     -         -      6,477
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -124,3 +126,7 @@ The record of each run is in its own file:
 - R27: r27_trunk.rst, the balanced clock trunk laid out at the top with R26's
   partition and signed off (port skew held, three budget lines failed), the trunk
   trials before it, and trial layouts of the top against the partition's budget views.
+- R28: r28_signoff.rst, ``make signoff`` on a fresh clone of 635f073 (the top's part
+  after 0d354bb, which mended a make rule): the balanced trunk and the top against the
+  partition's first budget views. Every budget line held; the partition signed off;
+  the top's sign-off missed setup by 0.96 ps on one input of P0.
