@@ -79,3 +79,6 @@ clock-arrivals on R28 names them: the sample registers of P0 to P3 lie at 617.6 
 622.1 ps mean at SS, P4 to P7 at 634.0 to 637.9 ps and the top's at 639.3 ps; at FF
 423.7 to 427.9, 432.0 to 435.6 and 430.9 ps. The middle hub's 20 um move west
 overshoots, by more at SS than at FF.
+
+The routed top of R28 is in runs/r28_precoder_routed.png, and its failing path, as
+sign-off's timing report gives it, in runs/r28_precoder_timing.txt.
