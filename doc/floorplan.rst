@@ -537,30 +537,38 @@ register at SS and FF:
 ==================  ===========================================================
 Arc                 Value
 ==================  ===========================================================
-input setup, SS     T - u(setup) - D - Li(late) - S
+input setup, SS     T - u(setup) - D - Li(late)
 output late, SS     (Li(late) + T - u(setup) - D) / 1.05
-input hold, FF      Li(early) + D - u(hold) - S + 10 ps
+input hold, FF      Li(early) + D - u(hold) + 10 ps
 output early, FF    (Li(early) - D + u(hold) - 10 ps) / 0.95
 ==================  ===========================================================
 
 D is the line's budget, T the period, u the partition's uncertainty and Li the clock
 arrival at the reference register counted from the partition's clock pin (140.9 ps
-late at SS and 74.2 ps early at FF on R26's partition). S is the clock's own spread at
-the partition pin, 5% each way of the clock plan's insertion less the partition's own
-mean (52.0 ps at SS, 35.4 ps at FF), because a budget counts an input from the
-reference register's late arrival at SS and early one at FF while the top times an
-input pin against the other side of the clock there. The clock to output is divided by
-the top's derate, which the top applies to the partition's arcs again. The 10 ps keep
-each min budget in hand for the difference between the router's extraction, which the
-stages time, and sign-off's. The ring's lines keep the partition's own arcs: they
-budget the chip's ring through the top's ports, and between two partitions an output
-and an input budget of the ring in series exceed its 10 ns period, while the real hops
-keep over 5 ns. Sign-off, the flat checks and the hand-off still use the partition's
-own views.
+late at SS and 74.2 ps early at FF on R26's partition). These are the arcs of a
+partition that uses its budgets in full, as its own sign-off counts them. The clock to
+output is divided by the top's derate, which the top applies to the partition's arcs
+again. The 10 ps keep each min budget in hand for the difference between the router's
+extraction, which the stages time, and sign-off's. The ring's lines keep the
+partition's own arcs: they budget the chip's ring through the top's ports, and between
+two partitions an output and an input budget of the ring in series exceed its 10 ns
+period, while the real hops keep over 5 ns. Sign-off, the flat checks and the hand-off
+still use the partition's own views.
 
-On a trial layout of the top so built (R26's partition, router's extraction), make
-flat-budgets held all 36 lines, worst +18.2 ps (``sample_*`` min at FF), where the same
-top laid out against the partition's own views failed three (R27).
+A first form (commit 62be7f8, laid out in R28) took the clock's spread at the
+partition pin off the input arcs (52.0 ps at SS, 35.4 ps at FF), because make
+flat-budgets counts an input from the reference register's late clock at SS while the
+top's timer checks the pin against the early clock. Every budget line then held in R28
+with sign-off's extraction (worst +10.2 ps), but the top's sign-off missed setup by
+0.96 ps on ``inv_data[0]`` of P0, where the view gave 44.3 ps of setup and the real
+partition has 50.5 ps: a partition within its budget can ask the top for that spread
+more than the flat budget check counts. Commit 19ab6f4 gives the form above.
+
+On a trial layout of the top built with the form above (R26's partition, router's
+extraction), make flat-budgets held all 36 lines, worst +27.8 ps, flat timing passed
+(+3.2 and +8.5 ps), and with the partition's own views the path to ``inv_data[0]`` of P0
+had +54.8 ps; the same top laid out against the partition's own views failed three
+budget lines (R27). That trial was not signed off.
 
 6 Clock plan
 ============
