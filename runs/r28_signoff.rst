@@ -29,12 +29,11 @@ antenna_partition      SIGNOFF PASS, 29 checks; setup +11.8 ps at SS, hold +9.7 
                        figures as R26
 precoder               slack FAILS: setup at SS -0.96 ps on one endpoint of 15,309,
                        u_reduce_invert.inv_data[0] to u_partition_0/inv_data[0];
-                       every other check that had ended when this record was
-                       written passed: lock, design, size, structure, crossings,
-                       equiv, bench, placement, coverage, electrical, parasitics,
-                       corners, grid, lvs, power, gatesim, macros, rtl,
-                       exceptions, clocks, constrained, sdc, ir and routing;
-                       46,900 placed cells at global route, 6,477.0 um2 routed
+                       SIGNOFF FAIL: 28 checks passed, DRC among them (0
+                       violations, 340 of 1,700 windows), levels and mutants;
+                       slack and record failed, the record on setup alone
+                       (-0.96 against the recorded +42.5 ps); hold +8.0 ps at FF,
+                       47,074 cells, 6,477.0 um2, 359.4 mW (est.)
 check-scan             PASS, partition chains 857 x 4 and 47; top chains 6,856 x 4,
                        376, 6,709 and 47 flops
 check-reset-x          PASS, 12 control outputs known on the RTL and the netlists

@@ -77,7 +77,7 @@ R26    d3711dd   precoder             routed        +43.3     0           -     
 R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  -         0      6,409
 R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3  -         0      6,401
 R28    635f073   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
-R28    0d354bb   precoder             sign-off      -1.0      -1.0        -     -         -      6,477
+R28    0d354bb   precoder             sign-off      -1.0      -1.0        +8.0  -         0      6,477
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
