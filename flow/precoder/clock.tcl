@@ -202,8 +202,11 @@ proc trunk_tree {name pins x_from input level} {
     trunk_tree ${name}1 [lrange $pins $half end] $x $hub [expr {$level + 1}]
 }
 # The middle hub stands this far west of the taps' midpoint, to even out
-# the two halves' delay (see Trunk wires below)
-set trunk_hub_west 20.0
+# the two halves' delay (see Trunk wires below). At 20 um (R27, R28) the
+# west half's port registers came 15 to 20 ps early at SS in R28; at 10 um
+# (trial T5, sign-off's extraction) all 465 port registers of both levels
+# lay within 628.9 to 647.3 ps at SS and 425.2 to 443.1 ps at FF.
+set trunk_hub_west 10.0
 trunk_tree clock_trunk_ $partition_pins $root_x $root 0
 
 # ----------------------------------------------------------------------------
