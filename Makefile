@@ -28,14 +28,17 @@ all: route-partition views route-top
 # Sign-off of both levels on layouts rebuilt from the committed files, the
 # partition first, since the top's check of its levels reads the partition's
 # verdict; then the own checks on both and the equivalence proofs.
+# SIGNOFF_FLAGS=--release runs both levels under the release bars, which
+# allow nothing open; a release run is that on a fresh clone.
+SIGNOFF_FLAGS ?=
 signoff: signoff-partition signoff-top
 	$(MAKE) -k checks equivalence
 
 signoff-partition: route-partition views
-	signoff run signoff/antenna_partition.toml -j $(THREADS)
+	signoff run signoff/antenna_partition.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 signoff-top: route-top signoff-partition
-	signoff run signoff/precoder.toml -j $(THREADS)
+	signoff run signoff/precoder.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 synth: $(PARTITION)/1_synth.v $(TOP)/1_synth.v
 
@@ -381,7 +384,7 @@ test-bus-plan:
 # level's abstract must match its layout and netlist, and the top's models
 # the netlist timed with its parasitics at each corner. The three parts run
 # with -k, so that each gives its verdict.
-READBACK       = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl
+READBACK       = READBACK_WORK=$(CHECKS)/readback_liberty openroad -threads $(THREADS) -no_splash -exit scripts/handoff_readback.tcl
 MODEL_READBACK = openroad -threads $(THREADS) -no_splash -exit scripts/handoff_model.tcl
 READBACK_LOGS  = $(foreach level,antenna_partition precoder,$(foreach mode,func shift,$(foreach corner,SS FF,\
                  $(CHECKS)/readback/$(level)_$(mode)_$(corner).log)))

@@ -208,6 +208,17 @@ if {$view eq "netlist"} {
 set ::clock_tree_built 1
 read_sdc [given READBACK_VIEWS_SDC constraints/$level/views.sdc]
 set_propagated_clock [all_clocks]
+
+# A timing model carries no path exception. The model writer times the reset
+# ports by their recovery checks, with the clock's latency, and drops their
+# set_max_delay -ignore_clock_latency (R26's views: 366 to 586 ps later
+# required times than the netlist under that exception). Both views are
+# therefore timed here without it, so that the model's arcs are compared
+# with the netlist's own recovery paths; the exception itself stands in the
+# hand-off SDC of each mode, which make handoff-readback-timing reads back.
+if {$level eq "precoder"} {
+    unset_path_exceptions -setup -from [get_ports {core_rst_n ring_rst_n}]
+}
 if {$view eq "netlist"} {
     read_spef [given READBACK_SPEF $dir/$level/${level}_$corner.spef]
 }

@@ -27,12 +27,45 @@ proc need {file} {
     return $file
 }
 
+# The kit's clock gates (ICG cells) carry two falling arcs from CLK to
+# GCLK, under the conditions "(ENA) + (!ENA * SE)" and "(!ENA * !SE)". With
+# SE held at 1 by the shift SDC's case analysis and ENA free, the timer
+# takes neither arc and passes no clock through the gate, so the registers
+# behind it go untimed in shift mode (R26's views: the top's shift setup at
+# SS read 264.41 ps here against sign-off's 190.25 ps, whose worst path ends
+# behind such a gate). The readback therefore reads a run-time copy of each
+# sequential library, under READBACK_WORK, in which the first of the two
+# arcs has no condition; every other line is the kit's. A library in which
+# the line is not found as often as it has clock gates stops the readback.
+proc gate_arc_copy {lib work} {
+    set in [open $lib]
+    set text [read $in]
+    close $in
+    set gates [regexp -all {cell \(ICG[^)]*\)} $text]
+    set arcs [regsub -all {(timing_type : combinational_fall;\n\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} \
+                  $text {\1} text]
+    if {$gates == 0 || $arcs != $gates} {
+        puts "handoff_readback: FAIL [file tail $lib] has $gates clock gates and $arcs conditional CLK to GCLK arcs"
+        exit 1
+    }
+    file mkdir $work
+    set copy $work/[file tail $lib]
+    set out [open $copy w]
+    puts -nonewline $out $text
+    close $out
+    puts "handoff_readback: [file tail $lib] read with the condition taken off $arcs clock gate arcs"
+    return $copy
+}
+
 read_lef $kit_tech_lef
 foreach lef $kit_cell_lefs {
     read_lef $lef
 }
 read_lef $kit_memory_lef
 foreach lib [kit_libs $corner] {
+    if {[string match *_SEQ_* [file tail $lib]]} {
+        set lib [gate_arc_copy $lib $::env(READBACK_WORK)/$corner]
+    }
     read_liberty $lib
 }
 read_liberty $kit_memory_lib
