@@ -395,7 +395,7 @@ SIGNOFF_RUNS   = build/signoff
 signoff_layout = $(firstword $(wildcard $(SIGNOFF_RUNS)/$(1)/layout/final.def) $(FLOW)/$(1)/6_final.def)
 
 .PHONY: handoff-readback handoff-readback-timing handoff-readback-abstract handoff-readback-models
-.PHONY: test-handoff-readback test-handoff-readback-shift test-handoff-readback-abstract test-handoff-readback-models
+.PHONY: test-handoff-readback test-handoff-readback-shift test-handoff-readback-gates test-handoff-readback-abstract test-handoff-readback-models
 
 handoff-readback:
 	$(MAKE) --no-print-directory -k handoff-readback-timing handoff-readback-abstract handoff-readback-models
@@ -442,7 +442,7 @@ handoff-readback-models:
 
 # The top's functional SDC with 10 ps more setup uncertainty must fail the
 # comparison, and so must each case of the three targets after it.
-test-handoff-readback: test-handoff-readback-shift test-handoff-readback-abstract test-handoff-readback-models
+test-handoff-readback: test-handoff-readback-shift test-handoff-readback-gates test-handoff-readback-abstract test-handoff-readback-models
 	@mkdir -p $(CHECKS)/readback_fault
 	sed -f tests/cases/handoff_setup_uncertainty.sed $(HANDOFF)/precoder/precoder_func_SS.sdc > $(CHECKS)/readback_fault/precoder_func.sdc
 	! cmp -s $(HANDOFF)/precoder/precoder_func_SS.sdc $(CHECKS)/readback_fault/precoder_func.sdc
@@ -465,6 +465,18 @@ test-handoff-readback-shift:
 	    > $(CHECKS)/readback_shift_fault/compare.log
 	cat $(CHECKS)/readback_shift_fault/compare.log
 	grep -q "^handoff_compare: FAIL precoder shift FF hold .* difference -10.00 ps" $(CHECKS)/readback_shift_fault/compare.log
+
+# Sequential libraries in which one clock gate's conditional falling arc is
+# no longer found must stop the readback before it times anything.
+test-handoff-readback-gates:
+	@mkdir -p $(CHECKS)/readback_gate_fault
+	for lib in $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_*_SS_nldm_220123.lib; do \
+	    sed '0,/timing_type : combinational_fall;/s//timing_type : combinational;/' $$lib \
+	        > $(CHECKS)/readback_gate_fault/$$(basename $$lib); \
+	done
+	! READBACK_LEVEL=precoder READBACK_MODE=shift READBACK_CORNER=SS READBACK_DIR=$(HANDOFF) \
+	    READBACK_SEQ_DIR=$(CHECKS)/readback_gate_fault $(READBACK) > $(CHECKS)/readback_gate_fault/readback.log 2>&1
+	grep "^handoff_readback: FAIL asap7sc7p5t_SEQ_.* has 10 clock gates and 9 conditional" $(CHECKS)/readback_gate_fault/readback.log
 
 # The top's abstract with cu_in_valid moved to the south edge
 test-handoff-readback-abstract:

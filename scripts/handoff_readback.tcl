@@ -64,6 +64,11 @@ foreach lef $kit_cell_lefs {
 read_lef $kit_memory_lef
 foreach lib [kit_libs $corner] {
     if {[string match *_SEQ_* [file tail $lib]]} {
+        # READBACK_SEQ_DIR: the sequential libraries from another folder
+        # (make test-handoff-readback-gates)
+        if {[info exists ::env(READBACK_SEQ_DIR)]} {
+            set lib $::env(READBACK_SEQ_DIR)/[file tail $lib]
+        }
         set lib [gate_arc_copy $lib $::env(READBACK_WORK)/$corner]
     }
     read_liberty $lib
