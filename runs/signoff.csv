@@ -20,16 +20,16 @@ precoder,bench_group_loop_cycles,18
 precoder,bench_tone_cycles,8
 precoder,bench_tone_latency_cycles,10
 precoder,bench_tone_latency_spread_cycles,0
-precoder,cell_area_um2,6408.9
+precoder,cell_area_um2,6595.25
 precoder,core_area_um2,168344
 precoder,die_area_um2,169605
 precoder,excepted_endpoints,176
 precoder,exceptions,8
-precoder,hold_slack_ns,0.007981
+precoder,hold_slack_ns,0.00803
 precoder,max_delays_ns,0.904
 precoder,period_ns,0.90422
-precoder,power_mw,359.169
-precoder,setup_slack_ns,0.042539
+precoder,power_mw,359.751
+precoder,setup_slack_ns,0.03225
 precoder,synth_cells,31239
 precoder,timed_endpoints,31256
-precoder,wire_length_um,808701
+precoder,wire_length_um,811219
