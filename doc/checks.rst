@@ -208,6 +208,17 @@ report (build/signoff/<level>/report.json, for example ``setup_slack_shift_SS_ns
 within 0.5 ps. A session without its result line, a missing figure or a larger
 difference fails.
 
+The kit's clock gates (ICG cells) carry two falling arcs from CLK to GCLK, under the
+conditions ``(ENA) + (!ENA * SE)`` and ``(!ENA * !SE)``. In shift mode ``scan_en``
+holds SE at 1 and ENA is free, and the readback timer then takes neither arc: it
+passes no clock through the gate, and the registers behind it go untimed. On R26's
+views the top's shift setup at SS read 264.41 ps so, against sign-off's 190.25 ps,
+whose worst path ends behind such a gate. Each session therefore reads a run-time
+copy of the kit's sequential libraries (build/checks/readback_liberty/<corner>/)
+with the condition taken off the first of the two arcs, every other line as the
+kit's; the same session then read 191.04 ps. A library in which that arc is not
+found once for each clock gate stops the session with a FAIL line.
+
 ``handoff-readback-abstract`` reads each level's layout, sign-off's
 build/signoff/<level>/layout/final.def or else the flow's 6_final.def, and then the
 level's hand-off abstract as a library macro. Every port bit of the hand-off netlist
@@ -228,6 +239,17 @@ delays are removed before the outputs are measured, so that only clocked paths r
 them, and the required times do not depend on those delays.
 scripts/handoff_model_compare.py fails on a figure that only one session gives, on a
 different clock and on a difference of more than 2.5 ps.
+
+A timing model carries no path exception. The model writer times the reset inputs
+``core_rst_n`` and ``ring_rst_n`` by their recovery checks, with the clock's latency,
+and drops their ``set_max_delay -ignore_clock_latency``: on R26's views the model's
+required time at ``core_rst_n`` was 586 ps later at SS than the netlist's under that
+exception. Both sessions therefore time the two reset inputs without it
+(``unset_path_exceptions -setup``), so that the model's arcs are compared with the
+netlist's own recovery paths; on R26's views every figure then agreed within 2.0 ps
+(``core_rst_n`` -0.70 ps at SS). The exception itself stands in the hand-off SDC of
+each mode, which ``handoff-readback-timing`` reads back, and doc/integration.rst says
+that an integrator times the reset inputs by it.
 
 The limit covers the interpolation in the models' load and slew tables. It was set on
 the top that ``make route-top`` built just before commit 715a818, with the extraction
@@ -285,10 +307,10 @@ are not proved. Scan shifting is simulated by ``check-scan``.
 
 Each check is seen to fail on the bad input of the following table. A test target
 passes only when its check fails in the expected way. ``make -k test-checks`` runs
-all of them but ``test-bus-plan`` and the four hand-off cases, which read a sign-off
+all of them but ``test-bus-plan`` and the five hand-off cases, which read a sign-off
 run of the top and the hand-off views. ``test-check-outline`` runs
-``test-check-outline-routed`` first, and ``test-handoff-readback`` the three hand-off
-cases after it.
+``test-check-outline-routed`` first, and ``test-handoff-readback`` the four other
+hand-off cases before it.
 
 ==================================  ====================================================  ==============================
 Target                              Bad input                                             Expected failure
@@ -324,6 +346,9 @@ Target                              Bad input                                   
 ``test-handoff-readback-shift``     tests/cases/handoff_shift_hold_uncertainty.sed: 10    shift hold at FF 10 ps below
                                     ps more hold uncertainty on both clocks in the top's  sign-off's
                                     shift-mode SDC
+``test-handoff-readback-gates``     the kit's sequential libraries at SS with the first   the session stops: "10 clock
+                                    clock gate arc's type changed (a sed in the           gates and 9 conditional CLK
+                                    Makefile)                                             to GCLK arcs"
 ``test-handoff-readback-abstract``  tests/cases/handoff_pin_moved.sed: ``cu_in_valid``    the pin on the south edge in
                                     moved to the south edge of the top's abstract         the abstract, on the north
                                                                                           edge in the layout
@@ -336,9 +361,10 @@ Target                              Bad input                                   
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of run R26 (``make signoff`` on a fresh clone of commit d3711dd,
-build/ empty), with the parasitics of that run's sign-off of each level, and
-``handoff-readback`` ran on the same run's hand-off views.
+6_final stage, of run R29, the release run of release 1.1 (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit db9458a, build/ empty), with the
+parasitics of that run's sign-off of each level, and ``handoff-readback`` ran on the
+same run's hand-off views.
 
 ====================  ======  ==================================================
 Target                Result  Figure
@@ -350,32 +376,28 @@ Target                Result  Figure
 ``check-reset-x``     pass    12 control outputs known and every sample 0 for
                               400 core and 40 ring cycles after a minimum reset,
                               on the RTL and on the netlists
-``check-slvt``        pass    partition 16.6%, top 19.7%
-``check-flat``        pass    setup WNS +11.1 ps (func, SS), hold WNS +23.6 ps
+``check-slvt``        pass    partition 16.6%, top 26.8%
+``check-flat``        pass    setup WNS +11.1 ps (func, SS), hold WNS +23.5 ps
                               (SS) and +8.0 ps (FF), in both modes
 ``check-outline``     pass    utilization 52.6% routed, channels 4.43 um,
                               strip 998.68 by 169.83 um, aspect 5.88:1
-``check-port-skew``   FAIL    SS 647.0 ps mean (636.6 to 660.4), TT 518.0 ps
-                              (507.2 to 531.8), FF 443.5 ps (431.3 to 457.6):
-                              98 port registers over 435 + 20 ps at FF
+``check-port-skew``   pass    SS 639.0 ps mean (628.9 to 647.3), TT 509.6 ps
+                              (502.3 to 515.7), FF 435.0 ps (425.2 to 443.1)
 ``check-band``        pass    the sample path buffers and no other cell in the
                               south band; the 201 north pins at their places
-``flat-budgets``      FAIL    36 lines in two modes, 32 hold; ``gram_*``
-                              out-min -2.6 ps and ``chan_credit`` out-min -0.9
-                              ps at P4, FF, in each mode
+``flat-budgets``      pass    36 lines in two modes at every instance, worst
+                              +20.1 ps (``sample_*`` out-min, FF, P1)
 ``equivalence``       pass    partition 6_final, top 1_synth and 6_final
                               equivalent to the RTL
-``handoff-readback``  FAIL    functional setup and hold equal sign-off's at the
-                              partition, hold everywhere; shift setup +1.86 ps
-                              (partition) and +74.13 ps (top), top functional
-                              setup +0.79 ps; top models' reset inputs +366 to
-                              +586 ps of setup; abstracts pass
+``handoff-readback``  see     section 5 of runs/r29_release.rst
 ====================  ======  ==================================================
 
-The three failures stand in signoff/pending; runs/r26_signoff.rst section 6 and
-doc/floorplan.rst sections 5.3 and 6.2 give their causes as read so far. On release
-1.0's layouts (R19) check-port-skew and check-flat passed, with the flat check of
-that release (no reference credit).
+On R26's layouts (fresh clone of d3711dd) check-port-skew failed at FF, flat-budgets
+on two min lines by 2.6 and 0.9 ps, and handoff-readback on the shift-mode setup and
+the top's models' reset inputs; R28 (fresh clone of 635f073) failed check-flat by 2.3
+ps and check-port-skew at SS. runs/r26_signoff.rst, runs/r28_signoff.rst,
+doc/floorplan.rst sections 5.3, 5.4 and 6 and section 2.6 above give the causes and
+the fixes.
 
 In R15 and R16 check-flat failed with hold -25.8 ps at FF on 27 ``cu_out_data``
 outputs and setup -3.5 ps at SS inside ``reduce_invert``. The hold misses came from

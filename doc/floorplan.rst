@@ -288,9 +288,8 @@ Nets from the scaler and the distributor up to the split towards the two station
 count in both legs of their bus, and so do the core reset's nets from the
 synchronizer.
 
-The following table gives every leg of the routed top of run R19, the release
-layout, as scripts/bus_plan.tcl measures it (its figures equal those of run R17, whose
-layout R19 repeats exactly).
+The following table gives every leg of the routed top of run R29, the release run of
+release 1.1, as scripts/bus_plan.tcl measures it with sign-off's extraction.
 
 .. Table written by scripts/bus_plan.tcl, to be regenerated rather than edited.
 
@@ -298,83 +297,84 @@ layout R19 repeats exactly).
 Bus                 Leg                             Bits  M2      M3     M4      M5     M6      M7     Repeaters  For hold  Longest net  Stations                               Feedthrough               Setup SS  Hold FF
                                                           (um)    (um)   (um)    (um)   (um)    (um)                        (um)         (um, um)                                                         (ps)      (ps)
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
-scaled symbols      scaler to west station          89    979     255    1,205   42     269     3.0    22         0         80           u_station_symbol_west (274.9, 153.5)   none, strip               524.8     49.5
-scaled symbols      scaler to east station          88    7,302   939    13,088  435    5,649   87     482        0         108          u_station_symbol_east (574.5, 148.6)   none, strip               139.9     164.3
-scaled symbols      west station to P0-P3           89    17,250  3,251  13,043  2,060  3,032   112    828        4         128          u_station_symbol_west (274.9, 153.5)   none, strip and channels  102.5     34.8
-scaled symbols      east station to P4-P7           89    12,366  1,775  15,197  1,578  5,736   295    573        33        127          u_station_symbol_east (574.5, 148.6)   none, strip and channels  92.6      14.2
-channels            distributor to west station     68    4,194   383    7,069   270    2,548   75     174        0         125          u_station_channel_west (272.3, 158.6)  none, strip               302.1     129.6
-channels            distributor to east station     68    6,018   662    17,471  765    7,682   236    394        0         125          u_station_channel_east (574.5, 155.7)  none, strip               97.7      205.5
-channels            west station to P0-P3           69    11,955  2,447  10,254  1,765  2,621   135    630        50        106          u_station_channel_west (272.3, 158.6)  none, strip and channels  103.6     22.0
-channels            east station to P4-P7           69    9,465   1,414  11,216  1,883  4,214   323    472        41        128          u_station_channel_east (574.5, 155.7)  none, strip and channels  94.4      32.9
-credits             P0-P3 to west station           4     284     26     205     56     9.1            9          0         65           u_station_credit_west (250.2, 153.0)   none, strip               313.4     52.2
-credits             P4-P7 to east station           4     335     27     263     15                    8          0         78           u_station_credit_east (594.4, 143.3)   none, strip               258.5     48.8
-credits             west station to distributor     4     190     22     421     13     307     4.2    16         0         99           u_station_credit_west (250.2, 153.0)   none, strip               159.8     172.8
-credits             east station to distributor     4     21      9.3    514     41     1,735   94     24         0         143          u_station_credit_east (594.4, 143.3)   none, strip               112.9     228.5
-core reset          synchronizer to stations        1     25      11     171     52     411     20     10         0         100          bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               253.9     77.5
-                                                                                                                                         u_station_channel_east (574.5, 155.7)
-                                                                                                                                         u_station_channel_west (272.3, 158.6)
-                                                                                                                                         u_station_credit_east (594.4, 143.3)
-                                                                                                                                         u_station_credit_west (250.2, 153.0)
-                                                                                                                                         u_station_symbol_east (574.5, 148.6)
-                                                                                                                                         u_station_symbol_west (274.9, 153.5)
-core reset          bus reset register to stations  1     315     20     36      0.6    0.1            6          0         84           bus_reset_n$_DFF_P_ (620.5, 163.5)     none, strip               271.6     41.7
-                                                                                                                                         u_station_symbol_east (574.5, 148.6)
-                                                                                                                                         u_station_symbol_west (274.9, 153.5)
-core reset          west station to P0-P3           1     232     55     98      29     45      14     7          0         94           u_station_symbol_west (274.9, 153.5)   none, strip and channels  92.1      56.8
-core reset          east station to P4-P7           1     40      7.3    18      23     316     26     5          0         91           u_station_symbol_east (574.5, 148.6)   none, strip               153.0     44.6
-Gram gather         P0 to reduce_invert             65    2,367   406    18,224  1,416  13,324  730    413        0         138          none                                   none, strip and channels  124.3     172.9
-Gram gather         P1 to reduce_invert             65    7,780   928    10,787  723    7,482   663    371        0         113          none                                   none, strip and channels  83.1      130.4
-Gram gather         P2 to reduce_invert             65    6,178   493    8,859   970    2,946   381    326        5         104          none                                   none, strip               134.0     66.8
-Gram gather         P3 to reduce_invert             65    6,899   574    4,470   754    89      207    205        0         92           none                                   none, strip and channels  301.3     69.4
-Gram gather         P4 to reduce_invert             65    2,474   288    2,522   757    79      33     189        131       105          none                                   none, strip               406.7     30.1
-Gram gather         P5 to reduce_invert             65    734     217    1,286   553    182     51     343        342       68           none                                   none, strip               397.6     49.8
-Gram gather         P6 to reduce_invert             65    4,586   349    4,745   544    948     30     150        0         104          none                                   none, strip               310.3     36.2
-Gram gather         P7 to reduce_invert             65    5,926   280    9,521   504    2,885   219    264        0         103          none                                   none, strip               204.8     77.6
-coefficient return  reduce_invert to P0-P7          65    10,853  1,963  23,247  3,850  22,814  1,815  883        4         135          none                                   none, strip and channels  17.8      35.6
-samples             P0 to south pins                33    4.9     31     5.4     41                    33         0         1.8          none                                   none, south band          251.1     40.6
-samples             P1 to south pins                33    5.2     29     5.7     42                    33         0         2.1          none                                   none, south band          253.1     39.0
-samples             P2 to south pins                33    4.9     29     6.2     43     0.4            33         0         2.3          none                                   none, south band          250.9     40.6
-samples             P3 to south pins                33    6.2     29     6.8     42                    33         0         2.7          none                                   none, south band          250.9     40.6
-samples             P4 to south pins                33    4.0     25     4.9     46                    33         0         1.7          none                                   none, south band          260.0     33.5
-samples             P5 to south pins                33    4.6     30     5.9     42                    33         0         2.3          none                                   none, south band          258.4     34.9
-samples             P6 to south pins                33    7.6     28     4.5     45                    48         15        1.8          none                                   none, south band          258.1     28.9
-samples             P7 to south pins                33    8.0     32     5.6     42                    45         12        1.8          none                                   none, south band          257.8     29.6
-ring                ring node to P0                 9     3.5     204    3.8     203    0.6     48     8          0         55           none                                   none, channels and strip  9645.2    80.4
-ring                P0 to P1                        9                    40                            0          0         4.5          none                                   none, channels            9595.9    83.3
-ring                P1 to P2                        9                    40                            0          0         4.5          none                                   none, channels            9600.9    85.9
-ring                P2 to P3                        9                    40                            0          0         4.5          none                                   none, channels            9592.8    53.9
-ring                P3 to P4                        9                    40                            0          0         4.5          none                                   none, channels            9607.4    73.4
-ring                P4 to P5                        9                    40                            0          0         4.5          none                                   none, channels            9606.4    90.9
-ring                P5 to P6                        9                    40                            0          0         4.5          none                                   none, channels            9592.2    85.6
-ring                P6 to P7                        9                    40                            0          0         4.5          none                                   none, channels            9616.9    83.4
-ring                P7 to east pins                 9     12      99     34      680    8.1     46     9          0         51           none                                   none, channels and strip  5604.9    78.5
-ring                reset synchronizer to P0-P7     1     508     75     394     17     31             27         0         65           none                                   none, strip               7694.9    140.9
-scan chains 0-4     west pins to P0                 5     17      94     9.6     352    1.2            28         23        47           none                                   none, channels and strip  135.4     21.8
-scan chains 0-4     P0 to P1                        5                    22      0.3                   0          0         4.6          none                                   none, channels            535.1     79.3
-scan chains 0-4     P1 to P2                        5                    22      0.3                   0          0         4.6          none                                   none, channels            530.4     69.7
-scan chains 0-4     P2 to P3                        5                    22      0.3                   0          0         4.6          none                                   none, channels            537.0     50.1
-scan chains 0-4     P3 to P4                        5                    22      0.3                   0          0         4.6          none                                   none, channels            504.7     68.0
-scan chains 0-4     P4 to P5                        5                    22      0.3                   0          0         4.6          none                                   none, channels            538.9     76.7
-scan chains 0-4     P5 to P6                        5                    22      0.3                   0          0         4.6          none                                   none, channels            520.0     80.3
-scan chains 0-4     P6 to P7                        5                    22      0.3                   0          0         4.6          none                                   none, channels            538.3     77.5
-scan chains 0-4     P7 to east pins                 5     0.9     100    9.3     338    0.2            5          0         46           none                                   none, channels and strip  231.3     37.7
+scaled symbols      scaler to west station          89    1,283   306    1,346   21     78      1.1    24         0         116          u_station_symbol_west (274.2, 152.7)   none, strip               516.7     48.3
+scaled symbols      scaler to east station          88    8,163   1,060  13,102  396    4,062   73     482        0         116          u_station_symbol_east (564.5, 148.3)   none, strip               155.1     162.3
+scaled symbols      west station to P0-P3           89    17,799  3,343  13,574  2,140  2,022   196    790        99        144          u_station_symbol_west (274.2, 152.7)   none, strip and channels  133.0     52.8
+scaled symbols      east station to P4-P7           89    6,822   1,427  17,435  1,877  9,110   427    685        204       119          u_station_symbol_east (564.5, 148.3)   none, strip and channels  140.9     52.0
+channels            distributor to west station     68    1,727   230    6,608   307    6,110   125    180        0         126          u_station_channel_west (272.9, 159.2)  none, strip               291.4     123.2
+channels            distributor to east station     69    2,401   355    14,773  732    13,895  334    395        0         128          u_station_channel_east (565.1, 155.7)  none, strip               95.3      197.0
+channels            west station to P0-P3           69    12,066  2,715  11,178  2,012  1,616   134    585        75        118          u_station_channel_west (272.9, 159.2)  none, strip and channels  130.1     44.6
+channels            east station to P4-P7           69    6,836   1,106  11,865  1,867  6,273   555    531        146       123          u_station_channel_east (565.1, 155.7)  none, strip and channels  169.2     52.1
+credits             P0-P3 to west station           4     123     8.4    277     53     99      13     8          0         85           u_station_credit_west (251.4, 153.8)   none, strip               273.0     77.4
+credits             P4-P7 to east station           4     214     13     334     20     77      0.9    10         2         76           u_station_credit_east (582.4, 143.7)   none, strip               268.7     106.0
+credits             west station to distributor     4     235     16     513     5.5    208     0.9    18         0         77           u_station_credit_west (251.4, 153.8)   none, strip               184.2     154.2
+credits             east station to distributor     4     12      5.5    454     36     1,831   107    24         0         146          u_station_credit_east (582.4, 143.7)   none, strip               36.9      226.6
+core reset          synchronizer to stations        1     4.9     23     102     32     501     24     13         0         86           bus_reset_n$_DFF_P_ (620.2, 155.9)     none, strip               185.0     113.6
+                                                                                                                                         u_station_channel_east (565.1, 155.7)
+                                                                                                                                         u_station_channel_west (272.9, 159.2)
+                                                                                                                                         u_station_credit_east (582.4, 143.7)
+                                                                                                                                         u_station_credit_west (251.4, 153.8)
+                                                                                                                                         u_station_symbol_east (564.5, 148.3)
+                                                                                                                                         u_station_symbol_west (274.2, 152.7)
+core reset          bus reset register to stations  1     4.8     3.9    254     12     92      2.6    7          0         67           bus_reset_n$_DFF_P_ (620.2, 155.9)     none, strip               195.2     42.3
+                                                                                                                                         u_station_symbol_east (564.5, 148.3)
+                                                                                                                                         u_station_symbol_west (274.2, 152.7)
+core reset          west station to P0-P3           1     4.6     11     176     48     194     18     7          0         83           u_station_symbol_west (274.2, 152.7)   none, strip               106.1     99.5
+core reset          east station to P4-P7           1     42      12     64      11     282     33     9          3         73           u_station_symbol_east (564.5, 148.3)   none, strip               125.2     81.3
+Gram gather         P0 to reduce_invert             65    470     145    14,756  1,171  19,929  1,122  401        0         123          none                                   none, strip               148.1     159.4
+Gram gather         P1 to reduce_invert             65    9,143   864    10,867  729    7,027   503    370        0         114          none                                   none, strip and channels  126.6     115.8
+Gram gather         P2 to reduce_invert             65    3,265   323    10,350  832    5,458   466    375        0         94           none                                   none, strip               186.2     72.8
+Gram gather         P3 to reduce_invert             65    6,932   551    4,401   748    40      112    201        0         102          none                                   none, strip and channels  345.3     52.3
+Gram gather         P4 to reduce_invert             65    3,348   355    1,416   619    25      96     403        368       98           none                                   none, strip               393.2     77.4
+Gram gather         P5 to reduce_invert             65    690     316    1,736   620    343     145    486        486       69           none                                   none, strip               380.6     81.2
+Gram gather         P6 to reduce_invert             65    4,254   311    4,905   613    1,392   76     301        172       108          none                                   none, strip               376.0     49.9
+Gram gather         P7 to reduce_invert             65    5,455   302    8,798   611    4,472   124    242        0         103          none                                   none, strip               229.6     69.1
+coefficient return  reduce_invert to P0-P7          65    6,949   1,411  17,345  3,146  32,561  2,597  988        118       150          none                                   none, strip and channels  74.8      48.6
+samples             P0 to south pins                33    5.2     31     5.8     41                    33         0         2.3          none                                   none, south band          241.1     22.1
+samples             P1 to south pins                33    4.3     28     5.0     44                    33         0         2.0          none                                   none, south band          242.7     20.7
+samples             P2 to south pins                33    5.2     28     6.0     43                    33         0         2.3          none                                   none, south band          233.7     28.3
+samples             P3 to south pins                33    3.9     25     5.0     46                    33         0         1.7          none                                   none, south band          234.8     27.4
+samples             P4 to south pins                33    5.4     30     6.9     41                    33         0         2.3          none                                   none, south band          232.2     22.2
+samples             P5 to south pins                33    4.0     26     5.0     45                    33         0         1.7          none                                   none, south band          231.7     22.7
+samples             P6 to south pins                33    5.7     31     6.8     40                    33         0         2.1          none                                   none, south band          231.3     23.1
+samples             P7 to south pins                33    4.9     29     6.3     42                    33         0         2.0          none                                   none, south band          231.2     23.3
+ring                ring node to P0                 9     9.1     196    115     262    5.3     42     9          0         73           none                                   none, channels and strip  9624.4    86.8
+ring                P0 to P1                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9580.3    73.1
+ring                P1 to P2                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9579.0    86.1
+ring                P2 to P3                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9568.7    69.3
+ring                P3 to P4                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9579.8    85.1
+ring                P4 to P5                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9534.9    87.8
+ring                P5 to P6                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9582.2    86.8
+ring                P6 to P7                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9570.8    77.5
+ring                P7 to east pins                 9     17      189    37      635    4.8            9          0         51           none                                   none, channels and strip  5592.7    66.0
+ring                reset synchronizer to P0-P7     1     723     79     194     16                    24         0         71           none                                   none, strip               7788.4    109.2
+scan chains 0-4     west pins to P0                 5     13      19     6.6     127    8.2     299    22         17        47           none                                   none, channels and strip  151.8     19.9
+scan chains 0-4     P0 to P1                        5     0.7     95     20      214    3.6     42     4          4         48           none                                   none, channels and strip  463.5     70.3
+scan chains 0-4     P1 to P2                        5     10      14     23      306    1.8     42     8          8         53           none                                   none, channels and strip  423.1     83.2
+scan chains 0-4     P2 to P3                        5     0.5     88     19      263    2.8            4          4         48           none                                   none, channels and strip  453.9     66.5
+scan chains 0-4     P3 to P4                        5     4.0     8.7    19      257    6.3     86     10         10        49           none                                   none, channels and strip  388.6     82.3
+scan chains 0-4     P4 to P5                        5     2.8     139    17      170    4.1     42     4          4         49           none                                   none, channels and strip  464.7     85.0
+scan chains 0-4     P5 to P6                        5     6.7     145    19      173    0.1     33     7          7         49           none                                   none, channels and strip  420.2     84.0
+scan chains 0-4     P6 to P7                        5     3.3     139    19      212    1.3            4          4         48           none                                   none, channels and strip  459.2     74.7
+scan chains 0-4     P7 to east pins                 5     4.2     48     7.5     188    4.8     206    17         12        46           none                                   none, channels and strip  150.9     64.0
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
 
 No leg needs a feedthrough pin. Every leg's wire stays outside the partitions'
 footprints, and the Feedthrough column names where it runs instead. No timing path
 enters a partition and leaves it without a register, so the partitions have no
-feedthrough pins either. The longest unrepeated net is 143 um (east credit station to
-the distributor), against the 120 um repeater spacing that placement is given.
+feedthrough pins either. The longest net of any leg is 150 um (the coefficient return
+from ``reduce_invert``), against the 120 um repeater spacing that placement is given.
 
-The worst setup slack is +17.8 ps, on the coefficient return, and the worst hold
-slack is +14.2 ps, from the east symbol station to P4 to P7. The Gram legs from P4
-and P5 carry 131 and 342 hold buffers, which are most of their repeaters, and the
-sample legs of P6 and P7 carry 15 and 12, set into the south band with the port
+The worst setup slack is +36.9 ps, from the east credit station to the distributor,
+and the worst hold slack is +19.9 ps, on the core scan chains from the west pins to P0.
+The Gram legs from P4, P5 and P6 carry 368, 486 and 172 hold buffers, most of their
+repeaters, and each sample leg 33 repeaters, set into the south band with the port
 buffers. Only the functional mode is measured. The scan hops are timed in it too, at
 the core clock's period. The sample legs end at ports whose delays count from one
 reference register of the top, whose clock path is derated with no reconvergence
-credit, so their slacks lie 85 to 90 ps under those of sign-off's run of the top,
-which times the partitions by their views.
+credit and no allowance for that register's spread, so their slacks (231.2 to 242.7
+ps) lie about 90 ps under check-flat's (+321.7 ps at the worst sample port), which
+counts them as sign-off does (doc/checks.rst section 2.3).
 
 5.2 Partition port budgets
 --------------------------
@@ -417,9 +417,9 @@ ring inputs (2)                 both    4,123.6 at P0    in 4,325     5,648   47
 ring outputs (3)                both    4,031.8 at P7    out 4,235    5,738   -15.8 at P2  out -30          ring
 ==============================  ======  ===============  ===========  ======  ===========  ===============  ======
 
-(1) ``sym_*``, ``chan_valid``, ``chan_first``, ``chan_data*`` and ``core_rst_n``.
-(2) ``ring_in_*``, ``ring_rst_n`` and ``scan_in[4]``. (3) ``ring_out_*`` and
-``scan_out[4]``.
+Notes: (1) ``sym_*``, ``chan_valid``, ``chan_first``, ``chan_data*`` and
+``core_rst_n``; (2) ``ring_in_*``, ``ring_rst_n`` and ``scan_in[4]``; (3)
+``ring_out_*`` and ``scan_out[4]``.
 
 The budgets stand in constraints/antenna_partition/ports.sdc, but those of the core
 scan chains, which stand in the file of each mode. The chains shift only in the shift
@@ -454,66 +454,68 @@ the top.
 ``make flat-budgets`` measures each budget line of the partition at all eight instances
 in the flat timing of both levels, in the func and the shift mode, with sign-off's
 extraction of each level (doc/checks.rst section 2.3 gives the formulas). The following
-table gives the worst instance of each line on the layouts of run R26 (``make signoff``
-on a fresh clone of commit d3711dd, whose budgets are those of section 5.2); a negative
-budget slack means that the top's leg takes more of the period than the budget
-assumed.
+table gives the worst instance of each line on the layouts of run R29, the release run
+of release 1.1 (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+db9458a, whose budgets are those of section 5.2); a negative budget slack means that
+the top's leg takes more of the period than the budget assumed.
 
 .. Table written by scripts/budget_table.tcl (build/checks/flat/budgets.rst), to be regenerated rather than edited.
 
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
 Ports                                                Mode   Delay        Budget (ps)  Clock     Corner  Leg (ps)  Budget slack (ps)  Worst partition pin                 Flat slack (ps)  Measured  Unconnected
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
-``$station_inputs``                                  func   input -max   595          core_clk  SS      547.0     48.0               ``u_partition_0/chan_data[3]``      104.6            1248      0
-``$station_inputs``                                  func   input -min   0            core_clk  FF      49.2      49.2               ``u_partition_4/sym_data[2]``       35.9             1248      0
-``chan_credit``                                      func   output -max  525          core_clk  SS      433.1     91.9               ``u_partition_7/chan_credit``       221.4            8         0
-``chan_credit``                                      func   output -min  -45          core_clk  FF      -45.9     -0.9               ``u_partition_4/chan_credit``       36.4             8         0
-``gram_*``                                           func   output -max  735          core_clk  SS      625.5     109.5              ``u_partition_1/gram_data[37]``     160.4            520       0
-``gram_*``                                           func   output -min  -25          core_clk  FF      -27.6     -2.6               ``u_partition_4/gram_data[23]``     13.2             520       0
-``inv_*``                                            func   input -max   640          core_clk  SS      583.9     56.1               ``u_partition_0/inv_data[36]``      68.5             448       72
-``inv_*``                                            func   input -min   0            core_clk  FF      73.9      73.9               ``u_partition_3/inv_data[11]``      71.2             448       72
-``sample_*``                                         func   output -max  440          core_clk  SS      405.5     34.5               ``u_partition_5/sample_data[16]``   323.5            264       0
-``sample_*``                                         func   output -min  0            core_clk  FF      19.4      19.4               ``u_partition_7/sample_data[14]``   79.3             264       0
-``$ring_inputs``                                     func   input -max   4325         ring_clk  SS      4114.0    211.0              ``u_partition_0/scan_in[4]``        5682.3           88        0
-``$ring_inputs``                                     func   input -min   0            ring_clk  FF      48.8      48.8               ``u_partition_0/scan_in[4]``        19.9             88        0
-``$ring_outputs``                                    func   output -max  4235         ring_clk  SS      4012.0    223.0              ``u_partition_7/ring_out_data[7]``  5743.5           80        0
-``$ring_outputs``                                    func   output -min  -30          ring_clk  FF      1.8       31.8               ``u_partition_2/scan_out[4]``       69.4             80        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -max   525          core_clk  SS      505.4     19.6               ``u_partition_0/scan_in[3]``        112.5            32        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -min   0            core_clk  FF      65.3      65.3               ``u_partition_1/scan_in[2]``        92.0             32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -max  570          core_clk  SS      376.9     193.1              ``u_partition_7/scan_out[3]``       339.4            32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -min  -15          core_clk  FF      25.2      40.2               ``u_partition_3/scan_out[3]``       82.0             32        0
-``$station_inputs``                                  shift  input -max   595          core_clk  SS      547.0     48.0               ``u_partition_0/chan_data[3]``      9200.4           1248      0
-``$station_inputs``                                  shift  input -min   0            core_clk  FF      49.2      49.2               ``u_partition_4/sym_data[2]``       35.9             1248      0
-``chan_credit``                                      shift  output -max  525          core_clk  SS      433.1     91.9               ``u_partition_7/chan_credit``       9317.2           8         0
-``chan_credit``                                      shift  output -min  -45          core_clk  FF      -45.9     -0.9               ``u_partition_4/chan_credit``       36.4             8         0
-``gram_*``                                           shift  output -max  735          core_clk  SS      625.5     109.5              ``u_partition_1/gram_data[37]``     9256.2           520       0
-``gram_*``                                           shift  output -min  -25          core_clk  FF      -27.6     -2.6               ``u_partition_4/gram_data[23]``     13.2             520       0
-``inv_*``                                            shift  input -max   640          core_clk  SS      583.9     56.1               ``u_partition_0/inv_data[36]``      9164.3           448       72
-``inv_*``                                            shift  input -min   0            core_clk  FF      73.9      73.9               ``u_partition_3/inv_data[11]``      71.2             448       72
-``sample_*``                                         shift  output -max  440          core_clk  SS      405.5     34.5               ``u_partition_5/sample_data[16]``   9419.3           264       0
-``sample_*``                                         shift  output -min  0            core_clk  FF      19.4      19.4               ``u_partition_7/sample_data[14]``   79.3             264       0
-``$ring_inputs``                                     shift  input -max   4325         ring_clk  SS      4114.0    211.0              ``u_partition_0/scan_in[4]``        5682.3           88        0
-``$ring_inputs``                                     shift  input -min   0            ring_clk  FF      48.8      48.8               ``u_partition_0/scan_in[4]``        19.9             88        0
-``$ring_outputs``                                    shift  output -max  4235         ring_clk  SS      4012.0    223.0              ``u_partition_7/ring_out_data[7]``  5743.5           80        0
-``$ring_outputs``                                    shift  output -min  -30          ring_clk  FF      1.8       31.8               ``u_partition_2/scan_out[4]``       69.4             80        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -max   710          core_clk  SS      505.4     204.6              ``u_partition_0/scan_in[3]``        9208.2           32        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -min   0            core_clk  FF      65.3      65.3               ``u_partition_1/scan_in[2]``        92.0             32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -max  750          core_clk  SS      376.9     373.1              ``u_partition_7/scan_out[3]``       9435.2           32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -min  -15          core_clk  FF      25.2      40.2               ``u_partition_3/scan_out[3]``       82.0             32        0
+``$station_inputs``                                  func   input -max   595          core_clk  SS      497.2     97.8               ``u_partition_0/chan_data[63]``     130.1            1248      0
+``$station_inputs``                                  func   input -min   0            core_clk  FF      62.6      62.6               ``u_partition_2/chan_data[14]``     47.3             1248      0
+``chan_credit``                                      func   output -max  525          core_clk  SS      387.6     137.4              ``u_partition_7/chan_credit``       268.7            8         0
+``chan_credit``                                      func   output -min  -45          core_clk  FF      -4.9      40.1               ``u_partition_1/chan_credit``       77.4             8         0
+``gram_*``                                           func   output -max  735          core_clk  SS      641.0     94.0               ``u_partition_1/gram_data[21]``     126.6            520       0
+``gram_*``                                           func   output -min  -25          core_clk  FF      10.9      35.9               ``u_partition_6/gram_data[25]``     51.6             520       0
+``inv_*``                                            func   input -max   640          core_clk  SS      560.1     79.9               ``u_partition_0/inv_data[13]``      74.8             448       72
+``inv_*``                                            func   input -min   0            core_clk  FF      70.5      70.5               ``u_partition_3/inv_data[13]``      56.1             448       72
+``sample_*``                                         func   output -max  440          core_clk  SS      352.6     87.4               ``u_partition_7/sample_data[7]``    358.3            264       0
+``sample_*``                                         func   output -min  0            core_clk  FF      20.1      20.1               ``u_partition_1/sample_data[5]``    74.1             264       0
+``$ring_inputs``                                     func   input -max   4325         ring_clk  SS      4112.6    212.4              ``u_partition_0/scan_in[4]``        5683.9           88        0
+``$ring_inputs``                                     func   input -min   0            ring_clk  FF      47.6      47.6               ``u_partition_0/scan_in[4]``        19.9             88        0
+``$ring_outputs``                                    func   output -max  4235         ring_clk  SS      4024.5    210.5              ``u_partition_7/ring_out_data[0]``  5736.4           80        0
+``$ring_outputs``                                    func   output -min  -30          ring_clk  FF      -1.1      28.9               ``u_partition_2/scan_out[4]``       66.5             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -max   525          core_clk  SS      469.8     55.2               ``u_partition_0/scan_in[0]``        157.2            32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -min   0            core_clk  FF      64.1      64.1               ``u_partition_0/scan_in[2]``        50.2             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -max  570          core_clk  SS      477.7     92.3               ``u_partition_7/scan_out[1]``       237.8            32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -min  -15          core_clk  FF      58.5      73.5               ``u_partition_2/scan_out[3]``       116.8            32        0
+``$station_inputs``                                  shift  input -max   595          core_clk  SS      497.2     97.8               ``u_partition_0/chan_data[63]``     9225.8           1248      0
+``$station_inputs``                                  shift  input -min   0            core_clk  FF      62.6      62.6               ``u_partition_2/chan_data[14]``     47.3             1248      0
+``chan_credit``                                      shift  output -max  525          core_clk  SS      387.6     137.4              ``u_partition_7/chan_credit``       9364.5           8         0
+``chan_credit``                                      shift  output -min  -45          core_clk  FF      -4.9      40.1               ``u_partition_1/chan_credit``       77.4             8         0
+``gram_*``                                           shift  output -max  735          core_clk  SS      641.0     94.0               ``u_partition_1/gram_data[21]``     9222.4           520       0
+``gram_*``                                           shift  output -min  -25          core_clk  FF      10.9      35.9               ``u_partition_6/gram_data[25]``     51.6             520       0
+``inv_*``                                            shift  input -max   640          core_clk  SS      560.1     79.9               ``u_partition_0/inv_data[13]``      9170.6           448       72
+``inv_*``                                            shift  input -min   0            core_clk  FF      70.5      70.5               ``u_partition_3/inv_data[13]``      56.1             448       72
+``sample_*``                                         shift  output -max  440          core_clk  SS      352.6     87.4               ``u_partition_7/sample_data[7]``    9454.1           264       0
+``sample_*``                                         shift  output -min  0            core_clk  FF      20.1      20.1               ``u_partition_1/sample_data[5]``    74.1             264       0
+``$ring_inputs``                                     shift  input -max   4325         ring_clk  SS      4112.6    212.4              ``u_partition_0/scan_in[4]``        5683.9           88        0
+``$ring_inputs``                                     shift  input -min   0            ring_clk  FF      47.6      47.6               ``u_partition_0/scan_in[4]``        19.9             88        0
+``$ring_outputs``                                    shift  output -max  4235         ring_clk  SS      4024.5    210.5              ``u_partition_7/ring_out_data[0]``  5736.4           80        0
+``$ring_outputs``                                    shift  output -min  -30          ring_clk  FF      -1.1      28.9               ``u_partition_2/scan_out[4]``       66.5             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -max   710          core_clk  SS      469.8     240.2              ``u_partition_0/scan_in[0]``        9252.9           32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -min   0            core_clk  FF      64.1      64.1               ``u_partition_0/scan_in[2]``        50.2             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -max  750          core_clk  SS      477.7     272.3              ``u_partition_7/scan_out[1]``       9333.6           32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -min  -15          core_clk  FF      58.5      73.5               ``u_partition_2/scan_out[3]``       116.8            32        0
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
 
-Sixteen of the eighteen lines hold at every instance, with at least 19.4 ps. Two min
-lines overrun at P4 at FF: ``gram_*`` by 2.6 ps and ``chan_credit`` by 0.9 ps, so the
-target fails on R26 and both stand in signoff/pending (``partition_budgets``). Every
-flat path across those pins passes (hold +13.2 and +36.4 ps). The same layouts held
-every line, worst +6.4 ps, when the top's wires were read from the router's extraction
-(R23); sign-off's extraction moves these two legs by a few picoseconds past the 10 ps
-guard of section 5.2, which was taken from legs that R21 and R22 measured on other top
-layouts. The capture registers of these lines (the credit station and
-``reduce_invert``) are clocked later than P4's reference register by more than the
-budgets allow. P4 hangs on the east half of the clock trunk, which reaches its taps
-14 ps earlier at FF than the west half (section 6.2), so a trunk that balances both
-halves would shorten these legs; that is not yet laid out or measured.
+All eighteen lines hold at every instance in both modes. The least budget slack is
++20.1 ps, on ``sample_*`` out-min at FF (P1); the other min lines keep +28.9 ps
+(``$ring_outputs``) or more, and the max lines +55.2 ps (core chains' ``scan_in``,
+func mode, P0) or more. The shift mode's own core-chain lines keep +204.6 ps (in) and
++373.1 ps (out).
+
+Release 1.1's budgets did not all hold before. On R26's layouts (fresh clone of
+d3711dd, the same budgets) two min lines overran at P4 at FF, ``gram_*`` by 2.6 ps and
+``chan_credit`` by 0.9 ps, while every flat path across those pins passed; the top had
+been laid out against the partition as it stood, whose hold arcs left it more room
+than the budgets give, and the trunk's east half then reached its taps 14 ps before
+the west half at FF (section 6.2). The top's stages now time the partition by its
+budget views (section 5.4) and the trunk is balanced (section 6.1). R28, the first
+fresh-clone run so built, held every line (worst +10.2 ps); R29 gives the table above.
 
 5.4 The top closed against the budgets
 --------------------------------------
@@ -568,7 +570,11 @@ On a trial layout of the top built with the form above (R26's partition, router'
 extraction), make flat-budgets held all 36 lines, worst +27.8 ps, flat timing passed
 (+3.2 and +8.5 ps), and with the partition's own views the path to ``inv_data[0]`` of P0
 had +54.8 ps; the same top laid out against the partition's own views failed three
-budget lines (R27). That trial was not signed off.
+budget lines (R27). That trial was not signed off. The release run R29, with that form
+and the trunk's hub 10 um west (section 6.1), ended SIGNOFF PASS at the top with setup
++32.25 ps at SS and hold +8.03 ps at FF, the worst path a ``cu_in_data`` input of the
+top (runs/precoder_timing.txt); flat timing of both levels gave +11.1 ps setup and +8.0
+ps hold, and the table of section 5.3.
 
 6 Clock plan
 ============
@@ -613,13 +619,22 @@ the west half's nets carried up to 27% more resistance (5,105 against 4,031 ohm 
 level-1 hub nets of a trial layout with the lengths matched), so matched lengths alone
 left the west taps 16 ps later at FF. flow/precoder/clock.tcl therefore gives each net
 of the tree the layer range M6 to M7 and a greatest length of 1.15 times its pins'
-half-perimeter, through laypnr's own net routing setting (tools/precoder_hooks.tcl),
-which also routes those nets ahead of the signal nets; and it stands the middle hub 20
-um west of the taps' midpoint, which shortens the west half by that much and gives the
-east half's first leg a second repeater. The strip's delay line runs straight in the
-strip's middle (0.3 to 3.7 um over its half-perimeter) and keeps its free route. With
-sign-off's extraction of the first layout so built (R27), the port registers lie within
-425.7 to 444.0 ps at FF (R26: 431.3 to 457.6 ps).
+half-perimeter, through the layout tool's own net routing setting (tools/precoder_hooks.tcl),
+which also routes those nets ahead of the signal nets; and it stands the middle hub
+west of the taps' midpoint, which shortens the west half by that much and lengthens
+the east half. The strip's delay line runs straight in the strip's middle (0.3 to 3.7
+um over its half-perimeter) and keeps its free route. With the hub 20 um west, which
+gives the east half's first leg a second repeater, sign-off's extraction of the first
+layout so built (R27) put the port registers within 425.7 to 444.0 ps at FF (R26:
+431.3 to 457.6 ps). The next such layout (R28), with the top laid out against the
+budget views of section 5.4, showed that 20 um overshoots at SS: there the sample
+registers of P0 to P3 came 15 to 20 ps before those of P4 to P7 (617.6 to 622.1
+against 634.0 to 637.9 ps mean), and 64 port registers fell below 620 ps. The hub now
+stands 10 um west. On trial layout T5, built so, the port registers of both levels lie
+within 628.9 to 647.3 ps at SS, 502.3 to 515.7 ps at TT and 425.2 to 443.1 ps at FF
+with sign-off's extraction; with the router's extraction, one corner a session, the
+33 port registers of each partition come at 604.6 to 616.5 ps mean at SS, P0 and P1
+the earliest, and at 413.4 to 421.3 ps at FF, P2 and P3 the latest.
 
 6.2 Insertion targets
 ---------------------
@@ -679,7 +694,11 @@ The trunk of section 6.1, with its nets held to M6 and M7 and its middle hub mov
 west, was first laid out in run R27 (the top laid out again on commit d6c6316 with
 R26's partition). With sign-off's extraction every port register holds its target at
 every corner: FF mean 434.4 ps, 425.7 to 444.0 ps, skew 18.3 ps; TT 508.8 ps, 499.3 to
-521.4 ps; SS 637.7 ps, 623.0 to 655.8 ps (check-port-skew PASS).
+521.4 ps; SS 637.7 ps, 623.0 to 655.8 ps (check-port-skew PASS). R28, with the hub 20
+um west and the top against the budget views, missed at SS (64 registers under 620 ps,
+lowest 616.2 ps). With the hub 10 um west, the release run R29 holds all three corners
+with sign-off's extraction: SS mean 639.0 ps, 628.9 to 647.3 ps, skew 18.4 ps; TT 509.6
+ps, 502.3 to 515.7 ps; FF 435.0 ps, 425.2 to 443.1 ps, skew 17.9 ps.
 
 Inside the partition the six memories are taken off the tree while it is built, and
 each then gets a buffer of its own beside the leaf buffer of its nearest register

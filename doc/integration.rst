@@ -136,6 +136,15 @@ master must wait for that edge. ``core_rst_n`` must stay low for at least 64
 ``core_clk`` cycles and 4 ``ring_clk`` cycles, and ``ring_rst_n`` for at least 4
 ``ring_clk`` cycles and 8 ``core_clk`` cycles.
 
+Both reset inputs are timed by ``set_max_delay -ignore_clock_latency 904`` (ps) from
+the pin, in every mode's SDC of the hand-off: the release edge must reach the
+synchronizers within one period of the clock edge at the pin, whatever the clock's
+latency inside. A timing model carries no path exception, so the top's models
+(precoder_slow/typical/fast.lib) time the two inputs by the synchronizers' recovery
+checks with the clock's latency inside, which allows the edge about 366 to 586 ps
+more (R26's views). An integrator who times the top by its models times the reset
+inputs by that SDC line, not by the models' arcs.
+
 5 Scan
 ======
 
@@ -183,21 +192,21 @@ made and what it was checked against. No view is committed.
 ==========================  ====================================  ===================================
 View                        Made by                               Checked against
 ==========================  ====================================  ===================================
-<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R19); the
+<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R29); the
                             the top holds the partition's         memories are empty boxes
 <level>.v, <level>_power.v  the routed database                   sign-off's equivalence and gate
-                                                                  simulation (R19)
-<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R19)
+                                                                  simulation, full proofs (R29)
+<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R29)
                             for all corners
 <level>.lef                 abstract of the routed database       the top's placement and sign-off
-                                                                  read the partition's (R19); the
-                                                                  top's was not read by any tool
+                                                                  read the partition's (R29); both
+                                                                  read back against their layouts
 <level>_slow/typical/       timing model, one session a corner    the partition's models are the
 fast.lib                    with the clock ports undriven; the    views that the top was built and
-                            partition's on the flow's             signed off with (R19); the top's
-                            extraction, the top's on sign-off's   were not compared with flat timing
-<level>_<mode>_<corner>.sdc  the constraints of the func and the   timed back with the netlist, the
-                            shift mode at SS, TT and FF, written  SPEF and at the top the
+                            partition's on the flow's             signed off with (R29); the top's
+                            extraction, the top's on sign-off's   against its netlist at SS, TT, FF
+<level>_<mode>_<corner>     the constraints of the func and the   timed back with the netlist, the
+.sdc                        shift mode at SS, TT and FF, written  SPEF and at the top the
                             after the tree with each port         partition's LEF and models by
                             delay's reference register as         ``make handoff-readback``: setup
                             sign-off named it at that corner      at SS, hold at SS and FF against
@@ -226,20 +235,19 @@ scan                        chains are shifted in simulation only; no capture cy
 verification                mutants that survive the testbench were argued unreachable or
                             not seen at the ports from the RTL, not proved
                             (runs/r17_tests.rst)
-views                       read back by make handoff-readback on R26: the shift-mode SDCs
-                            differ from sign-off's setup by +1.86 ps (partition) and
-                            +74.13 ps (top), the top's functional setup by +0.79 ps, and
-                            the top's timing models give core_rst_n and ring_rst_n 366
-                            to 586 ps more setup time than the netlist; the abstracts
-                            match (signoff/pending, handoff_readback)
+views                       read back by make handoff-readback on R29: every setup and hold
+                            figure of both modes equals sign-off's (0.00 ps), the
+                            abstracts match their layouts, and the top's models agree with
+                            its netlist within 2.5 ps; the models time the reset inputs by
+                            their recovery checks, and their max delay stands only in the
+                            hand-off SDC (section 4)
 flat timing                 the project's own script, with port delays counted from the
                             top's registers as in sign-off and the reference's spread
                             added at output delays (doc/checks.rst section 2.3)
-partition budgets           the budgets of release 1.1's derivation (doc/floorplan.rst
-                            section 5.2) hold on 16 of 18 lines in R26; gram_* and
-                            chan_credit out-min are overrun at P4 at FF by 2.6 and 0.9 ps
-                            (signoff/pending, partition_budgets); release 1.0's layouts
-                            overran ten lines
-clock insertion             at FF the sample registers of P0 to P3 reach 457.6 ps, over
-                            the 435 +/- 20 ps of section 3 (signoff/pending, port_skew)
+partition budgets           every line of release 1.1's derivation (doc/floorplan.rst
+                            section 5.2) holds at every instance in R29, worst +20.1 ps;
+                            measured on one layout of the top, with sign-off's extraction
+clock insertion             the port registers of both levels lie within each corner's
+                            target of section 3 in R29 (SS 628.9 to 647.3 ps); the R28
+                            layout, with the trunk's hub 20 um west, missed at SS
 ==========================  ==============================================================
