@@ -78,6 +78,9 @@ R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  
 R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3  -         0      6,401
 R28    635f073   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
 R28    0d354bb   precoder             sign-off      -1.0      -1.0        +8.0  -         0      6,477
+T5     f82975d   precoder             sign-off      +32.3     0           +8.0  -         -      6,595
+R29    db9458a   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
+R29    db9458a   precoder             sign-off      +32.3     0           +8.0  -         0      6,595
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -130,3 +133,9 @@ The record of each run is in its own file:
   after 0d354bb, which mended a make rule): the balanced trunk and the top against the
   partition's first budget views. Every budget line held; the partition signed off;
   the top's sign-off missed setup by 0.96 ps on one input of P0.
+- T5 and R29: r29_release.rst. T5 is a trial layout of the top with the trunk's
+  middle hub 10 um west, in a copy of the working build, signed off in part (no DRC,
+  hence the dash) with ``--record``. R29 is the release run of release 1.1: ``make
+  signoff SIGNOFF_FLAGS=--release`` on a fresh clone of db9458a with build/ empty,
+  both levels SIGNOFF PASS under the release bars, every own check passing, the
+  hand-off views read back.
