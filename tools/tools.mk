@@ -52,7 +52,7 @@ $(FLOW)/%/2_floorplan.odb: $(FLOW)/%/1_synth.v $(call stage_inputs,flow/common/f
     flow/common/scan_lib.tcl flow/$$*/floorplan.tcl flow/$$*/power.tcl $$(wildcard flow/$$*/band.tcl))
 	$(STAGE) $(PNR) flow/common/floorplan.tcl > $(@D)/floorplan.log 2>&1 || (tail -20 $(@D)/floorplan.log; exit 1)
 
-PLACE_INPUTS = $(call stage_inputs,flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/scan_lib.tcl \
+PLACE_INPUTS = $(call stage_inputs,flow/common/place.tcl flow/common/spares.tcl flow/common/scan_stitch.tcl flow/common/scan_lib.tcl \
     flow/common/checks.tcl flow/common/vt_limit.tcl flow/common/port_buffers.tcl $$(wildcard flow/$$*/buses.tcl flow/$$*/band.tcl))
 
 $(FLOW)/%/3_global.odb: $(FLOW)/%/2_floorplan.odb $(PLACE_INPUTS)
@@ -74,7 +74,7 @@ $(FLOW)/%/picture.png: $(FLOW)/%/3_place.odb $(call digest,flow/common/image.tcl
 # Stages after placement repair setup at SS and hold at FF in one session.
 ROUTE_STAGE = $(STAGE) FLOW_CORNERS="SS FF"
 
-$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/$$*/clock.tcl flow/common/vt_limit.tcl $$(wildcard tools/$$*_hooks.tcl))
+$(FLOW)/%/4_cts.odb: $(FLOW)/%/3_place.odb $(call stage_inputs,flow/common/cts.tcl flow/common/spares.tcl flow/$$*/clock.tcl flow/common/vt_limit.tcl $$(wildcard tools/$$*_hooks.tcl))
 	$(ROUTE_STAGE) $(PNR) flow/common/cts.tcl > $(@D)/cts.log 2>&1 || (tail -30 $(@D)/cts.log; exit 1)
 	cat $(@D)/cts_report.txt
 
