@@ -28,7 +28,8 @@ set memory_neighbours {}
 foreach net_name [lsort -unique [dict values $memory_clocks]] {
     foreach iterm [[$block findNet $net_name] getITerms] {
         set inst [$iterm getInst]
-        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]} {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[$inst getMaster] getName]]
+            && ![string match spare_c* [$inst getName]]} {
             lappend memory_neighbours [$inst getName]
         }
     }

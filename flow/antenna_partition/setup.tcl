@@ -58,6 +58,21 @@ set place_density 0.60
 set place_routability 0
 
 # ----------------------------------------------------------------------------
+# Spare clusters (flow/common/spares.tcl, doc/floorplan.rst section 10)
+# ----------------------------------------------------------------------------
+
+# Tiles of about 20 um over the logic, a cluster within 20 um of every
+# logic cell, 4 um of it kept for the logic's moves after global placement,
+# and one at the ring node's registers
+set spare_tile    {25.0 24.0}
+set spare_reach   20.0
+set spare_guard   2.0
+set spare_anchors {u_ring_node*}
+set spare_y_min   0.0
+set spare_tile_cells 1
+set spare_keep_off {}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair after it
 # ----------------------------------------------------------------------------
 

@@ -23,6 +23,8 @@ hook_estimate_rules
 # ----------------------------------------------------------------------------
 
 source flow/$level/clock.tcl
+source flow/common/spares.tcl
+spares_hold_flops
 
 # ----------------------------------------------------------------------------
 # Constraints against the built tree

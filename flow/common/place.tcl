@@ -27,6 +27,11 @@ if {$place_routability} {
 }
 global_placement -timing_driven {*}$placement_options -density $place_density
 
+# Spare clusters at legal sites near the globally placed logic, fixed
+# before legalization, so that the logic makes room round them
+source flow/common/spares.tcl
+spares_place
+
 # Regions act as fences in legalization, and the buffers that the resizer
 # adds join no group, so every later buffer would be pushed out of them, far
 # from the cells that it serves. The regions are therefore released once

@@ -31,6 +31,8 @@ proc port_net {block name} {
 set flops {}
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    # Spare flops stay off the chains (doc/floorplan.rst section 10).
+    if {[string match spare_c* [$inst getName]]} continue
     set root [clock_root [$inst findITerm CLK]]
     lassign [$inst getLocation] x y
     dict lappend flops $root [list $inst $x $y]

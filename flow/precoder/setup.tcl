@@ -120,6 +120,23 @@ set place_density 0.50
 set place_routability 1
 
 # ----------------------------------------------------------------------------
+# Spare clusters (flow/common/spares.tcl, doc/floorplan.rst section 10)
+# ----------------------------------------------------------------------------
+
+# Two rows of tiles of about 35 x 16 um along the strip's logic, a cluster
+# within 30 um of every logic cell, 6 um of it kept for the logic's moves
+# after global placement, and one at each of the control registers and the
+# ring node. Clusters stay above the trunk's rows at the strip's south edge
+# (the rows up to 6 above the partitions), so that no trunk buffer moves.
+set spare_tile    {35.0 16.0}
+set spare_reach   30.0
+set spare_guard   6.0
+set spare_anchors {u_control_registers* u_ring_node*}
+set spare_y_min   139.0
+set spare_tile_cells 20
+set spare_keep_off {symbol_port channel_port central_port}
+
+# ----------------------------------------------------------------------------
 # Clock tree and repair after it
 # ----------------------------------------------------------------------------
 
