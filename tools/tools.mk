@@ -101,6 +101,16 @@ $(FLOW)/%/routed.png: $(FLOW)/%/6_final.odb $(call digest,flow/common/image.tcl)
 	convert $(@D)/$*.png -colors 32 PNG8:$@
 	rm $(@D)/$*.png
 
+# The spare clusters, each under a square marker of this half width (um)
+SPARE_MARK_antenna_partition = 3
+SPARE_MARK_precoder          = 8
+
+$(FLOW)/%/spares.png: $(FLOW)/%/6_final.odb $(call digest,flow/common/image.tcl)
+	$(STAGE) FLOW_IMAGE_DEF=$(FLOW)/$*/6_final.def FLOW_IMAGE_SPARES=$(SPARE_MARK_$*) $(IMAGE) flow/common/image.tcl \
+	    > $(@D)/spares_image.log 2>&1 || (tail -5 $(@D)/spares_image.log; exit 1)
+	convert $(@D)/$*_spares.png -resize 800x -colors 32 PNG8:$@
+	rm $(@D)/$*_spares.png
+
 # ----------------------------------------------------------------------------
 # Layout merge
 # ----------------------------------------------------------------------------
