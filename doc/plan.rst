@@ -535,11 +535,12 @@ The count of the top stands at 96% of its setting.
 6.5 Counting
 ------------
 
-The counts are made by scripts/cell_count.tcl, from a routed DEF or a synthesized
+The counts are made by scripts/cell_count.tcl, from the DEF of a stage or a synthesized
 netlist. Each cell falls in the first category of the following table whose rule it
 meets. The placed-cell figure counts every category but blocks, taps and fill, and the
 script stops when its total differs from the figure that the flow reported for the same
-layout.
+layout. Spare cells come before every rule by name or master, so that their flops are
+not counted as scan flops and their tie cells not as other.
 
 ===============  ======================================================  =======
 Category         Rule                                                    Placed
@@ -548,6 +549,7 @@ Category         Rule                                                    Placed
 blocks           master is a block (memories, partitions)                no
 taps             master of class CORE WELLTAP                            no
 fill             master of class CORE SPACER                             no
+spares           named spare_c* (spare clusters with their tie cells)    yes
 port buffers     named inputN, outputN or port_buffer_*                  yes
 clock tree       named clkbuf_*, clkload*, clock_trunk_*,                yes
                  strip_clock_delay_* or memory_clock*

@@ -37,6 +37,7 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 # counts the category (flow/common/report.tcl leaves out blocks, spacers and
 # taps) and its test. Added cells are found by the names that their step
 # writes:
+#   spares.tcl            spare_c* (ties, gates and flops)
 #   buffer_ports          inputN, outputN
 #   port_buffers.tcl      port_buffer_*
 #   tree builder          clkbuf_*, clkload*
@@ -48,11 +49,14 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 #   rebuilt cones         remapN
 # Registers and clock gates are found by master: synthesis maps registers
 # to DFFHQN, which the floorplan swaps for SDFH. Logic is what synthesis
-# names, with a module path or a number.
+# names, with a module path or a number. Spares come before every rule by
+# name or master, since their flops are SDFH and their ties would fall in
+# other.
 set rules {
     blocks            0  {[$master isBlock]}
     taps              0  {[$master getType] eq "CORE_WELLTAP"}
     fill              0  {[$master getType] eq "CORE_SPACER"}
+    spares            1  {[string match spare_c* $name]}
     "port buffers"    1  {[regexp {^(input\d+|output\d+|port_buffer_)} $name]}
     "clock tree"      1  {[regexp {^(clkbuf_|clkload|clock_trunk_|strip_clock_delay_|memory_clock)} $name]}
     "hold buffers"    1  {[regexp {^hold\d+$} $name]}
@@ -106,7 +110,7 @@ foreach inst [$block getInsts] {
 # top, count as the level's own. A tie goes to the load first in the
 # database's order, and a gate that feeds no named cell stays "other".
 set queue {}
-set unloaded [concat taps fill other $added]
+set unloaded [concat taps fill spares other $added]
 dict for {inst category} $category_of {
     set unit [dict get $unit_of_inst $inst]
     if {$category in $unloaded || $unit eq ""} continue
@@ -125,9 +129,14 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# A net's drivers are settled at its first visit, so a net is searched
+# once; a net of thousands of loads would otherwise be searched from each.
 set passed {}
+set searched {}
 for {set index 0} {$index < [llength $queue]} {incr index 2} {
     lassign [lrange $queue $index [expr {$index + 1}]] net unit
+    if {[dict exists $searched $net]} continue
+    dict set searched $net 1
     foreach iterm [$net getITerms] {
         set driver [$iterm getInst]
         if {![$iterm isOutputSignal] || [dict exists $passed $driver]} continue
@@ -151,6 +160,7 @@ for {set index 0} {$index < [llength $queue]} {incr index 2} {
 
 set units {}
 set registers {}
+set block_masters {}
 dict for {inst category} $category_of {
     set unit [dict get $unit_of_inst $inst]
     if {$category eq "logic" && $unit eq ""} {
@@ -161,6 +171,8 @@ dict for {inst category} $category_of {
         dict incr units $unit
     } elseif {$category in {"scan flops" "clock gates"}} {
         dict incr registers $unit
+    } elseif {$category eq "blocks"} {
+        dict incr block_masters [[$inst getMaster] getName]
     }
 }
 
@@ -194,18 +206,24 @@ foreach {unit count} [lsort -stride 2 -index 1 -integer -decreasing $registers] 
 # Against the flow's own figure
 # ----------------------------------------------------------------------------
 
-# The final report counts placed cells, synthesis counts blocks too.
-set reference ""
-switch [file tail $layout] {
-    6_final.def {
-        set reference [file dirname $layout]/final_report.txt
-        set expected $total
-    }
-    1_synth.v {
-        set reference [file dirname $layout]/synth_results.rpt
-        set expected [expr {$total + [dict get $counts blocks]}]
-    }
+# Each stage's report counts placed cells of the layout that it wrote,
+# synthesis counts blocks too.
+set reports {
+    3_global.def   global_report.txt
+    3_place.def    place_report.txt
+    4_cts.def      cts_report.txt
+    5_1_grt.def    global_route_report.txt
+    6_final.def    final_report.txt
 }
+set reference ""
+set expected $total
+if {[dict exists $reports [file tail $layout]]} {
+    set reference [file dirname $layout]/[dict get $reports [file tail $layout]]
+} elseif {[file tail $layout] eq "1_synth.v"} {
+    set reference [file dirname $layout]/synth_results.rpt
+    set expected [expr {$total + [dict get $counts blocks]}]
+}
+set figure ""
 if {$reference ne "" && [file exists $reference]} {
     set channel [open $reference]
     regexp -line {^cells\s+(\d+)} [read $channel] -> figure
@@ -216,4 +234,16 @@ if {$reference ne "" && [file exists $reference]} {
     puts "cell_count: agrees with [file tail $reference] ($figure)"
 } else {
     puts "cell_count: no figure of the flow beside [file tail $layout] to check against"
+}
+
+# ----------------------------------------------------------------------------
+# Counts for other scripts
+# ----------------------------------------------------------------------------
+
+# COUNT_OUT, where given, receives the counts as one Tcl dict.
+if {[info exists ::env(COUNT_OUT)]} {
+    set channel [open $::env(COUNT_OUT) w]
+    puts $channel [dict create level $level layout $layout total $total categories $counts \
+        logic $units registers $registers blocks $block_masters flow_figure $figure]
+    close $channel
 }
