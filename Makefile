@@ -48,9 +48,9 @@ views: $(PARTITION)/views/antenna_partition.lef
 
 place-top: $(TOP)/3_place.odb $(TOP)/picture.png
 
-route-partition: $(PARTITION)/6_final.gds $(PARTITION)/routed.png
+route-partition: $(PARTITION)/6_final.gds $(PARTITION)/routed.png $(PARTITION)/spares.png
 
-route-top: $(TOP)/6_final.gds $(TOP)/routed.png
+route-top: $(TOP)/6_final.gds $(TOP)/routed.png $(TOP)/spares.png
 
 # The top is synthesized and placed against the routed partition's views,
 # and redone when their content changes. The views' rule writes the three
@@ -100,7 +100,7 @@ test-flow-checks: $(PARTITION)/2_floorplan.odb
 
 # ============================================================================
 # Own checks: scan shift, four-state reset, SLVT share, flat timing,
-# outline and port skew, each with a failing case
+# outline, port skew and spare cells, each with a failing case
 # ============================================================================
 
 CHECKS        = build/checks
@@ -132,12 +132,12 @@ chain_lengths  = $$(cut -d' ' -f2 $(1) | paste -sd' ')
 .PHONY: flat-budgets test-flat-budgets
 .PHONY: check-scan-fault check-reset-x-fault check-outline-fault check-outline-routed-fault test-check-outline-routed
 .PHONY: test-checks test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew
-.PHONY: test-check-band test-check-pin-order
+.PHONY: test-check-band test-check-pin-order check-spares check-spares-fault test-check-spares
 
-checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band flat-budgets
+checks: check-scan check-reset-x check-slvt check-flat check-outline check-port-skew check-band check-spares flat-budgets
 
 test-checks: test-check-scan test-check-reset-x test-check-slvt test-check-flat test-check-outline test-check-port-skew \
-    test-check-band test-check-pin-order test-flat-budgets test-equivalence
+    test-check-band test-check-pin-order test-check-spares test-flat-budgets test-equivalence
 
 # ----------------------------------------------------------------------------
 # Netlists and cell models
@@ -346,6 +346,71 @@ test-check-band:
 	    CHECK_FAULTS=tests/cases/band_faults.tcl $(CHECK) > $(CHECKS)/band_fault/check.log 2>&1
 	grep -q "FAIL band: 1 cells other than the sample port buffers, such as u_symbol_scaler" $(CHECKS)/band_fault/check.log
 	grep "check_floorplan: FAIL" $(CHECKS)/band_fault/check.log
+
+# ----------------------------------------------------------------------------
+# Spare cells: clusters, ties, clock, placement, reach and pin access
+# ----------------------------------------------------------------------------
+
+# Each level's routed DEF is held to its placement-stage DEF, one session a
+# level. SPARE_LEVELS=antenna_partition checks the partition alone.
+SPARE_LEVELS ?= antenna_partition precoder
+SPARE_CHECK   = CHECK_PARTITION_LEF=$(PARTITION)/views/antenna_partition.lef $(CHECK_DEF_READER) scripts/check_spares.tcl
+SPARE_FAULTS  = removed floating cluster
+
+# Arguments: level:DEF pairs, output folder
+define spares
+	@mkdir -p $(2)
+	@status=0; verdicts=""; levels=""; \
+	for layout in $(1); do \
+	    level=$${layout%%:*}; \
+	    CHECK_LEVEL=$$level CHECK_DEF=$${layout#*:} CHECK_PLACE_DEF=$(FLOW)/$$level/3_place.def \
+	        $(SPARE_CHECK) > $(2)/$$level.log 2>&1; \
+	    grep "^check_spares: \($$level \|  \|FAIL\)" $(2)/$$level.log; \
+	    verdict=$$(sed -n "s/^check_spares: verdict $$level //p" $(2)/$$level.log); \
+	    test -n "$$verdict" || { tail -5 $(2)/$$level.log; verdict="FAIL the check did not finish"; }; \
+	    if test "$$verdict" = PASS; then verdicts="$$verdicts, $$level PASS"; levels="$$levels, $$level"; \
+	    else status=1; verdicts="$$verdicts, $$level ($${verdict#FAIL })"; fi; \
+	done; \
+	if test $$status = 0; then echo "check-spares: PASS ($${levels#, })"; else echo "check-spares: FAIL$${verdicts#,}"; fi; \
+	exit $$status
+endef
+
+check-spares:
+	$(call spares,$(foreach level,$(SPARE_LEVELS),$(level):$(FLOW)/$(level)/6_final.def),$(CHECKS)/spares)
+
+# Copies of the routed partition, one with a spare NAND2 removed, one with
+# its input A open and one without its whole cluster, must each fail by name.
+test-check-spares:
+	mkdir -p $(CHECKS)/spares_fault
+	for fault in $(SPARE_FAULTS); do \
+	    SPARE_FAULT=$$fault SPARE_DEF=$(PARTITION)/6_final.def SPARE_OUT=$(CHECKS)/spares_fault/$$fault.def \
+	        $(CHECK_DEF_READER) tests/cases/spare_faults.tcl > $(CHECKS)/spares_fault/$${fault}_edit.log 2>&1 \
+	        || { tail -5 $(CHECKS)/spares_fault/$${fault}_edit.log; exit 1; }; \
+	    ! cmp -s $(PARTITION)/6_final.def $(CHECKS)/spares_fault/$$fault.def || exit 1; \
+	done
+	! $(MAKE) --no-print-directory check-spares-fault SPARE_FAULT=removed > $(CHECKS)/spares_fault/removed.log 2>&1
+	grep -q "FAIL antenna_partition removed: spare_c[0-9]*_nand2 " $(CHECKS)/spares_fault/removed.log
+	grep -q "FAIL antenna_partition kind missing: spare_c[0-9]* has no nand2" $(CHECKS)/spares_fault/removed.log
+	! $(MAKE) --no-print-directory check-spares-fault SPARE_FAULT=floating > $(CHECKS)/spares_fault/floating.log 2>&1
+	grep -q "FAIL antenna_partition floating input: spare_c[0-9]*_nand2/A has no net" $(CHECKS)/spares_fault/floating.log
+	grep -q "FAIL antenna_partition no access point: spare_c[0-9]*_nand2/A " $(CHECKS)/spares_fault/floating.log
+	! $(MAKE) --no-print-directory check-spares-fault SPARE_FAULT=cluster > $(CHECKS)/spares_fault/cluster.log 2>&1
+	grep -q "FAIL antenna_partition cluster missing: spare_c[0-9]*, 14 cells at placement" $(CHECKS)/spares_fault/cluster.log
+	grep "^check-spares: FAIL" $(foreach fault,$(SPARE_FAULTS),$(CHECKS)/spares_fault/$(fault).log)
+
+check-spares-fault:
+	$(call spares,antenna_partition:$(CHECKS)/spares_fault/$(SPARE_FAULT).def,$(CHECKS)/spares_fault/$(SPARE_FAULT))
+
+# Leakage of each level's spare cells from Liberty at TT and SS (a report)
+.PHONY: spare-power
+spare-power:
+	@mkdir -p $(CHECKS)/spares
+	@for level in $(CHECK_LEVELS); do for corner in TT SS; do \
+	    SPARE_LEVEL=$$level SPARE_NETLIST=$(FLOW)/$$level/6_final.v SPARE_CORNER=$$corner SPARE_VIEWS=$(PARTITION)/views \
+	        $(CHECK_DEF_READER) scripts/spare_power.tcl > $(CHECKS)/spares/power_$${level}_$$corner.log 2>&1 \
+	        || { tail -5 $(CHECKS)/spares/power_$${level}_$$corner.log; echo "spare-power: FAIL $$level $$corner"; exit 1; }; \
+	    grep "^spare_power:" $(CHECKS)/spares/power_$${level}_$$corner.log; \
+	done; done
 
 # ----------------------------------------------------------------------------
 # Bus plan on the routed top, with sign-off's extraction of both levels
@@ -590,3 +655,18 @@ test-check-port-skew: check-export
 	    CHECK_SDC=tests/cases/port_skew_late_clock.sdc $(CHECK_TIMER) scripts/port_skew.tcl > $(CHECKS)/port_skew_fault/check.log 2>&1
 	grep -q "port_skew: SS .* [1-9][0-9]* outside" $(CHECKS)/port_skew_fault/check.log
 	grep "^port_skew" $(CHECKS)/port_skew_fault/check.log
+
+# ============================================================================
+# Document tables from one run's build folder
+# ============================================================================
+
+# The routed results of doc/floorplan.rst section 9 and the cell counts of
+# doc/plan.rst sections 6.1 to 6.4 (make doc-tables RUN=R30).
+DOC_BUILD  ?= build
+DOC_TABLES ?= build/doc_tables
+DOC_JOBS   ?= 4
+
+.PHONY: doc-tables
+doc-tables:
+	@test -n "$(RUN)" || { echo "doc-tables: FAIL name the run, as in make doc-tables RUN=R30"; exit 1; }
+	tclsh scripts/results_tables.tcl $(RUN) $(DOC_BUILD) $(DOC_TABLES) $(DOC_JOBS)

@@ -9,13 +9,13 @@ Sandstone-PRC precoder: own checks
 1 Design
 ========
 
-The sign-off command judges each level alone. Seven checks of the project's own cover
+The sign-off command judges each level alone. Eight checks of the project's own cover
 what it leaves out: a scan shift through every chain, a four-state reset run, the SLVT
 share, flat timing across both levels, the outline, the clock insertion at the port
-registers and the south band with the north pin order. Each is a make target that prints one verdict line with its figure and
-exits non-zero on a miss. A check that cannot read its inputs, or whose tool stops
-before its last report, fails. ``make -k checks`` runs all seven, and the products go to
-build/checks/.
+registers, the south band with the north pin order and the spare cells. Each is a make
+target that prints one verdict line with its figure and exits non-zero on a miss. A
+check that cannot read its inputs, or whose tool stops before its last report, fails.
+``make -k checks`` runs all eight, and the products go to build/checks/.
 
 Every check reads the newest saved stage of each level under build/flow/<level>/, in
 the order 3_global, 3_place, 4_cts, 5_1_grt, 5_2_route and 6_final, and names the stage
@@ -54,6 +54,13 @@ Target               Reads                             Passes when              
                                                        every north pin is at its place     section 2.1
                                                        in the order table, and the top's
                                                        other floorplan targets hold
+``check-spares``     each level's routed DEF and its   every cluster is complete and as    floorplan, section
+                     placement-stage DEF               placed, its inputs are on its own   10
+                                                       ties, its flops on the clock tree,
+                                                       its outputs unloaded, every kind
+                                                       is within reach of every logic
+                                                       cell and every spare pin has
+                                                       router access
 ===================  ================================  ==================================  ===================
 
 2.1 Scan shift
@@ -302,6 +309,106 @@ difference. On the same partition netlist the difference was found at
 The scan mode, glitches on clocks and resets, and the power netlists (6_final_power.v)
 are not proved. Scan shifting is simulated by ``check-scan``.
 
+2.8 Spare cells
+---------------
+
+Both levels carry clusters of spare cells, placed by flow/common/spares.tcl after
+global placement and fixed there, so that a change of function can be made in metal
+alone (doc/floorplan.rst section 10). ``check-spares`` reads each level's routed
+layout (6_final.def) and the layout of its placement stage (3_place.def) under
+build/flow/<level>/, one session a level. It reads the routed stage whatever the
+newest stage is, and ``SPARE_LEVELS`` limits it to one level (``make check-spares
+SPARE_LEVELS=antenna_partition``). The kinds, their masters and their tie cells come
+from the mix table ``spare_mix`` of flow/common/spares.tcl, and the reach from
+``spare_reach`` of the level's setup.tcl, 20 um in the partition and 30 um at the top.
+
+The check fails on each fault of the following table, and names it.
+
+=====================  ==============================================================
+Fault                  Found when
+=====================  ==============================================================
+``kind missing``       a cluster lacks a kind of the mix table
+``wrong master``       a spare's master is not the one of the mix table
+``cluster missing``    a cluster of the placement stage has no cell left
+``floating input``     a spare input has no net
+``input not on tie``   a spare input's net is driven by anything other than its own
+                       cluster's tie cell of the mix table (a buffer between them
+                       fails too)
+``clock``              a flop's CLK is not on a clock net that comes from ``core_clk``
+                       through buffers and inverters alone
+``floating output``    a spare or tie output has no net
+``loaded output``      a spare output's net has any terminal but the spare
+``output net``         a spare output is not on its own net ``spare_cNN_KIND_y``
+``tie net``            a tie net has another name or holds a cell of another cluster
+``removed``            a spare of 3_place.def is not in the routed layout
+``resized``            a spare's master differs from 3_place.def
+``moved``              a spare's location or orientation differs from 3_place.def
+``new spare``          a cell named ``spare_c*`` is not in 3_place.def
+``unknown kind``       a cell named ``spare_c*`` has no kind of the mix table
+``reach``              a logic cell is farther than the reach from the nearest spare
+                       of a kind
+``no access point``    a signal pin of a spare or tie cell has no preferred access
+                       point after the router's pin access
+``logic rule``         the check's logic cells differ in number from those of
+                       ``spare_logic_points``
+``no spares``          either layout has no spare cell
+``no layout``          a layout is missing or cannot be read
+=====================  ==============================================================
+
+Logic cells are those for which the flow places the clusters (``spare_logic_points``
+of flow/common/spares.tcl): synthesized gates and registers, clock gates and cones
+rebuilt by repair, without buffers, ties, taps, fill, blocks and spares. The distance
+runs from cell centre to cell centre. The flow lifts the top's cells below the trunk
+rows to ``spare_y_min`` when it places the clusters, and the check measures them where
+they stand. For each kind the log gives the count, the area and the worst and 95th
+percentile distance over the logic cells, and one line per level gives the totals.
+The search takes the clusters nearest first and stops where a cluster's centre lies
+farther than the best distance so far plus the largest cluster radius, so its figures
+equal those of a search over every spare.
+
+The router's pin access runs in the check's session, after the layout is read. Cells
+more than 0.5 um from every cluster are first taken out of the session's copy, because
+they cannot change a spare pin's access and the router spends its time on them. On the
+partition of trial layout T6, pin access over the whole layout took 7.7 minutes
+on 4 threads and gave each of the 924 spare pins the same preferred access point as
+the check's session, which takes about 30 s. An open pin gets no access point, so an
+open spare input fails twice.
+
+The check does not read the spares' supply pins, because the DEF gives the supply
+connections by wildcard. The placement stage's own check stops on any cell whose
+supply pin is off the grid's nets, spares included, and sign-off's grid check judges
+the routed layout. The check finds pin access but does not prove that a change
+can be routed to a spare, and it follows each flop's clock net up to the port without
+timing it.
+
+``make test-check-spares`` writes three bad copies of the routed partition into
+build/checks/spares_fault/ with tests/cases/spare_faults.tcl and passes only when the
+check fails on each with the faults named in section 3. The verdicts seen on the
+partition of trial layout T6 are given in the following table.
+
+==================  ======================================================================
+Bad input           Verdict
+==================  ======================================================================
+NAND2 removed       ``check-spares: FAIL antenna_partition (kind missing 1, removed 1)``
+input A open        ``check-spares: FAIL antenna_partition (floating input 1, no access point 1)``
+cluster removed     ``check-spares: FAIL antenna_partition (cluster missing 1)``
+==================  ======================================================================
+
+On the layouts of trial T6 the check passed at both levels, in 2.5
+minutes on 4 threads, with the figures of the following table. The reach is that of
+the worst kind. With the whole cluster removed, the partition's worst reach rose to
+19.96 um. On R29's layouts, which have no spares, it failed at both levels with ``no
+spares``.
+
+=========  ========  =====  ==========  ===========  ===========  =====  ============
+Level      Clusters  Cells  Area (um2)  Logic cells  Reach (um)   95%    Pins with
+                                                                  (um)   access
+=========  ========  =====  ==========  ===========  ===========  =====  ============
+partition  22        308    39.5        26,322       17.63 of 20  14.26  924 of 924
+top        43        602    77.1        31,446       22.19 of 30  17.33  1,806 of
+                                                                         1,806
+=========  ========  =====  ==========  ===========  ===========  =====  ============
+
 3 Failing cases
 ===============
 
@@ -338,6 +445,11 @@ Target                              Bad input                                   
                                     max budget given ``-clock_fall``                      read
                                     tests/cases/budget_tight_line.sed: the ``inv_*``      ``inv_*`` input max overrun,
                                     max budget set to 450 ps, below its leg               verdict FAIL
+``test-check-spares``               tests/cases/spare_faults.tcl on a copy of the routed  ``removed`` and ``kind
+                                    partition: the first spare NAND2 by name removed      missing``
+                                    the same NAND2's input A disconnected                 ``floating input`` and ``no
+                                                                                          access point``
+                                    every cell and net of that NAND2's cluster removed    ``cluster missing``
 ``test-bus-plan``                   tests/cases/bus_plan_renamed_station.sed: the east    the leg's pattern matches
                                     symbol station renamed                                no net
 ``test-handoff-readback``           tests/cases/handoff_setup_uncertainty.sed: 10 ps      func setup at SS 10 ps below
