@@ -86,7 +86,8 @@ test-floorplan-check: $(PARTITION)/3_global.odb
 	    CHECK_FAULTS=tests/cases/floorplan_faults.tcl $(CHECK) > $(PARTITION)/check_faults.log 2>&1
 	grep -q "FAIL macros: .* must face the logic" $(PARTITION)/check_faults.log
 	grep -q "FAIL chains: chain [0-9] breaks" $(PARTITION)/check_faults.log
-	grep -E "FAIL (macros|chains: chain)|faults$$" $(PARTITION)/check_faults.log
+	grep -q "FAIL chains: spare flop spare_c00_flop_0 is on chain [0-9]" $(PARTITION)/check_faults.log
+	grep -E "FAIL (macros|chains: chain|chains: spare)|faults$$" $(PARTITION)/check_faults.log
 
 # The flow's checks must stop on each kind of fault of the test case.
 test-flow-checks: $(PARTITION)/2_floorplan.odb

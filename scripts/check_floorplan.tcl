@@ -167,14 +167,17 @@ foreach inst [$block getInsts] {
 # Utilization
 # ----------------------------------------------------------------------------
 
-set cell_area 0.0
-set tap_area  0.0
+set cell_area  0.0
+set tap_area   0.0
+set spare_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master getType] eq "CORE_WELLTAP"} {
         set tap_area [expr {$tap_area + $area}]
+    } elseif {[string match spare_c* [$inst getName]]} {
+        set spare_area [expr {$spare_area + $area}]
     } else {
         set cell_area [expr {$cell_area + $area}]
     }
@@ -191,22 +194,23 @@ if {$utilization_of eq "rows"} {
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 }
 
-# Placed cells are judged with the growth that routing will add. Once the
-# nets carry wires that growth has happened, so the measured figure is judged.
+# Placed cells are judged with the growth that routing will add, spare
+# cells aside, which are fixed and never resized. Once the nets carry wires
+# that growth has happened, so the measured figure is judged.
 set wired_nets 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
         incr wired_nets
     }
 }
-set measured [expr {($cell_area + $tap_area + $macro_area) / $core_area}]
+set measured [expr {($cell_area + $spare_area + $tap_area + $macro_area) / $core_area}]
 if {$wired_nets > 0} {
     set judged $measured
     set basis  "routed"
     puts [format "check_floorplan: utilization %.1f%% routed, target %.0f%%, %d nets routed" \
         [expr {100 * $measured}] [expr {100 * $utilization_target}] $wired_nets]
 } else {
-    set judged [expr {($cell_area * $routed_growth + $tap_area + $macro_area) / $core_area}]
+    set judged [expr {($cell_area * $routed_growth + $spare_area + $tap_area + $macro_area) / $core_area}]
     set basis  "expected after routing"
     puts [format "check_floorplan: utilization %.1f%% placed, %.1f%% expected routed, target %.0f%%" \
         [expr {100 * $measured}] [expr {100 * $judged}] [expr {100 * $utilization_target}]]
@@ -292,8 +296,16 @@ foreach {index clock} $scan_chains {
     }
     puts "check_floorplan: chain $index on $clock, $length flops"
 }
+
+# Spare flops stay off the chains until a change uses them.
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $on_chain [$inst getName]]} {
+    if {[string match spare_c* [$inst getName]] && [dict exists $on_chain [$inst getName]]} {
+        fault "chains: spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [string match spare_c* [$inst getName]]} continue
+    if {![dict exists $on_chain [$inst getName]]} {
         fault "chains: [$inst getName] is on no chain"
     }
 }

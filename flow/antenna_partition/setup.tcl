@@ -106,11 +106,12 @@ foreach vt $kit_vts {
 # ----------------------------------------------------------------------------
 
 # Utilization counts cells, taps and memories over the core on the routed
-# partition; placed cells still grow by up to routed_growth. The placed cell
-# area grew by 3.6% (R19) and 3.2% (R24) up to the routed layout.
+# partition; placed cells other than spares still grow by up to
+# routed_growth. From global placement to the routed layout the cell area
+# grew by 3.6% (R19), 3.2% (R24) and 2.8% (trial T6, spares aside).
 set utilization_of     core
 set utilization_target 0.53
-set routed_growth      1.04
+set routed_growth      1.037
 
 set pin_edges {
     core_clk      north M5
