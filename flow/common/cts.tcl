@@ -22,8 +22,10 @@ hook_estimate_rules
 # Tree
 # ----------------------------------------------------------------------------
 
-source flow/$level/clock.tcl
 source flow/common/spares.tcl
+spares_off_clock
+source flow/$level/clock.tcl
+spares_on_leaves
 spares_hold_flops
 
 # ----------------------------------------------------------------------------

@@ -7,8 +7,8 @@
 # Each cluster holds the mix below (doc/floorplan.rst section 10), in one
 # row, every cell one site from the next. Its inputs are on the cluster's
 # two tie cells and its outputs on nets of their own with no load, so that a
-# change cuts and adds only metal. The flops are on the clock tree (core_clk)
-# and off the scan chains.
+# change cuts and adds only metal. The flops hang on leaves of core_clk's
+# tree and are off the scan chains.
 #
 # Clusters go to the logic cells of the level after global placement: one
 # in each tile of the level's tile grid over the logic's bounding box, at
@@ -143,7 +143,18 @@ proc spare_points {block dbu} {
     }
 
     # Fill: the logic cell farthest from every point, until none is farther
-    # than the reach less the guard
+    # than the reach less the guard. Cells of tiles under the tile minimum
+    # are strays of global placement that legalization takes to the logic,
+    # and are left out.
+    set kept {}
+    foreach {x y} $logic {
+        set i [expr {min($nx - 1, int(($x - $x0) / $step_x))}]
+        set j [expr {min($ny - 1, int(($y - $y0) / $step_y))}]
+        if {[lindex [dict get $nearest $i,$j] 3] >= $::spare_tile_cells} {
+            lappend kept $x $y
+        }
+    }
+    set logic $kept
     set limit [expr {($::spare_reach - $::spare_guard) * $dbu}]
     set distance {}
     foreach {x y} $logic {
@@ -342,6 +353,87 @@ proc spares_place {} {
     }
     puts [format "spares: %d clusters, %d cells, %.1f um2" $index [expr {$index * [llength $::spare_mix] / 3}] $area]
     global_connect
+}
+
+# The spare flops come off the clock while the tree is built, so that the
+# tree is the one of the level's own registers: on the top's strip tree,
+# sinks out to the strip's east end made every register about 30 ps later
+# at SS (trial T6). Afterwards each hangs on the leaf net of the nearest
+# register that core_clk reaches through buffers and inverters alone.
+proc spares_off_clock {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[spare_is [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            [$inst findITerm CLK] disconnect
+            incr count
+        }
+    }
+    puts "spares: $count spare flops off the clock for the tree"
+}
+
+# Whether core_clk reaches the net through buffers and inverters alone
+proc spare_ungated {net root} {
+    global spare_ungated_nets
+    if {[info exists spare_ungated_nets($net)]} {
+        return $spare_ungated_nets($net)
+    }
+    set result 0
+    if {$net eq $root} {
+        set result 1
+    } else {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} {
+                foreach input [$driver getITerms] {
+                    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+                        set result [spare_ungated [$input getNet] $root]
+                    }
+                }
+            }
+        }
+    }
+    set spare_ungated_nets($net) $result
+    return $result
+}
+
+proc spares_on_leaves {} {
+    set block [ord::get_db_block]
+    set root [[$block findBTerm $::spare_clock_port] getNet]
+    set leaves {}
+    set flops {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} continue
+        if {[spare_is [$inst getName]]} {
+            lappend flops $inst
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        if {$net ne "NULL" && $net ne $root && [spare_ungated $net $root]} {
+            lassign [$inst getLocation] x y
+            lappend leaves [list $x $y $net]
+        }
+    }
+    if {![llength $leaves]} {
+        error "spares: no register on an ungated leaf of $::spare_clock_port"
+    }
+    set farthest 0
+    foreach flop $flops {
+        lassign [$flop getLocation] fx fy
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf x y net
+            set d [expr {abs($x - $fx) + abs($y - $fy)}]
+            if {$best eq "" || $d < [lindex $best 0]} {
+                set best [list $d $net]
+            }
+        }
+        [$flop findITerm CLK] connect [lindex $best 1]
+        set farthest [expr {max($farthest, [lindex $best 0])}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "spares: %d spare flops on leaf nets of %s, the farthest %.1f um from its register" \
+        [llength $flops] $::spare_clock_port [expr {$farthest / double($dbu)}]]
 }
 
 # The flops are left free while the tree is built, since the tree builder
