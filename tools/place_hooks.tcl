@@ -59,3 +59,9 @@ proc hook_routed_repair {drc_report {setup_margin 0}} {
 proc hook_estimate_rules {} {
     set_extraction_rules_file $::kit_rc_rules
 }
+
+# The nets given set_net_routing, with their layers and lengths against what
+# they were given (the top's clock trunk after its global route)
+proc hook_report_net_routing {file} {
+    report_net_routing > $file
+}
