@@ -62,8 +62,12 @@ set place_routability 0
 # ----------------------------------------------------------------------------
 
 # Tiles of about 20 um over the logic, a cluster within 20 um of every
-# logic cell, 4 um of it kept for the logic's moves after global placement,
-# and one at the ring node's registers
+# logic cell, 2 um of it kept for the logic's moves after global placement,
+# and one at the ring node's registers. Synthesized buffers count here,
+# though repair removes them in the placement stage: left out (trial T9),
+# they moved one cluster by a row, and the tree builder then built the
+# partition's clock tree a level deeper, about 30 ps later at SS, which the
+# top's port insertion and budgets do not allow.
 set spare_tile    {25.0 24.0}
 set spare_reach   20.0
 set spare_guard   2.0
@@ -71,6 +75,7 @@ set spare_anchors {u_ring_node*}
 set spare_y_min   0.0
 set spare_tile_cells 1
 set spare_keep_off {}
+set spare_skip_masters {}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair after it
@@ -95,6 +100,8 @@ set free_scan_enable    0
 # ----------------------------------------------------------------------------
 
 set route_adjustment    0.25
+# No clock trunk here: every net is routed in one global route.
+set trunk_route_first   0
 # Each threshold voltage's implant needs fillers of its own.
 set fill_cells {}
 foreach vt $kit_vts {

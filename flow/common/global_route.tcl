@@ -21,7 +21,32 @@ hook_estimate_rules
 # ----------------------------------------------------------------------------
 
 set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
+
+# The top's clock trunk runs along the strip's south edge, where the wires
+# to the partitions' pins fill the horizontal tracks. Routed with the other
+# nets, the trunk's nets took detours of up to 60 um over their greatest
+# lengths, and the partitions' clock came from one layout to the next up to
+# 45 ps apart at FF (trials T7 and T10, with the same trunk cells). The trunk
+# is therefore routed first and alone, every other net held back as a
+# special net, and then every other net around it in one incremental round.
+if {$trunk_route_first} {
+    set held {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[string match clock_trunk_* [$net getName]] || [$net isSpecial]} continue
+        $net setSpecial
+        lappend held $net
+    }
+    global_route -congestion_iterations 100 -allow_congestion -congestion_report_file $out_dir/congestion_trunk.rpt
+    hook_report_net_routing $out_dir/trunk_routing.txt
+    global_route -start_incremental
+    foreach net $held {
+        $net clearSpecial
+    }
+    global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+    puts "global_route: trunk routed alone, then [llength $held] other nets"
+} else {
+    global_route -congestion_iterations 100 -congestion_report_file $out_dir/congestion.rpt
+}
 estimate_parasitics -global_routing
 
 report_worst_slack -max -digits 1

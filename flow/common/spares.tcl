@@ -56,8 +56,9 @@ proc spare_is {name} {
 
 # Cells of the level's function: synthesized gates and registers (with a
 # module path or only numbered), clock gates and cones rebuilt by repair.
-# Buffers, ties, taps, fill and blocks are left out. Global placement can
-# leave a cell over a block; its point is taken up to the lowest spare row.
+# Buffers that repair adds, ties, taps, fill, blocks and the masters of the
+# level's spare_skip_masters are left out. Global placement can leave a cell
+# over a block; its point is taken up to the lowest spare row.
 proc spare_logic_points {block} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set y_min [expr {int($::spare_y_min * $dbu)}]
@@ -68,6 +69,13 @@ proc spare_logic_points {block} {
         set name [string map {\\ {}} [$inst getName]]
         set cell [$master getName]
         if {[spare_is $name] || [string match TIE* $cell]} continue
+        set skip 0
+        foreach pattern $::spare_skip_masters {
+            if {[string match $pattern $cell]} {
+                set skip 1
+            }
+        }
+        if {$skip} continue
         if {![regexp {^_\d+_$|[/.]|^remap\d+$} $name] && ![regexp {^(SDFH|DFF|ICG)} $cell]} continue
         set box [$inst getBBox]
         set y [expr {max(([$box yMin] + [$box yMax]) / 2, $y_min)}]
@@ -143,18 +151,10 @@ proc spare_points {block dbu} {
     }
 
     # Fill: the logic cell farthest from every point, until none is farther
-    # than the reach less the guard. Cells of tiles under the tile minimum
-    # are strays of global placement that legalization takes to the logic,
-    # and are left out.
-    set kept {}
-    foreach {x y} $logic {
-        set i [expr {min($nx - 1, int(($x - $x0) / $step_x))}]
-        set j [expr {min($ny - 1, int(($y - $y0) / $step_y))}]
-        if {[lindex [dict get $nearest $i,$j] 3] >= $::spare_tile_cells} {
-            lappend kept $x $y
-        }
-    }
-    set logic $kept
+    # than the reach less the guard. Every logic cell counts, those of tiles
+    # under the tile minimum too: at the top's east end such cells stay
+    # where global placement put them (a register at x = 704 um was 48 um
+    # from every cluster when they were left out).
     set limit [expr {($::spare_reach - $::spare_guard) * $dbu}]
     set distance {}
     foreach {x y} $logic {
@@ -434,6 +434,12 @@ proc spares_on_leaves {} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     puts [format "spares: %d spare flops on leaf nets of %s, the farthest %.1f um from its register" \
         [llength $flops] $::spare_clock_port [expr {$farthest / double($dbu)}]]
+    # A cluster farther than the reach from every register stands away
+    # from the logic, and its flops would load a leaf with a long wire.
+    if {$farthest > $::spare_reach * $dbu} {
+        error [format "spares: a spare flop is %.1f um from its register, over the reach of %.1f um" \
+            [expr {$farthest / double($dbu)}] $::spare_reach]
+    }
 }
 
 # The flops are left free while the tree is built, since the tree builder

@@ -168,9 +168,12 @@ foreach iterm $strip_root_loads {
 # ----------------------------------------------------------------------------
 
 # The trunk's root buffer stands beside the west pin, at the strip's
-# middle.
+# middle, followed by trunk_root_stages - 1 more buffers on the same row.
 set root_x  [expr {$pin_x + 1.0}]
 set root    [trunk_cell clock_trunk_root $root_x $pin_y $clock_net]
+for {set stage 1} {$stage < $trunk_root_stages} {incr stage} {
+    set root [trunk_cell clock_trunk_root_$stage $root_x $pin_y $root]
+}
 
 # ----------------------------------------------------------------------------
 # Balanced tree of hubs to the eight taps

@@ -128,6 +128,9 @@ set place_routability 1
 # after global placement, and one at each of the control registers and the
 # ring node. Clusters stay above the trunk's rows at the strip's south edge
 # (the rows up to 6 above the partitions), so that no trunk buffer moves.
+# Synthesized buffers are not logic: repair removes them in the placement
+# stage, and global placement left two of them at the die's east edge, where
+# no logic stays, so that a fill cluster went there (trial T8).
 set spare_tile    {35.0 16.0}
 set spare_reach   30.0
 set spare_guard   6.0
@@ -135,6 +138,7 @@ set spare_anchors {u_control_registers* u_ring_node*}
 set spare_y_min   139.0
 set spare_tile_cells 20
 set spare_keep_off {symbol_port channel_port central_port}
+set spare_skip_masters {BUF*}
 
 # ----------------------------------------------------------------------------
 # Clock tree and repair after it
@@ -150,6 +154,15 @@ set clock_max_skew      30
 set trunk_buffer        BUFx16f_ASAP7_75t_L
 set trunk_spacing       125
 set trunk_row           1
+# Buffers in series at the trunk's root. Routed first and straight
+# (global_route.tcl), the trunk with one root buffer brought the partitions'
+# port registers to 605.7 to 623.6 ps mean at SS and 414.5 to 423.5 ps at FF
+# (trial T12, sign-off's extraction), against the top's 646.6 and 430.8 ps
+# and the targets of 650 +/- 30 and 435 +/- 20 ps (doc/floorplan.rst
+# section 6.2). A second buffer added 14.5 ps at SS and 7.7 ps at FF (trial
+# T13: 620.0 to 638.4 ps, 15 port registers of P3 under 620 ps); a third
+# brings the partitions to the top's insertion.
+set trunk_root_stages   3
 # The strip's tree starts behind a delay line of trunk legs that holds its
 # registers back to the partitions' port registers, at the end of the
 # longer trunk.
@@ -179,6 +192,8 @@ set free_scan_enable    1
 # The partitions block M1 to M6, so the top's horizontal wires all run in
 # the strip, and the router gets every track there.
 set route_adjustment    0.0
+# The clock trunk is routed alone before the other nets (global_route.tcl).
+set trunk_route_first   1
 # Each threshold voltage's implant needs fillers of its own.
 set fill_cells {}
 foreach vt $kit_vts {
