@@ -357,7 +357,8 @@ Fault                  Found when
 
 Logic cells are those for which the flow places the clusters (``spare_logic_points``
 of flow/common/spares.tcl): synthesized gates and registers, clock gates and cones
-rebuilt by repair, without buffers, ties, taps, fill, blocks and spares. The distance
+rebuilt by repair, without the buffers that repair adds, ties, taps, fill, blocks and
+spares, and at the top without synthesized buffers (none is left after placement). The distance
 runs from cell centre to cell centre. The flow lifts the top's cells below the trunk
 rows to ``spare_y_min`` when it places the clusters, and the check measures them where
 they stand. For each kind the log gives the count, the area and the worst and 95th
