@@ -3,33 +3,33 @@ antenna_partition,bench_group_loop_cycles,18
 antenna_partition,bench_tone_cycles,8
 antenna_partition,bench_tone_latency_cycles,10
 antenna_partition,bench_tone_latency_spread_cycles,0
-antenna_partition,cell_area_um2,4111.12
+antenna_partition,cell_area_um2,4134.7
 antenna_partition,core_area_um2,15917.6
 antenna_partition,die_area_um2,16191.7
 antenna_partition,excepted_endpoints,60
 antenna_partition,exceptions,6
-antenna_partition,hold_slack_ns,0.009724
+antenna_partition,hold_slack_ns,0.009219
 antenna_partition,max_delays_ns,0.904
 antenna_partition,period_ns,0.90422
-antenna_partition,power_mw,42.9699
-antenna_partition,setup_slack_ns,0.011769
+antenna_partition,power_mw,43.0989
+antenna_partition,setup_slack_ns,0.016578
 antenna_partition,synth_cells,26468
 antenna_partition,timed_endpoints,15038
-antenna_partition,wire_length_um,175490
+antenna_partition,wire_length_um,175368
 precoder,bench_group_loop_cycles,18
 precoder,bench_tone_cycles,8
 precoder,bench_tone_latency_cycles,10
 precoder,bench_tone_latency_spread_cycles,0
-precoder,cell_area_um2,6595.25
+precoder,cell_area_um2,6652.77
 precoder,core_area_um2,168344
 precoder,die_area_um2,169605
 precoder,excepted_endpoints,176
 precoder,exceptions,8
-precoder,hold_slack_ns,0.00803
+precoder,hold_slack_ns,0.003627
 precoder,max_delays_ns,0.904
 precoder,period_ns,0.90422
-precoder,power_mw,359.751
-precoder,setup_slack_ns,0.03225
-precoder,synth_cells,31239
+precoder,power_mw,360.964
+precoder,setup_slack_ns,0.037247
+precoder,synth_cells,31222
 precoder,timed_endpoints,31256
-precoder,wire_length_um,811219
+precoder,wire_length_um,856227
