@@ -24,9 +24,9 @@ set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # The top's clock trunk runs along the strip's south edge, where the wires
 # to the partitions' pins fill the horizontal tracks. Routed with the other
-# nets, the trunk's nets took detours of up to 60 um over their greatest
-# lengths, and the partitions' clock came from one layout to the next up to
-# 45 ps apart at FF (trials T7 and T10, with the same trunk cells). The trunk
+# nets, the trunk's nets came out up to 63 um over their greatest lengths,
+# and the partitions' clock came from one layout to the next up to 37 ps
+# apart at FF (trials T7 and T10, with the same trunk cells). The trunk
 # is therefore routed first and alone, every other net held back as a
 # special net, and then every other net around it in one incremental round.
 if {$trunk_route_first} {
