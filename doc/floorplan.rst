@@ -636,6 +636,30 @@ with sign-off's extraction; with the router's extraction, one corner a session, 
 33 port registers of each partition come at 604.6 to 616.5 ps mean at SS, P0 and P1
 the earliest, and at 413.4 to 421.3 ps at FF, P2 and P3 the latest.
 
+Release 1.2's spare clusters (section 10) showed that this balance rested on how the
+router happened to lay the trunk. With the same trunk cells, trial T7 placed 40
+clusters and trial T10 one more, at the strip's east end; in T10 the global router,
+routing the trunk among the strip's other nets, left 14 of its 14 nets over their
+greatest lengths, by up to 63 um (``clock_trunk__hub_net`` 301.0 against 236.6 um in
+T7, by the router's report of the global route), and the partitions' port registers came
+11 to 37 ps later at FF than in T7 and the top's 15 ps earlier (router's extraction),
+with setup missed by 74.8 ps at the sample outputs. The horizontal tracks of the
+trunk's band, where the strip's wires reach the partitions' pins, were full: 23 nets
+in gcells of 22 to 24 tracks (T11's congestion report). T11, which cut the band's M6
+capacity by half for the global route, made the trunk longer still, since the cut
+took the trunk's tracks too. The global route stage of the top
+(flow/common/global_route.tcl) therefore routes the trunk's nets first and alone,
+with every other net held back, and then the other nets around them in one
+incremental round: on T10's tree 13 of the 14 nets kept their greatest lengths, at
+their half-perimeter, against none routed together. So routed, the trunk is faster
+than the one that the targets of section 6.2 were derived on: in trial T12 the
+partitions' port registers came at 605.7 to 623.6 ps mean at SS and 414.5 to 423.5
+ps at FF (sign-off's extraction), the west half the earlier, against the top's 646.6
+and 430.8 ps, and 15 port registers of P3 under the SS bound of 620 ps in T13, which
+had a second root buffer (620.0 to 638.4 ps; each buffer adds 14.5 ps at SS and 7.7 ps
+at FF). The root therefore has three BUFx16f in series (``trunk_root_stages``), which
+delay every tap alike.
+
 6.2 Insertion targets
 ---------------------
 
@@ -793,3 +817,133 @@ kept a 15 ps margin (R15). The partition's layout is the same in both runs. The 
 where sign-off takes the partition's power. Power and static drop rest on the
 memory's estimated 2.5 mW and are estimates, and so is every timing figure of a path
 through a memory (README section 1.2).
+
+10 Spare cells
+==============
+
+Each level carries clusters of spare cells, so that a change of function found after
+the base layers are made can be made in metal only. A change then cuts the nets that it
+replaces and wires spare inputs and outputs to the logic, and places no cell. The
+clusters are placed by flow/common/spares.tcl after global placement, at both levels,
+from the table and settings of this section.
+
+10.1 Cluster
+------------
+
+Every cluster holds the cells of the following table, in one row, one site apart. All
+are RVT, the threshold voltage of most of the design's cells, and none is SLVT, because
+the top's SLVT share stood at 26.8% against the limit of 28% in release 1.1 (R29),
+where the flow's 27% rule holds it. A spare's threshold voltage cannot be changed in
+metal. The kit's library has no 2:1 multiplexer, so the AO22 stands in for one, with
+the select on one AND input and its complement, from the cluster's INVx1, on the
+other.
+
+==============  ======================  =====  ==========  ===============================================
+Kind            Cell                    Count  Area (um2)  Reason
+==============  ======================  =====  ==========  ===============================================
+``tie_gates``   TIELOx1_ASAP7_75t_R     1      0.044       holds every gate input of the cluster low
+``inv_x1``      INVx1_ASAP7_75t_R       1      0.044       inverting a condition, a select's complement
+``inv_x4``      INVx4_ASAP7_75t_R       1      0.087       driving a changed net of several loads
+``buf_x2``      BUFx2_ASAP7_75t_R       1      0.073       a delay on a hold path, a short wire
+``buf_x4``      BUFx4_ASAP7_75t_R       1      0.102       a long wire or a heavy load
+``nand2``       NAND2x1_ASAP7_75t_R     1      0.087       gating a condition, with the inverter an AND
+``nor2``        NOR2x1_ASAP7_75t_R      1      0.087       combining conditions, with the inverter an OR
+``ao21``        AO21x1_ASAP7_75t_R      1      0.087       an enable or a set term added to a next state
+``oa21``        OA21x2_ASAP7_75t_R      1      0.102       a clear or a qualifier added to a next state
+``xor2``        XOR2x1_ASAP7_75t_R      1      0.175       a polarity, a parity or a compare bit
+``mux2``        AO22x1_ASAP7_75t_R      1      0.131       selecting between two values of a field
+``tie_flops``   TIELOx1_ASAP7_75t_R     1      0.044       holds the flops' D, SI and SE low
+``flop_0``      SDFHx1_ASAP7_75t_R      1      0.365       a new state bit or a pipeline stage
+``flop_1``      SDFHx1_ASAP7_75t_R      1      0.365       a second bit, for a field of two
+cluster                                 14     1.79        7.34 um of one row
+==============  ======================  =====  ==========  ===============================================
+
+A cluster therefore allows a change of up to ten gates and two registers at one place.
+The flops are scan flops, like every register of the design, so that a register added
+by a change can join a chain.
+
+10.2 Amount and placement
+-------------------------
+
+The amount is about 1% of each level's standard-cell area. Every logic cell must have a
+cluster within 20 um at the partition and within 30 um at the top. Logic cells are the
+synthesized gates and registers, the clock gates and the cones that repair rebuilds, and
+no buffer that repair adds, tie, tap or fill cell. The script divides the bounding box
+of the logic cells into tiles and places a cluster at the logic cell nearest each tile's
+middle. It then places one at the mean place of the registers of each unit where a
+change is most likely, and more at the logic cell farthest from every cluster until none
+is farther than the reach less a guard, which is kept for the cells' moves after global
+placement. The synthesized buffers, which repair removes later in the placement stage,
+count at the partition and not at the top. At the top global placement left two of them
+at the die's east edge, where no logic stays, and in trial T8, which counted them, a
+fill cluster went there, with its flops on a leaf 311 um away. At the partition they
+count because its layout was closed so: in trial T9, which left them out there too, one
+cluster moved by a row, and the tree builder built the partition's clock tree a level
+deeper, about 30 ps later at SS, beyond what the top's port insertion allows. In trial T7,
+which left out every tile of under 20 logic cells, a register at the strip's east end
+was 48 um from every cluster. Each cluster takes the free stretch of a row nearest its
+point and is fixed there. The settings are given in the following table, with the
+figures of R29 that they were derived from.
+
+=========================  =====================  =======================================
+Setting                    Partition              Top
+=========================  =====================  =======================================
+standard-cell area (R29)   4,111.1 um2            6,595.2 um2
+logic cells (R29)          26,377, 101 x 120 um   31,507, 674 x 32 um in the strip
+tile                       25 x 24 um             35 x 16 um, two rows along the strip
+tiles that take a cluster  every tile with logic  tiles with 20 logic cells or more
+reach, guard               20 um, 2 um            30 um, 6 um
+anchor units               ``u_ring_node``        ``u_control_registers``, ``u_ring_node``
+synthesized buffers        count as logic         left out (``spare_skip_masters``)
+kept off                                          rows up to 139.0 um (clock trunk),
+                                                  the north port bands
+=========================  =====================  =======================================
+
+The ring node and the control registers are anchored because a late change most often
+touches the register map and its access control, and the control registers of the top
+stand at its west end, away from the middle of any tile. The trunk's rows are kept free
+so that no trunk buffer moves off its site (section 6.1), and the port bands so that
+every north port register stays under its pins (section 3.2). Along the top the
+clusters also cover the north ports, since the tiles' upper row lies under them.
+
+10.3 Ties, clock and scan
+-------------------------
+
+Every spare input is on a tie cell of its own cluster, and every spare output drives a
+net of its own that has no load (``spare_cNN_KIND_y``), so that the router gives each
+pin an access point and a change only adds wires to those nets and cuts the tie. The
+tie nets (``spare_cNN_tie_gates_lo`` and ``spare_cNN_tie_flops_lo``) hold nothing but
+their cluster's cells.
+
+The flops' CLK pins are off the clock while the tree is built, so that the tree is that
+of the level's own registers: in a trial layout (T6) whose spare flops were sinks of the
+top's strip tree, the sinks out to the strip's east end made every port register about
+30 ps later at SS and failed the port insertion target. After the tree, each spare
+flop's CLK goes to the leaf net of the nearest register that ``core_clk`` reaches
+through buffers and inverters alone, outside every clock gate, and the flop is then
+set dont_touch. Its insertion delay is that of its neighbour register, plus the wire
+from the leaf. A change that uses one therefore wires only D, QN and, if needed, SE
+and SI. The flops cost clock load and clock power while unused: 44 at the partition and
+82 at the top. A flop of another clock (``ring_clk``) or behind a clock gate needs its
+CLK cut from its leaf and wired to a leaf of that clock, which changes both leaves'
+load. A spare that becomes a port register must then be checked
+against the port insertion targets of section 6.2.
+
+The spare flops are off the scan chains, with SE and SI tied low. A change that uses
+one as a functional register either leaves it off the chains, which lowers scan
+coverage by that register and must be written down, or threads it into the chain of
+its clock between two neighbours. ASAP7's scan flop has only QN, so threading it
+changes that chain's length and inversion count, which check-scan then must be given.
+
+10.4 Later stages
+-----------------
+
+The spares are placed after global placement and before the first legalization, on
+legal sites, with the placement status FIRM, and named ``spare_cNN_KIND``, so that a
+query by name finds every one. The gates, the tie cells and the tie nets are set
+dont_touch at once. The flops are set dont_touch once they hang on their leaves, after
+the clock tree is built. Scan stitching skips
+them, and so does the partition's choice of a register leaf for each memory clock.
+Repair, hold fixing, resizing, the threshold-voltage rule, the timing ECO stage and
+fill leave dont_touch cells and fixed cells as they are, and check-spares (doc/checks.rst)
+reads each routed layout to show that none was moved, resized, removed or buffered.

@@ -219,7 +219,20 @@ about 30 ps earlier than sign-off's. The memory model is typical-only, so every 
 figure that involves a memory is an estimate, with the memory's arcs derated by 10%
 early and late in the constraints.
 
-8 Known limits
+8 Spare cells
+=============
+
+Both levels carry clusters of spare cells for a change of function in metal only, 22
+in each partition and 41 at the top (doc/floorplan.rst section 10). Each cluster holds
+ten gates and two scan flops, with every input on a tie cell of its cluster and every
+output on a net of its own with no load. The cells are named ``spare_cNN_KIND``, their
+output nets ``spare_cNN_KIND_y`` and their tie nets ``spare_cNN_tie_gates_lo`` and
+``spare_cNN_tie_flops_lo``. The spare flops hang on leaf nets of ``core_clk``'s tree
+and are off the scan chains, so the chain lengths of section 5 are unchanged. The
+partition's ports and LEF pins do not change with its spares, which lie wholly inside
+it.
+
+9 Known limits
 ==============
 
 The limits of this release are listed in the following table.
@@ -247,6 +260,9 @@ flat timing                 the project's own script, with port delays counted f
 partition budgets           every line of release 1.1's derivation (doc/floorplan.rst
                             section 5.2) holds at every instance in R29, worst +20.1 ps;
                             measured on one layout of the top, with sign-off's extraction
+spare cells                 check-spares shows every spare pin with router access and a
+                            cluster within reach of every logic cell; no change has yet
+                            been routed to the spares
 clock insertion             the port registers of both levels lie within each corner's
                             target of section 3 in R29 (SS 628.9 to 647.3 ps); the R28
                             layout, with the trunk's hub 20 um west, missed at SS
