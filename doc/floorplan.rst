@@ -791,32 +791,33 @@ views.
 9 Results after routing
 =======================
 
-The routed results of the closing runs are given in the following table (SS,
-0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty, extracted wires). Hold is the worst
-over SS and FF with 8 ps uncertainty. Utilization counts cells, taps and memories
-(partition) or partitions (top) over the core.
+The routed results of R30, the release run of release 1.2, are given in the following
+table (SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty, extracted wires), generated
+by ``make doc-tables RUN=R30``. Hold is the worst over SS and FF with 8 ps uncertainty.
+Utilization counts cells, spare cells among them, taps and memories (partition) or
+partitions (top) over the core.
 
-=======================  ================  ================
-Figure                   Partition (R15)   Top (R17)
-=======================  ================  ================
-cells                    28,262            46,596
-SLVT share               18.9%             20.3%
-utilization              52.1%             80.8%
-worst setup slack        +10.0 ps          +17.3 ps
-total negative slack     0                 0
-worst hold slack         +9.4 ps           +7.5 ps
-router violations        0                 0
-=======================  ================  ================
+====================  ===============  =========
+Figure                Partition (R30)  Top (R30)
+====================  ===============  =========
+cells                 29,110           48,528
+SLVT share            12.4%            22.1%
+utilization           52.8%            80.9%
+worst setup slack     +16.6 ps         +37.2 ps
+total negative slack  0                0
+worst hold slack      +9.2 ps          +3.6 ps
+router violations     0                0
+====================  ===============  =========
 
-The partition's sign-off timing, on its own extraction, gives a setup slack of
-+15.9 ps at SS, +84.5 ps at TT and +106.4 ps at FF, and a hold slack of +24.3, +15.5
-and +9.2 ps. The top's sign-off run gives a setup slack of +19.7 ps at SS and a hold
-slack of +7.3 ps at FF (R17), where it gave +5.8 ps of setup before its ECO stage
-kept a 15 ps margin (R15). The partition's layout is the same in both runs. The static drop is 0.34% in the partition against its share of
-0.5%, and 1.52% at the top against its share of 2.5%, worst at a partition's middle,
-where sign-off takes the partition's power. Power and static drop rest on the
-memory's estimated 2.5 mW and are estimates, and so is every timing figure of a path
-through a memory (README section 1.2).
+The partition's sign-off timing in R30, on its own extraction, gives a setup slack of
++16.6 ps at SS, +51.7 ps at TT and +71.4 ps at FF, and a hold slack of
++27.2, +16.2 and +9.2 ps. The top's gives a setup slack of +37.2 ps at SS,
++178.3 ps at TT and +234.7 ps at FF, and a hold slack of +23.3, +14.9 and
++3.6 ps. The static drop is 0.33% in the partition against its share of
+0.5%, and 1.53% at the top against its share of 2.5%. Power and static drop rest
+on the memory's estimated 2.5 mW and are estimates, and so is every timing figure of a
+path through a memory (README section 1.2). The closing runs of release 1.0, R15
+(partition) and R17 (top), are in runs/r15_closing.rst and runs/r17_flat.rst.
 
 10 Spare cells
 ==============

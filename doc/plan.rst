@@ -391,32 +391,33 @@ segment and no chain crossing clocks (interface section 2.2). Clock gates take
 6 Size of each level
 ====================
 
-After routing, each partition holds 28,262 standard cells and the top 46,596 (R15).
-With eight partitions the chip holds 272,692 placed cells, against the estimate of
-about 208,000 (24,000 a partition and 16,000 for the top). Memories, the placed
-partitions, taps and fill are not counted as cells here, as in the placed-cell figure
-of the flow.
+After routing, each partition holds 29,110 standard cells and the top 48,528 (R30, the
+release run of release 1.2), spare cells included. With eight partitions the chip holds
+281,408 placed cells, against the estimate of about 208,000 (24,000 a partition and
+16,000 for the top). Memories, the placed partitions, taps and fill are not counted as
+cells here, as in the placed-cell figure of the flow. The tables of sections 6.1 to 6.4
+are generated from R30 by ``make doc-tables RUN=R30`` (scripts/results_tables.tcl) and
+each names its run.
 
 6.1 Planned size
 ----------------
 
-The planned size of each level is corrected to its count at R15. The following table
+The planned size of each level is corrected to its count at R30. The following table
 gives the corrected sizes beside the estimates that they replace.
 
-==================  ==========  =================  ============  ===============
-Level               Estimate    Synthesized (R15)  Placed (R15)  Placed against
-                                                                 estimate
-==================  ==========  =================  ============  ===============
-partition           24,000      25,440             28,262        +17.8%
-top                 16,000      30,858             46,596        +191.2%
-chip, 8 + top       208,000     234,378            272,692       +31.1%
-==================  ==========  =================  ============  ===============
+=============  ========  =================  ============  ==============
+Level          Estimate  Synthesized (R30)  Placed (R30)  Placed against
+                                                          estimate
+=============  ========  =================  ============  ==============
+partition      24,000    26,468             29,110        +21.3%
+top            16,000    31,222             48,528        +203.3%
+chip, 8 + top  208,000   242,966            281,408       +35.3%
+=============  ========  =================  ============  ==============
 
 The partition is over its estimate, so LANES stays 2 (section 4.1). Sections 6.2 and
-6.3 break the counts of R13 down by unit; the routed counts of R15 are broken down in
-runs/r15_closing.rst. Between the two runs the top lost 7,093 cells, mostly hold and
-repair buffers, when hold repair moved to global-route wires and the clock trunk was
-designed.
+6.3 break the counts of R30 down by unit. The spare cells (doc/floorplan.rst section
+10), 308 in each partition and 574 at the top, are a category of their own and count
+in the placed cells: 3,038 of the chip's 281,408.
 
 6.2 Partition
 -------------
@@ -427,33 +428,35 @@ while its gates are only numbered, and each numbered gate is counted with the un
 it feeds (section 6.5). The following table gives the cells of the partition by unit.
 Registers include the clock gates.
 
-============================  ========  ==========  =================  ============
-Unit                          Logic     Registers   Synthesized (R13)  Routed (R13)
-============================  ========  ==========  =================  ============
-``update_writer``             11,184    2,188       13,372             13,419
-``mac_lane``, lane 0          4,234     408         4,642              4,629
-``mac_lane``, lane 1          3,945     408         4,353              4,340
-``sample_output``             1,508     144         1,652              1,654
-partition module itself       449       283         732                659
-``channel_store``             357       3           360                350
-``ring_node``                 190       61          251                256
-ZF memory wrapper             78        0           78                 73
-added by the layout                                                    2,626
-total                         21,945    3,495       25,440             28,006
-============================  ========  ==========  =================  ============
+=======================  ======  =========  =================  ============
+Unit                     Logic   Registers  Synthesized (R30)  Routed (R30)
+=======================  ======  =========  =================  ============
+``update_writer``        11,398  2,188      13,586             13,545
+``mac_lane``, lane 0     4,596   408        5,004              4,967
+``mac_lane``, lane 1     4,374   408        4,782              4,733
+``sample_output``        1,536   144        1,680              1,697
+partition module itself  453     283        736                648
+``channel_store``        351     3          354                347
+``ring_node``            190     61         251                251
+ZF memory wrapper        75      0          75                 75
+added by the layout                                            2,539
+spare cells                                                    308
+total                    22,973  3,495      26,468             29,110
+=======================  ======  =========  =================  ============
 
-The update writer is over half of the partition. It contains 14 of the 22 multipliers of
-16 by 16 bits in the partition (four energy squares, four Gram products and six ZF
+The update writer is about half of the partition. It contains 14 of the 22 multipliers
+of 16 by 16 bits in the partition (four energy squares, four Gram products and six ZF
 weight products), the energy bank of 640 registers and the channel buffer of eight
 64-bit words. Each MAC lane contains four 16 by 16 products, the exponent shift and two
 52-bit accumulators. The two lanes are the same RTL, but synthesis sizes each for its
 own paths and a gate that feeds both is counted with one of them, so their counts differ
-by 289 cells.
+by 222 cells after synthesis.
 
-The layout adds 2,626 cells, 10.3% of the synthesized count: 1,148 hold buffers, 948
-repair buffers, 341 port buffers, 153 clock buffers and 36 wire repeaters. The logic of
-the units falls by 60 cells. The partition is 6.0% over its estimate after synthesis and
-16.7% after routing.
+The layout adds 2,539 cells, 9.6% of the synthesized count: 955 repair buffers, 937
+hold buffers, 341 port buffers, 203 clock buffers, 54 cells of rebuilt logic and 49
+wire repeaters; the 308 spare cells come on top. The logic of the units falls by 205
+cells. The partition is 10.3% over its estimate after synthesis and 21.3% after
+routing.
 
 6.3 Top
 -------
@@ -461,21 +464,23 @@ the units falls by 60 cells. The partition is 6.0% over its estimate after synth
 Synthesis keeps the units of the top whole, so the cells of each unit carry its name.
 The following table gives the cells of the top by unit.
 
-============================  ========  ==========  =================  ============
-Unit                          Logic     Registers   Synthesized (R13)  Routed (R13)
-============================  ========  ==========  =================  ============
-``reduce_invert``             13,437    2,947       16,384             15,910
-``symbol_scaler``             6,796     1,659       8,455              7,927
-``cu_port``                   1,738     1,117       2,855              2,855
-``channel_distributor``       1,465     635         2,100              2,096
-``bus_station``, six          357       332         689                689
-``ring_node``                 203       62          265                268
-``control_registers``         57        11          68                 68
-``reset_sync``, two           3         4           7                  9
-top module itself             5         1           6                  1
-added by the layout                                                    23,866
-total                         24,061    6,768       30,829             53,689
-============================  ========  ==========  =================  ============
+==============================  ======  =========  =================  ============
+Unit                            Logic   Registers  Synthesized (R30)  Routed (R30)
+==============================  ======  =========  =================  ============
+``reduce_invert``               13,674  2,947      16,621             16,110
+``symbol_scaler``               6,912   1,659      8,571              8,227
+``cu_port``                     1,739   1,117      2,856              2,847
+``channel_distributor``         1,500   635        2,135              2,119
+``bus_station``, every station  357     332        689                686
+``ring_node``                   208     62         270                272
+``control_registers``           57      11         68                 68
+top module itself               4       1          5                  1
+``reset_sync``, core            2       2          4                  5
+``reset_sync``, ring            1       2          3                  5
+added by the layout                                                   17,614
+spare cells                                                           574
+total                           24,454  6,768      31,222             48,528
+==============================  ======  =========  =================  ============
 
 ``reduce_invert`` alone is larger than the estimate for the whole top. Its registers
 include the energy bank (560, 35 bits for each of 16 users), the gathered Gram beats
@@ -489,26 +494,28 @@ sum and carry). ``cu_port`` holds a whole eta set (256), the message being assem
 (224) and the energy report (512) in registers, and ``channel_distributor`` a FIFO of
 six 69-bit beats (414).
 
-The layout adds 23,866 cells, 77.4% of the synthesized count. The nets of the top run
-along a strip of about 1,000 um, and repair keeps a tenth of each slew and load limit in
-hand on them. The following table gives the added cells after each step.
+The layout adds 17,614 cells, 56.4% of the synthesized count, and the 574 spare cells
+come on top. The nets of the top run along a strip of about 1,000 um, and repair keeps
+a tenth of each slew and load limit in hand on them. The following table gives the
+added cells after each step.
 
-==================  =========  ==========  ============  ======
-Cells (R13)         Placement  Clock tree  Global route  Routed
-==================  =========  ==========  ============  ======
-repair buffers      9,269      7,933       15,076        15,088
-hold buffers        0          2,284       5,020         5,020
-repair logic        586        586         1,704         1,704
-wire repeaters      1,155      938         1,030         1,030
-clock tree          0          525         525           525
-port buffers        499        499         499           499
-whole top           41,942     43,198      53,677        53,689
-==================  =========  ==========  ============  ======
+==============  =========  ==========  ============  ======
+Cells (R30)     Placement  Clock tree  Global route  Routed
+==============  =========  ==========  ============  ======
+repair buffers  8,180      7,709       10,745        10,745
+hold buffers    0          12          3,680         3,680
+repair logic    491        1,200       1,251         1,251
+wire repeaters  1,075      970         803           803
+clock tree      0          636         636           636
+port buffers    499        499         499           499
+spare cells     574        574         574           574
+whole top       41,682     41,970      48,528        48,528
+==============  =========  ==========  ============  ======
 
-Of the routed repair buffers, 8,536 were added for slew and load and 6,552 for setup.
-The repair on global-route wires adds 10,479 cells, the largest step. Setup repair
-rebuilds cones of logic into 1,704 new cells, and the logic of the units falls by 1,006
-cells. The top is 92.7% over its estimate after synthesis and 235.6% after routing.
+Of the routed cells, 10,745 are repair buffers and 3,680 hold buffers. The repair on
+global-route wires adds 6,558 cells, the largest step. Setup repair rebuilds cones of
+logic into 1,251 new cells, and the logic of the units falls by 882 cells. The top is
+95.1% over its estimate after synthesis and 203.3% after routing.
 
 6.4 Cell limit
 --------------
@@ -517,20 +524,20 @@ The locked limits set ``cells`` to twice the estimate of each level: 48,000 for 
 partition and 32,000 for the top. The estimates are made before any RTL exists, and a
 count moves with the synthesis settings as well as with the design (the partition came
 out 17.5% smaller with the clock period doubled), so the ceiling bounds gross growth
-and is not a target. No
-function is added to use the margin, and none is cut to stay under it. Sign-off compares
-the synthesized cells of each level, buffers and tie cells aside, against 1.5 times the
-setting. The following table gives the figures.
+and is not a target. No function is added to use the margin, and none is cut to stay
+under it. Sign-off compares the synthesized cells of each level, buffers and tie cells
+aside, against 1.5 times the setting. The following table gives the figures.
 
-===========  ==========  ==========  ===============  ===============================
-Level        Estimate    ``cells``   Sign-off bound   Synthesized, buffers and ties
-                                                      aside (R13)
-===========  ==========  ==========  ===============  ===============================
-partition    24,000      48,000      72,000           25,434
-top          16,000      32,000      48,000           30,825
-===========  ==========  ==========  ===============  ===============================
+=========  ========  =========  ==============  ========================
+Level      Estimate  ``cells``  Sign-off bound  Synthesized, buffers and
+                                                ties aside (R30)
+=========  ========  =========  ==============  ========================
+partition  24,000    48,000     72,000          26,462
+top        16,000    32,000     48,000          31,218
+=========  ========  =========  ==============  ========================
 
-The count of the top stands at 96% of its setting.
+The count of the top stands at 97.6% of its setting. The spare cells are placed after
+synthesis and are not in these counts.
 
 6.5 Counting
 ------------
@@ -568,4 +575,4 @@ The unit of a logic cell is the first part of its name. A numbered gate goes to 
 of the nearest named register, clock gate or memory that it feeds through other numbered
 gates and added buffers, and to the own logic of the level where it feeds only outputs
 or partitions. Where a gate feeds several units at the same depth, it goes to the first
-one found. No cell fell in other at R13.
+one found. No cell fell in other at R30.
