@@ -81,6 +81,17 @@ R28    0d354bb   precoder             sign-off      -1.0      -1.0        +8.0  
 T5     f82975d   precoder             sign-off      +32.3     0           +8.0  -         -      6,595
 R29    db9458a   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
 R29    db9458a   precoder             sign-off      +32.3     0           +8.0  -         0      6,595
+T6     7329058+  antenna_partition    sign-off      +17.1     0           +10.1 -         0      4,129
+T7     9c04875   antenna_partition    sign-off      +16.6     0           +9.2  -         -      4,135
+T7     9c04875   precoder             routed        +0.8      0           -     -         -      -
+T9     9c04875+  precoder             routed        -54.0     -11,895.1   -     -         -      -
+T10    9c04875+  precoder             routed        -74.8     -18,725.5   -     -         -      -
+T11    9c04875+  precoder             routed        -99.7     -21,674.4   -     -         -      -
+T12    9c04875+  precoder             routed        +16.2     0           -     -         -      -
+T13    9c04875+  precoder             sign-off      +36.5     0           +7.6  -         -      6,702
+T14    c73a391   precoder             sign-off      +37.2     0           +3.6  -         -      6,653
+R30    c73a391   antenna_partition    release       +16.6     0           +9.2  -         0      4,135
+R30    c73a391   precoder             release       +37.2     0           +3.6  -         0      6,653
 =====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
 
 2 Records
@@ -139,3 +150,10 @@ The record of each run is in its own file:
   signoff SIGNOFF_FLAGS=--release`` on a fresh clone of db9458a with build/ empty,
   both levels SIGNOFF PASS under the release bars, every own check passing, the
   hand-off views read back.
+- T6 to T14 and R30: r30_release.rst. T6 to T14 are trial layouts with spare cells
+  in copies of the working build: T6's partition signed off whole, T7's partition
+  and the tops of T13 and T14 in part with ``--record`` (no DRC, hence the dashes);
+  "routed" rows give the flow's own extraction. R30 is the release run of release 1.2: ``make signoff
+  SIGNOFF_FLAGS=--release`` on a fresh clone of c73a391 with build/ empty, both levels
+  SIGNOFF PASS under the release bars with their spare clusters, every own check
+  passing, the hand-off views read back.
