@@ -385,7 +385,8 @@ timing it.
 ``make test-check-spares`` writes three bad copies of the routed partition into
 build/checks/spares_fault/ with tests/cases/spare_faults.tcl and passes only when the
 check fails on each with the faults named in section 3. The verdicts seen on the
-partition of trial layout T6 are given in the following table.
+partition of trial layout T7, whose layout R30 rebuilt, are given in the following
+table; those on T6's partition were the same.
 
 ==================  ======================================================================
 Bad input           Verdict
@@ -395,19 +396,21 @@ input A open        ``check-spares: FAIL antenna_partition (floating input 1, no
 cluster removed     ``check-spares: FAIL antenna_partition (cluster missing 1)``
 ==================  ======================================================================
 
-On the layouts of trial T6 the check passed at both levels, in 2.5
-minutes on 4 threads, with the figures of the following table. The reach is that of
-the worst kind. With the whole cluster removed, the partition's worst reach rose to
-19.96 um. On R29's layouts, which have no spares, it failed at both levels with ``no
-spares``.
+On the layouts of R30 the check passed at both levels, with the figures of the
+following table. The reach is that of the worst kind. On trial T6, with 43 clusters at
+the top, it passed in 2.5 minutes on 4 threads; with the whole cluster removed, the
+partition's worst reach rose to 19.96 um. On R29's layouts, which have no spares, it
+failed at both levels with ``no spares``, and on trial T7 with ``reach``: a register
+at the strip's east end was 48.43 um from every cluster (runs/r30_release.rst section
+4).
 
 =========  ========  =====  ==========  ===========  ===========  =====  ============
 Level      Clusters  Cells  Area (um2)  Logic cells  Reach (um)   95%    Pins with
                                                                   (um)   access
 =========  ========  =====  ==========  ===========  ===========  =====  ============
-partition  22        308    39.5        26,322       17.63 of 20  14.26  924 of 924
-top        43        602    77.1        31,446       22.19 of 30  17.33  1,806 of
-                                                                         1,806
+partition  22        308    39.5        26,309       17.64 of 20  14.25  924 of 924
+top        41        574    73.5        31,558       25.27 of 30  17.26  1,722 of
+                                                                         1,722
 =========  ========  =====  ==========  ===========  ===========  =====  ============
 
 3 Failing cases
@@ -474,8 +477,8 @@ Target                              Bad input                                   
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of run R29, the release run of release 1.1 (``make signoff
-SIGNOFF_FLAGS=--release`` on a fresh clone of commit db9458a, build/ empty), with the
+6_final stage, of run R30, the release run of release 1.2 (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit c73a391, build/ empty), with the
 parasitics of that run's sign-off of each level, and ``handoff-readback`` ran on the
 same run's hand-off views.
 
@@ -489,22 +492,31 @@ Target                Result  Figure
 ``check-reset-x``     pass    12 control outputs known and every sample 0 for
                               400 core and 40 ring cycles after a minimum reset,
                               on the RTL and on the netlists
-``check-slvt``        pass    partition 16.6%, top 26.8%
-``check-flat``        pass    setup WNS +11.1 ps (func, SS), hold WNS +23.5 ps
-                              (SS) and +8.0 ps (FF), in both modes
-``check-outline``     pass    utilization 52.6% routed, channels 4.43 um,
-                              strip 998.68 by 169.83 um, aspect 5.88:1
-``check-port-skew``   pass    SS 639.0 ps mean (628.9 to 647.3), TT 509.6 ps
-                              (502.3 to 515.7), FF 435.0 ps (425.2 to 443.1)
+``check-slvt``        pass    partition 12.4%, top 22.1%
+``check-flat``        pass    setup WNS +18.3 ps (func, SS), hold WNS +23.3 ps
+                              (SS) and +3.6 ps (FF), in both modes
+``check-outline``     pass    utilization 52.8% routed, spares included,
+                              channels 4.43 um, strip 998.68 by 169.83 um,
+                              aspect 5.88:1
+``check-port-skew``   pass    SS 644.6 ps mean (634.1 to 653.8), TT 510.7 ps
+                              (503.9 to 518.5), FF 433.4 ps (427.6 to 440.7)
 ``check-band``        pass    the sample path buffers and no other cell in the
                               south band; the 201 north pins at their places
+``check-spares``      pass    partition 22 clusters, 308 cells, 39.5 um2, reach
+                              17.64 of 20 um, 924 of 924 pins with access; top
+                              41 clusters, 574 cells, 73.5 um2, reach 25.27 of
+                              30 um, 1,722 of 1,722 pins
 ``flat-budgets``      pass    36 lines in two modes at every instance, worst
-                              +20.1 ps (``sample_*`` out-min, FF, P1)
+                              +2.4 ps (``$ring_outputs`` out-min, FF, P2)
 ``equivalence``       pass    partition 6_final, top 1_synth and 6_final
                               equivalent to the RTL
-``handoff-readback``  see     section 5 of runs/r29_release.rst
+``handoff-readback``  see     section 5 of runs/r30_release.rst
 ====================  ======  ==================================================
 
+On R29's layouts (release 1.1) every check above passed but check-spares, which
+failed at both levels with ``no spares``. On trial T7 check-spares failed with
+``reach`` (a register at the strip's east end 48.43 um from every cluster), and on
+trials T12 and T13 check-port-skew failed at SS (doc/floorplan.rst section 6.1).
 On R26's layouts (fresh clone of d3711dd) check-port-skew failed at FF, flat-budgets
 on two min lines by 2.6 and 0.9 ps, and handoff-readback on the shift-mode setup and
 the top's models' reset inputs; R28 (fresh clone of 635f073) failed check-flat by 2.3

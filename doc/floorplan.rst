@@ -658,7 +658,10 @@ ps at FF (sign-off's extraction), the west half the earlier, against the top's 6
 and 430.8 ps, and 15 port registers of P3 under the SS bound of 620 ps in T13, which
 had a second root buffer (620.0 to 638.4 ps; each buffer adds 14.5 ps at SS and 7.7 ps
 at FF). The root therefore has three BUFx16f in series (``trunk_root_stages``), which
-delay every tap alike.
+delay every tap alike. In R30, the release run of release 1.2, so built, the 465 port
+registers of both levels lie within 634.1 to 653.8 ps at SS, 503.9 to 518.5 ps at TT
+and 427.6 to 440.7 ps at FF (sign-off's extraction), the partitions' east half about
+14 ps after the west half at SS.
 
 6.2 Insertion targets
 ---------------------

@@ -90,9 +90,9 @@ A neighbour whose own tree differs from these must change its budget by the
 difference, because the precoder's budgets are met only against this latency.
 
 ``core_clk`` and ``ring_clk`` enter on the west edge. ``core_clk`` drives a trunk of
-BUFx16f on M6 and M7 to a tap over each partition's clock pin, and the strip's own tree
-behind a delay line of four trunk legs (doc/floorplan.rst section 6). ``ring_clk``
-(10 ns) has a tree of its own from its pin.
+BUFx16f on M6 and M7, behind three root buffers, to a tap over each partition's clock
+pin, and the strip's own tree behind a delay line of four trunk legs (doc/floorplan.rst
+section 6). ``ring_clk`` (10 ns) has a tree of its own from its pin.
 
 3.1 Latency at the sample ports
 -------------------------------
@@ -192,18 +192,18 @@ made and what it was checked against. No view is committed.
 ==========================  ====================================  ===================================
 View                        Made by                               Checked against
 ==========================  ====================================  ===================================
-<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R29); the
+<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R30); the
                             the top holds the partition's         memories are empty boxes
 <level>.v, <level>_power.v  the routed database                   sign-off's equivalence and gate
-                                                                  simulation, full proofs (R29)
-<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R29)
+                                                                  simulation, full proofs (R30)
+<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R30)
                             for all corners
 <level>.lef                 abstract of the routed database       the top's placement and sign-off
-                                                                  read the partition's (R29); both
+                                                                  read the partition's (R30); both
                                                                   read back against their layouts
 <level>_slow/typical/       timing model, one session a corner    the partition's models are the
 fast.lib                    with the clock ports undriven; the    views that the top was built and
-                            partition's on the flow's             signed off with (R29); the top's
+                            partition's on the flow's             signed off with (R30); the top's
                             extraction, the top's on sign-off's   against its netlist at SS, TT, FF
 <level>_<mode>_<corner>     the constraints of the func and the   timed back with the netlist, the
 .sdc                        shift mode at SS, TT and FF, written  SPEF and at the top the
@@ -248,7 +248,7 @@ scan                        chains are shifted in simulation only; no capture cy
 verification                mutants that survive the testbench were argued unreachable or
                             not seen at the ports from the RTL, not proved
                             (runs/r17_tests.rst)
-views                       read back by make handoff-readback on R29: every setup and hold
+views                       read back by make handoff-readback on R30: every setup and hold
                             figure of both modes equals sign-off's (0.00 ps), the
                             abstracts match their layouts, and the top's models agree with
                             its netlist within 2.5 ps; the models time the reset inputs by
@@ -258,12 +258,17 @@ flat timing                 the project's own script, with port delays counted f
                             top's registers as in sign-off and the reference's spread
                             added at output delays (doc/checks.rst section 2.3)
 partition budgets           every line of release 1.1's derivation (doc/floorplan.rst
-                            section 5.2) holds at every instance in R29, worst +20.1 ps;
-                            measured on one layout of the top, with sign-off's extraction
+                            section 5.2) holds at every instance in R30, worst +2.4 ps
+                            (``$ring_outputs`` out-min, FF, P2); measured on one layout of
+                            the top, with sign-off's extraction
 spare cells                 check-spares shows every spare pin with router access and a
-                            cluster within reach of every logic cell; no change has yet
-                            been routed to the spares
+                            cluster within reach of every logic cell (R30); no change has
+                            yet been routed to the spares, and the spare flops add 44
+                            (partition) and 82 (top) sinks to core_clk's leaves
 clock insertion             the port registers of both levels lie within each corner's
-                            target of section 3 in R29 (SS 628.9 to 647.3 ps); the R28
-                            layout, with the trunk's hub 20 um west, missed at SS
+                            target of section 3 in R30 (SS 634.1 to 653.8 ps), with the
+                            trunk routed first and three root buffers; trial layouts with
+                            the trunk routed among the other nets moved the partitions'
+                            registers by up to 37 ps at FF (doc/floorplan.rst section
+                            6.1)
 ==========================  ==============================================================
