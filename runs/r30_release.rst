@@ -206,16 +206,16 @@ Global routes of T10's clock tree alone (4 threads, the stage's script up to the
 global route) read the trunk as follows; each row is one run of the router, not a
 layout:
 
-=========================================  ==============  ===========================
-Global route of T10's tree                 Worst setup     Trunk nets over their
-                                           before repair   greatest length
-=========================================  ==============  ===========================
-as the flow of T10                         -68.5 ps        14 of 14
-trunk nets without the double-spacing rule -44.7 ps        10 of 14
-trunk nets on M4 to M7                     -24.0 ps        12 of 14
-without timing-driven net order            -65.9 ps        13 of 14
-trunk first, then the rest incrementally   -31.3 ps        1 of 14 (at half-perimeter)
-=========================================  ==============  ===========================
+==========================================  ==============  ===========================
+Global route of T10's tree                  Worst setup     Trunk nets over their
+                                            before repair   greatest length
+==========================================  ==============  ===========================
+as the flow of T10                          -68.5 ps        14 of 14
+trunk nets without double spacing           -44.7 ps        10 of 14
+trunk nets on M4 to M7                      -24.0 ps        12 of 14
+without timing-driven net order             -65.9 ps        13 of 14
+trunk first, then the rest incrementally    -31.3 ps        1 of 14 (at half-perimeter)
+==========================================  ==============  ===========================
 
 With the trunk routed first, the worst paths were no longer the sample outputs, which
 the trunk's delay decides, but inputs of the partitions, which the stage's repair then

@@ -17,82 +17,82 @@ partitions. Hold is the worst over SS and FF. Routed figures are on extracted
 wires, and "c702471+" marks a run on the flow and constraints that followed that
 commit.
 
-=====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
-Run    Commit    Level                Stage         WNS (ps)  TNS (ps)    Hold  Overflow  DRC    Area (um2)
-=====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
-R01    6bd300c   antenna_partition    synthesis     0         0           -     -         -      3,314
-R02    645bbbd   precoder             bench         -         -           -     -         -      -
-R03    94a7df1   precoder             synthesis     +5        -           -     -         -      -
-R04    9ccb437   antenna_partition    placement     +42.0     0           -     -         -      3,886
-R05    9ccb437   precoder             placement     -69.4     -1,243.2    -     -         -      6,772
-R06    94a7df1   precoder             mutants       -         -           -     -         -      -
-R07    c702471   antenna_partition    placement     +35.5     0           -     -         -      3,888
-R08    c702471   precoder             placement     +41.0     0           -     -         -      6,116
-R09    c702471+  antenna_partition    clock tree    +20.0     0           +6.4  -         -      3,986
-R09    c702471+  antenna_partition    routed        +12.7     0           +4.7  0         0      4,050
-R09    c702471+  antenna_partition    sign-off      +23.6     0           +6.1  -         0      4,050
-R10    c702471+  precoder             global route  +29.1     0           +9.1  0         -      6,939
-R10    c702471+  precoder             routed        +9.6      0           +4.5  0         0      6,955
-R10    c702471+  precoder             sign-off      +28.2     0           +6.2  -         0      6,955
-R11    e74fe48   antenna_partition    routed        +21.3     0           -     0         0      4,031
-R11    e74fe48   antenna_partition    sign-off      +26.2     0           +6.4  -         0      4,031
-R12    e74fe48+  precoder             global route  -54.8     -1,241.1    -     1,336     2,294  7,020
-R12    e74fe48+  precoder             global route  -         -           -     4 gcells  -      -
-R12    96568a5   precoder             global route  -22.0     -770.1      -     0         -      6,841
-R12    96568a5   precoder             routed        +0.6      0           -     0         0      6,842
-R12    96568a5   precoder             sign-off      +3.3      0           +4.9  -         -      6,842
-R12    e5627d4   precoder             routed        +0.8      0           -     0         0      6,596
-R12    e5627d4   precoder             sign-off      +5.3      0           +9.1  -         -      6,596
-R13    5ea2ba4   antenna_partition    routed        +22.0     0           -     0         0      4,012
-R13    5ea2ba4   antenna_partition    sign-off      +31.5     0           +4.5  -         0      4,012
-R13    4db6cde   precoder             global route  +27.8     0           -     0         -      7,457
-R13    4db6cde   precoder             routed        +1.1      0           +9.6  0         0      7,458
-R13    4db6cde   precoder             sign-off      stopped   -           -     -         -      7,458
-R13    06ee5f3   precoder             global route  +9.0      0           -     0         -      6,976
-R13    06ee5f3   precoder             routed        +6.4      0           +5.6  0         0      6,977
-R13    06ee5f3   precoder             sign-off      +29.3     0           +6.2  -         0      6,977
-R14    6fcefdd+  precoder             routed        -1.6      -3.0        +1.3  0         0      7,360
-R14    c75878d   precoder             routed        +2.7      0           +7.5  0         0      6,387
-R15    531ecd8   antenna_partition    routed        +10.0     0           +9.4  0         0      4,024
-R15    531ecd8   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
-R15    531ecd8   precoder             routed        +2.7      0           +7.5  0         0      6,387
-R15    531ecd8   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
-R16    4ca4d89   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
-R16    4ca4d89   precoder             sign-off      +5.8      0           +7.3  -         0      6,387
-R17    2367aab+  precoder             routed        +17.3     0           +7.5  0         0      6,387
-R17    2367aab+  precoder             sign-off      +19.7     0           +7.3  -         0      6,387
-R18    53f3874   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
-R19    6281010   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
-R19    6281010   precoder             sign-off      +19.7     0           +7.3  -         0      6,387
-R19    6281010   antenna_partition    release       +15.9     0           +9.2  -         0      4,024
-R19    6281010   precoder             release       +19.7     0           +7.3  -         0      6,387
-R20    534dd45   antenna_partition    sign-off      +15.9     0           +9.2  -         0      4,024
-R21    34605f4+  antenna_partition    routed        -1.7      -           -4.4  0         0      -
-R22    34605f4+  antenna_partition    routed        +0.6      0           -     0         0      -
-R23    34605f4+  antenna_partition    routed        +0.8      0           -     0         0      4,111
-R24    715a818   antenna_partition    routed        +0.8      0           -     0         0      4,111
-R25    b7cf7bb   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
-R26    d3711dd   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
-R26    d3711dd   precoder             routed        +43.3     0           -     0         0      6,409
-R26    d3711dd   precoder             sign-off      +42.5     0           +8.0  -         0      6,409
-R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3  -         0      6,401
-R28    635f073   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
-R28    0d354bb   precoder             sign-off      -1.0      -1.0        +8.0  -         0      6,477
-T5     f82975d   precoder             sign-off      +32.3     0           +8.0  -         -      6,595
-R29    db9458a   antenna_partition    sign-off      +11.8     0           +9.7  -         0      4,111
-R29    db9458a   precoder             sign-off      +32.3     0           +8.0  -         0      6,595
-T6     7329058+  antenna_partition    sign-off      +17.1     0           +10.1 -         0      4,129
-T7     9c04875   antenna_partition    sign-off      +16.6     0           +9.2  -         -      4,135
-T7     9c04875   precoder             routed        +0.8      0           -     -         -      -
-T9     9c04875+  precoder             routed        -54.0     -11,895.1   -     -         -      -
-T10    9c04875+  precoder             routed        -74.8     -18,725.5   -     -         -      -
-T11    9c04875+  precoder             routed        -99.7     -21,674.4   -     -         -      -
-T12    9c04875+  precoder             routed        +16.2     0           -     -         -      -
-T13    9c04875+  precoder             sign-off      +36.5     0           +7.6  -         -      6,702
-T14    c73a391   precoder             sign-off      +37.2     0           +3.6  -         -      6,653
-R30    c73a391   antenna_partition    release       +16.6     0           +9.2  -         0      4,135
-R30    c73a391   precoder             release       +37.2     0           +3.6  -         0      6,653
-=====  ========  ===================  ============  ========  ==========  ====  ========  =====  ==========
+=====  ========  ===================  ============  ========  ==========  =====  ========  =====  ==========
+Run    Commit    Level                Stage         WNS (ps)  TNS (ps)    Hold   Overflow  DRC    Area (um2)
+=====  ========  ===================  ============  ========  ==========  =====  ========  =====  ==========
+R01    6bd300c   antenna_partition    synthesis     0         0           -      -         -      3,314
+R02    645bbbd   precoder             bench         -         -           -      -         -      -
+R03    94a7df1   precoder             synthesis     +5        -           -      -         -      -
+R04    9ccb437   antenna_partition    placement     +42.0     0           -      -         -      3,886
+R05    9ccb437   precoder             placement     -69.4     -1,243.2    -      -         -      6,772
+R06    94a7df1   precoder             mutants       -         -           -      -         -      -
+R07    c702471   antenna_partition    placement     +35.5     0           -      -         -      3,888
+R08    c702471   precoder             placement     +41.0     0           -      -         -      6,116
+R09    c702471+  antenna_partition    clock tree    +20.0     0           +6.4   -         -      3,986
+R09    c702471+  antenna_partition    routed        +12.7     0           +4.7   0         0      4,050
+R09    c702471+  antenna_partition    sign-off      +23.6     0           +6.1   -         0      4,050
+R10    c702471+  precoder             global route  +29.1     0           +9.1   0         -      6,939
+R10    c702471+  precoder             routed        +9.6      0           +4.5   0         0      6,955
+R10    c702471+  precoder             sign-off      +28.2     0           +6.2   -         0      6,955
+R11    e74fe48   antenna_partition    routed        +21.3     0           -      0         0      4,031
+R11    e74fe48   antenna_partition    sign-off      +26.2     0           +6.4   -         0      4,031
+R12    e74fe48+  precoder             global route  -54.8     -1,241.1    -      1,336     2,294  7,020
+R12    e74fe48+  precoder             global route  -         -           -      4 gcells  -      -
+R12    96568a5   precoder             global route  -22.0     -770.1      -      0         -      6,841
+R12    96568a5   precoder             routed        +0.6      0           -      0         0      6,842
+R12    96568a5   precoder             sign-off      +3.3      0           +4.9   -         -      6,842
+R12    e5627d4   precoder             routed        +0.8      0           -      0         0      6,596
+R12    e5627d4   precoder             sign-off      +5.3      0           +9.1   -         -      6,596
+R13    5ea2ba4   antenna_partition    routed        +22.0     0           -      0         0      4,012
+R13    5ea2ba4   antenna_partition    sign-off      +31.5     0           +4.5   -         0      4,012
+R13    4db6cde   precoder             global route  +27.8     0           -      0         -      7,457
+R13    4db6cde   precoder             routed        +1.1      0           +9.6   0         0      7,458
+R13    4db6cde   precoder             sign-off      stopped   -           -      -         -      7,458
+R13    06ee5f3   precoder             global route  +9.0      0           -      0         -      6,976
+R13    06ee5f3   precoder             routed        +6.4      0           +5.6   0         0      6,977
+R13    06ee5f3   precoder             sign-off      +29.3     0           +6.2   -         0      6,977
+R14    6fcefdd+  precoder             routed        -1.6      -3.0        +1.3   0         0      7,360
+R14    c75878d   precoder             routed        +2.7      0           +7.5   0         0      6,387
+R15    531ecd8   antenna_partition    routed        +10.0     0           +9.4   0         0      4,024
+R15    531ecd8   antenna_partition    sign-off      +15.9     0           +9.2   -         0      4,024
+R15    531ecd8   precoder             routed        +2.7      0           +7.5   0         0      6,387
+R15    531ecd8   precoder             sign-off      +5.8      0           +7.3   -         0      6,387
+R16    4ca4d89   antenna_partition    sign-off      +15.9     0           +9.2   -         0      4,024
+R16    4ca4d89   precoder             sign-off      +5.8      0           +7.3   -         0      6,387
+R17    2367aab+  precoder             routed        +17.3     0           +7.5   0         0      6,387
+R17    2367aab+  precoder             sign-off      +19.7     0           +7.3   -         0      6,387
+R18    53f3874   antenna_partition    sign-off      +15.9     0           +9.2   -         0      4,024
+R19    6281010   antenna_partition    sign-off      +15.9     0           +9.2   -         0      4,024
+R19    6281010   precoder             sign-off      +19.7     0           +7.3   -         0      6,387
+R19    6281010   antenna_partition    release       +15.9     0           +9.2   -         0      4,024
+R19    6281010   precoder             release       +19.7     0           +7.3   -         0      6,387
+R20    534dd45   antenna_partition    sign-off      +15.9     0           +9.2   -         0      4,024
+R21    34605f4+  antenna_partition    routed        -1.7      -           -4.4   0         0      -
+R22    34605f4+  antenna_partition    routed        +0.6      0           -      0         0      -
+R23    34605f4+  antenna_partition    routed        +0.8      0           -      0         0      4,111
+R24    715a818   antenna_partition    routed        +0.8      0           -      0         0      4,111
+R25    b7cf7bb   antenna_partition    sign-off      +11.8     0           +9.7   -         0      4,111
+R26    d3711dd   antenna_partition    sign-off      +11.8     0           +9.7   -         0      4,111
+R26    d3711dd   precoder             routed        +43.3     0           -      0         0      6,409
+R26    d3711dd   precoder             sign-off      +42.5     0           +8.0   -         0      6,409
+R27    d6c6316+  precoder             sign-off      +13.8     0           +2.3   -         0      6,401
+R28    635f073   antenna_partition    sign-off      +11.8     0           +9.7   -         0      4,111
+R28    0d354bb   precoder             sign-off      -1.0      -1.0        +8.0   -         0      6,477
+T5     f82975d   precoder             sign-off      +32.3     0           +8.0   -         -      6,595
+R29    db9458a   antenna_partition    sign-off      +11.8     0           +9.7   -         0      4,111
+R29    db9458a   precoder             sign-off      +32.3     0           +8.0   -         0      6,595
+T6     7329058+  antenna_partition    sign-off      +17.1     0           +10.1  -         0      4,129
+T7     9c04875   antenna_partition    sign-off      +16.6     0           +9.2   -         -      4,135
+T7     9c04875   precoder             routed        +0.8      0           -      -         -      -
+T9     9c04875+  precoder             routed        -54.0     -11,895.1   -      -         -      -
+T10    9c04875+  precoder             routed        -74.8     -18,725.5   -      -         -      -
+T11    9c04875+  precoder             routed        -99.7     -21,674.4   -      -         -      -
+T12    9c04875+  precoder             routed        +16.2     0           -      -         -      -
+T13    9c04875+  precoder             sign-off      +36.5     0           +7.6   -         -      6,702
+T14    c73a391   precoder             sign-off      +37.2     0           +3.6   -         -      6,653
+R30    c73a391   antenna_partition    release       +16.6     0           +9.2   -         0      4,135
+R30    c73a391   precoder             release       +37.2     0           +3.6   -         0      6,653
+=====  ========  ===================  ============  ========  ==========  =====  ========  =====  ==========
 
 2 Records
 =========
