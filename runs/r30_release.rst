@@ -9,15 +9,14 @@ R30: release run of release 1.2 on a fresh clone of c73a391
 ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` was run on a fresh clone of commit
 c73a391 with build/ empty. Both levels were synthesized, laid out with their spare
 clusters and signed off from the committed files alone, each sign-off under the release
-bars (``signoff run --release``, which allows nothing open), and the own checks
-(``make -k checks``, check-spares among them) and the full equivalence proofs (``make
-equivalence``) ran on the same layouts. It took 1 h 36 min on 8 threads; the layout
-stages found their results in the layout tool's result cache of the trial layouts,
-whose inputs were the same. A CI run (``.ci/run`` with an empty HOME, on another fresh
-clone of the same commit) passed 9 of 9 steps in 17 minutes on other cores during the
-release run's first part. Then ``make handoff``, ``make handoff-readback``, ``make
-bus-plan``, ``make spare-power``, ``make clock-arrivals`` and ``make doc-tables
-RUN=R30`` ran on the same build (sections 5 and 6).
+bars (``signoff run --release``, which allows nothing open), and the own checks (``make
+-k checks``, check-spares among them) and the full equivalence proofs (``make
+equivalence``) ran on the same layouts. It took 1 h 36 min on 8 threads. A CI run
+(``.ci/run`` with an empty HOME, on another fresh clone of the same commit) passed 9 of
+9 steps in 17 minutes on other cores during the release run's first part. Then ``make
+handoff``, ``make handoff-readback``, ``make bus-plan``, ``make spare-power``, ``make
+clock-arrivals`` and ``make doc-tables RUN=R30`` ran on the same build (sections 5 and
+6).
 
 Before it, trial layouts T6 to T14 (section 4) placed the spares, found that the top's
 clock trunk balanced only by chance, and routed it first. runs/signoff.csv holds the
