@@ -134,6 +134,7 @@ module symbol_scaler (
     reg  [4:0]   result_count;
     reg          waiting_ready;
     reg  [8:0]   waiting_pair;
+    reg  [319:0] forming_table;
     reg  [319:0] waiting_table;
 
     // An eta set that arrives while the nu bank is being rewritten is formed
@@ -341,18 +342,36 @@ module symbol_scaler (
         end
     end
 
-    // waiting set
+    // Sets being formed and waiting. The gains are shifted into the forming
+    // table; the set is complete when its sixteenth gain is done, and only
+    // then is it copied into the waiting table. A waiting set stays ready
+    // until a swap takes it or a completed set replaces it.
+    wire form_done = stage5_valid && result_count == 5'd15 && !form_start && !form_stop;
+    wire forming_clock;
     wire waiting_clock;
+
+    clock_gate u_gate_forming (
+        .clock       (core_clk),
+        .enable      (stage5_valid),
+        .scan_en     (scan_en),
+        .gated_clock (forming_clock)
+    );
 
     clock_gate u_gate_waiting (
         .clock       (core_clk),
-        .enable      (stage5_valid),
+        .enable      (form_done),
         .scan_en     (scan_en),
         .gated_clock (waiting_clock)
     );
 
+    wire [319:0] formed_table = {user_gain, forming_table[319:20]};
+
+    always @(posedge forming_clock) begin
+        forming_table <= formed_table;
+    end
+
     always @(posedge waiting_clock) begin
-        waiting_table <= {user_gain, waiting_table[319:20]};
+        waiting_table <= formed_table;
     end
 
     wire swap = take_first && waiting_ready;
@@ -360,9 +379,7 @@ module symbol_scaler (
     reg waiting_ready_next;
 
     always @(*) begin
-        if (form_start)
-            waiting_ready_next = 1'b0;
-        else if (stage5_valid && result_count == 5'd15 && !form_stop)
+        if (form_done)
             waiting_ready_next = 1'b1;
         else if (swap)
             waiting_ready_next = 1'b0;
@@ -381,7 +398,7 @@ module symbol_scaler (
                 result_count <= 5'd0;
             else if (stage5_valid)
                 result_count <= result_count + 5'd1;
-            if (!form_start && !form_stop && stage5_valid && result_count == 5'd15)
+            if (form_done)
                 waiting_pair <= done_pair;
         end
     end
@@ -444,7 +461,7 @@ module symbol_scaler (
     // The gains of user pair 0 in the set that a first beat would use are
     // also read a cycle ahead, from the next state of the two tables, and a
     // copy of the port's first bit selects them.
-    wire [39:0] waiting_low_next = stage5_valid ? waiting_table[59:20] : waiting_table[39:0];
+    wire [39:0] waiting_low_next = form_done ? forming_table[59:20] : waiting_table[39:0];
     wire [39:0] active_low_next  = swap ? waiting_table[39:0] : active_table[39:0];
     reg  [39:0] first_gain;
     reg         port_sym_first_select;
