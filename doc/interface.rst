@@ -127,8 +127,7 @@ next ``sym_first``. A framing error sets STATUS bit 1.
 An update is 8,768 beats in the order group (0 to 136), antenna (0 to 7), user pair
 (0 to 7), with ``chan_first`` on its first beat. Each beat carries two users' channels in
 the symbol format. A beat transfers when ``chan_valid`` and ``chan_ready`` are both high.
-``chan_ready`` is registered, and the port accepts up to two beats after ``chan_ready``
-falls, so the engine may use ``chan_ready`` as seen one cycle late.
+``chan_ready`` is registered, and no beat is taken at an edge at which it is low.
 
 ``chan_ready`` is low:
 

@@ -34,28 +34,22 @@ module channel_distributor (
     // Port registers
     // -------------------------------------------------------------------------
 
-    // The engine may see chan_ready one cycle late, so a beat is taken while
-    // chan_ready is high or was high in either of the two cycles before.
+    // A beat is taken at an edge at which chan_valid and chan_ready are both
+    // high: the port registers hold chan_valid and chan_ready of that edge.
     reg        port_chan_valid;
     reg        port_chan_first;
     reg [63:0] port_chan_data;
     reg        port_window;
-    reg        ready_delayed;
-    reg        ready_delayed_twice;
 
     always @(posedge core_clk) begin
         if (!reset_n) begin
             port_chan_valid <= 1'b0;
             port_chan_first <= 1'b0;
             port_window <= 1'b0;
-            ready_delayed <= 1'b0;
-            ready_delayed_twice <= 1'b0;
         end else begin
             port_chan_valid <= chan_valid;
             port_chan_first <= chan_first;
-            port_window <= chan_ready || ready_delayed || ready_delayed_twice;
-            ready_delayed <= chan_ready;
-            ready_delayed_twice <= ready_delayed;
+            port_window <= chan_ready;
         end
     end
 
@@ -185,8 +179,8 @@ module channel_distributor (
         end
     end
 
-    // Beats still to come after chan_ready falls: the one in the port register
-    // and three more inside the acceptance window.
+    // Beats still to come after chan_ready falls: the one in the port
+    // register. Four entries are kept free, which holds it with three to spare.
     wire [3:0] committed = fifo_count + {3'd0, port_take};
     wire       room      = committed + 4'd4 <= FIFO_DEPTH;
 
