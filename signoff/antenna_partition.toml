@@ -124,4 +124,4 @@ reason = "held by the ring side from before the request rises until the acknowle
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.response_data", "u_ring_node.response_known"]
-reason = "written one core cycle before the acknowledge rises and held until the next request, so the ring side samples them only behind the synchronized acknowledge"
+reason = "written on the same core edge as the acknowledge rises, both under responding, and held until the next request; the ring side loads frame_data from them two ring edges after its first synchronizer stage takes the acknowledge, and set_max_delay 904 bounds both paths"

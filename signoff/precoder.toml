@@ -42,7 +42,8 @@ lib   = { slow = "build/flow/antenna_partition/views/antenna_partition_slow.lib"
 # Port budgets, scan chains in both modes
 # -----------------------------------------------------------------------------
 
-# Chains 0 to 3 enter P0 directly, inside its own budget of 0.30 ns
+# Chains 0 to 3 enter P0 directly, whose budget at its pins is 0.525 ns in
+# func and 0.710 ns in shift
 [[timing.port]]
 name      = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]"]
 input_ns  = [0.0, 0.29]
@@ -125,7 +126,7 @@ reason = "held by the ring side from before the request rises until the acknowle
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ring_node.response_data", "u_ring_node.response_known"]
-reason = "written one core cycle before the acknowledge rises and held until the next request, so the ring side samples them only behind the synchronized acknowledge"
+reason = "written on the same core edge as the acknowledge rises, both under responding, and held until the next request; the ring side loads frame_data from them two ring edges after its first synchronizer stage takes the acknowledge, and set_max_delay 904 bounds both paths"
 
 # The ring node watches the core reset only through its own sync_2ff.
 [[crossing]]

@@ -78,8 +78,9 @@ set_output_delay {*}$ring -min 0    $ring_outputs
 # Core scan chains
 # ----------------------------------------------------------------------------
 
-# Chains 0 to 3 go straight into P0, whose own budget is 300 ps at its pins;
-# the hop from the west edge takes a few picoseconds of that.
+# Chains 0 to 3 go straight into P0, whose budget at its pins is 525 ps in
+# func and 710 ps in shift (the partition's func.sdc and shift.sdc). The port
+# is given 290 ps; the top's wires and hold buffers take the rest.
 set partition_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set_input_delay  {*}$core -max 290 $partition_scan_in
 set_input_delay  {*}$core -min 0   $partition_scan_in
