@@ -250,6 +250,8 @@ check-flat: check-export
 	for mode in func shift; do \
 	    $(FLAT) CHECK_MODE=$$mode $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat/$$mode.log 2>&1 || status=1; \
 	    grep "^flat_timing" $(CHECKS)/flat/$$mode.log; \
+	    grep "^flat_load: memory derate" $(CHECKS)/flat/$$mode.log \
+	        || { tail -5 $(CHECKS)/flat/$$mode.log; echo "check-flat: FAIL $$mode: no memory derate"; exit 1; }; \
 	    grep -q "flat_timing: $$mode *hold *FF *WNS" $(CHECKS)/flat/$$mode.log \
 	        || { tail -5 $(CHECKS)/flat/$$mode.log; echo "check-flat: FAIL $$mode: the timer did not finish"; exit 1; }; \
 	done; \
@@ -260,9 +262,13 @@ check-flat: check-export
 	    $(CHECKS)/flat/func.log $(CHECKS)/flat/shift.log; \
 	exit $$status
 
-# 400 ps of setup uncertainty on core_clk must give negative slack.
+# 400 ps of setup uncertainty on core_clk must give negative slack, and
+# constraints without the memory derate must stop the session.
 test-check-flat: check-export
 	mkdir -p $(CHECKS)/flat_fault
+	! $(FLAT) CHECK_OUT=$(CHECKS)/flat_fault CHECK_MODE=func CHECK_CORNERS=SS CHECK_MEMORY_SDC=constraints/precoder/ports.sdc \
+	    $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_fault/no_derate.log 2>&1
+	grep "flat_load: FAIL no early and late memory derate in constraints/precoder/ports.sdc" $(CHECKS)/flat_fault/no_derate.log
 	! $(FLAT) CHECK_OUT=$(CHECKS)/flat_fault CHECK_MODE=func CHECK_SDC=tests/cases/flat_late_capture.sdc \
 	    $(CHECK_TIMER) scripts/flat_timing.tcl > $(CHECKS)/flat_fault/func.log 2>&1
 	grep -q "flat_timing: func  setup SS  WNS *-" $(CHECKS)/flat_fault/func.log
@@ -281,6 +287,8 @@ flat-budgets: check-export
 	    $(FLAT) CHECK_MODE=$$mode CHECK_CORNERS=$$corner $(CHECK_TIMER) scripts/flat_budgets.tcl \
 	        > $(CHECKS)/flat/budgets_$$session.log 2>&1; \
 	    grep -E "^flat_budgets: (FAIL|.* measured| +unconnected)" $(CHECKS)/flat/budgets_$$session.log; \
+	    grep -q "^flat_load: memory derate" $(CHECKS)/flat/budgets_$$session.log \
+	        || { tail -5 $(CHECKS)/flat/budgets_$$session.log; echo "flat-budgets: FAIL $$session: no memory derate"; exit 1; }; \
 	    grep -q "^flat_budgets: .* budget lines measured" $(CHECKS)/flat/budgets_$$session.log \
 	        || { tail -5 $(CHECKS)/flat/budgets_$$session.log; echo "flat-budgets: FAIL $$session: the timer did not finish"; exit 1; }; \
 	done

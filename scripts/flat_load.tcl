@@ -172,3 +172,36 @@ read_sdc $constraints
 if {$::env(CHECK_CLOCK_TREE)} {
     set_propagated_clock [all_clocks]
 }
+
+# ----------------------------------------------------------------------------
+# Memory derate
+# ----------------------------------------------------------------------------
+
+# The memory has a typical view only, so the partition's constraints derate
+# its arcs beyond the global derate. The top's constraints hold no memory
+# and leave them at the global derate, so the partition's memory lines are
+# applied here as they stand in its file. A file without them stops the
+# session, as does a memory that is missing from a corner's libraries.
+set memory_sdc constraints/antenna_partition/ports.sdc
+if {[info exists ::env(CHECK_MEMORY_SDC)]} {
+    set memory_sdc $::env(CHECK_MEMORY_SDC)
+}
+set memory_cells [get_lib_cells */fakeram_256x64]
+if {[llength $memory_cells] != [llength $corners]} {
+    error "flat_load: FAIL the memory fakeram_256x64 is in [llength $memory_cells] libraries, not in each of [llength $corners] corners"
+}
+set memory_derates {}
+set file [open $memory_sdc]
+foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s+-(early|late)\s+-cell_delay\s+([0-9.]+)\s+\[get_lib_cells \*/fakeram_256x64\]\s*$} $line \
+            -> side factor]} {
+        set_timing_derate -$side -cell_delay $factor $memory_cells
+        dict set memory_derates $side $factor
+    }
+}
+close $file
+if {![dict exists $memory_derates early] || ![dict exists $memory_derates late]} {
+    error "flat_load: FAIL no early and late memory derate in $memory_sdc"
+}
+puts [format "flat_load: memory derate early %s, late %s on fakeram_256x64 in %d libraries, from %s" \
+    [dict get $memory_derates early] [dict get $memory_derates late] [llength $memory_cells] $memory_sdc]
