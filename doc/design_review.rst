@@ -85,8 +85,10 @@ No.   Severity  Failing case                                Fix                 
 16    high      A restart leaves an old group's             The restarting beat is held until every       bench ``update_restart``
                 coefficients in the loop, which shift the   credit is back and 32 more cycles have
                 ZF rows.                                    passed; sums and counts are then cleared.
-17    high      A completed update's pair is lost when the  The waiting set holds the completed           bench ``update_edges``
-                next update starts before ``sym_first``.    update's own pair.
+17    high      A completed update's pair is lost when the  The waiting set holds the pair with which     bench ``update_edges``
+                next update starts before ``sym_first``.    the completed update's Gram sums and ZF
+                                                            rows were computed, the one chosen by the
+                                                            update before it.
 18    medium    The first update after reset, or one with   The pair has a valid bit. With no pair every  bench ``workload``,
                 one live user, has no defined pair.         user is precoded by NCB. The first update     ``gains``
                                                             after reset therefore runs without ZF.

@@ -118,8 +118,10 @@ t belongs to group t / 24 (integer division). Tones may come at most once every 
 counted from beat 0 to beat 0.
 
 A framing error is a ``sym_first`` on a beat other than beat 0, or a beat after tone 3,275
-without ``sym_first``. After a framing error, and after reset, beats are dropped until the
-next ``sym_first``. A framing error sets STATUS bit 1.
+without ``sym_first``. A ``sym_first`` on a beat other than beat 0 is dropped with its
+beat. After a framing error, and after reset, beats are dropped until the next
+``sym_first``. A framing error sets STATUS bit 1. Beats dropped after reset or after a
+framing error set no STATUS bit, so one error sets its bit once.
 
 3.2 Channel updates
 -------------------
@@ -133,15 +135,17 @@ the symbol format. A beat transfers when ``chan_valid`` and ``chan_ready`` are b
 
 - during and after a core reset, until the first update after reset may start;
 - from a ``sym_first`` taken at the symbol port until the last beat of that symbol's
-  tone 3,275 (the update pauses and continues in the next gap);
+  tone 3,275, or until a framing error ends the symbol (the update pauses and continues
+  in the next gap);
 - after an update's last beat, until the strong pair chosen from it is registered in all
   eight partitions;
 - while a restarting ``chan_first`` is held (section 6.4);
 - while the port's buffers are full.
 
 After reset, and after a framing error, beats are dropped until ``chan_first``. A beat
-after beat 8,767 without ``chan_first`` is a framing error and sets STATUS bit 2. A
-``chan_first`` in mid-update restarts the update (section 6.4).
+after beat 8,767 without ``chan_first`` is a framing error and sets STATUS bit 2. Beats
+dropped after reset or after a framing error set no STATUS bit. A ``chan_first`` in
+mid-update restarts the update (section 6.4).
 
 3.3 Central unit in
 -------------------
@@ -152,13 +156,14 @@ A message is a header word followed by its data words, each a beat of
 =======  ====================================================================
 Word     Contents
 =======  ====================================================================
-0        header: ``[31:24]`` = 0xC1, ``[23:0]`` = 0
+0        header: ``[31:24]`` = 0xC1, ``[23:0]`` ignored
 1 to 8   word i: eta of user 2(i-1) in ``[15:0]``, of user 2(i-1)+1 in ``[31:16]``
 =======  ====================================================================
 
-eta is unsigned Q1.15. A word that should be a header and isn't 0xC1 is dropped and sets
-STATUS bit 3. ``cu_in_ready`` is low during core reset and while a complete set waits to
-be swapped in at a ``sym_first`` (section 6.3).
+eta is unsigned Q1.15. Only ``[31:24]`` of the header is checked. A word that should be a
+header and isn't 0xC1 is dropped and sets STATUS bit 3. ``cu_in_ready`` is low during
+core reset and while a complete set waits to be swapped in at a ``sym_first`` (section
+6.3).
 
 3.4 Central unit out
 --------------------
@@ -175,10 +180,17 @@ Word     Contents
 1 to 16  word k+1: ``E[k] >> 3`` of user k (plan section 2.4)
 =======  ====================================================================
 
+The pair in ``[8:0]`` is the strong pair chosen from this update's energies, which the
+next update uses (section 6.5). It is not the pair of the set that this update forms.
+
 ``cu_out_ready`` is the only input that is not registered at its pin: it enables the
 output word register directly, because a registered copy would acknowledge each word a
-cycle late. A report is built when its update completes. If the previous report has not been sent in
-full by then, the new report is dropped and STATUS bit 4 is set.
+cycle late. A report is loaded when the update's energies are summed and its next pair
+is registered. If the previous report has not been sent in full by then, the new report
+is dropped and STATUS bit 4 is set. The update's gains are formed about 22 cycles after
+the report is loaded, so a ``sym_first`` just after the report's header can still swap
+in the set before. The engine knows that a symbol gets the update by the rule of section
+6.4: a ``sym_first`` taken 256 or more cycles after the update's last beat.
 
 3.5 Samples
 -----------
@@ -209,9 +221,9 @@ Byte   Contents
 A node forwards a frame whose done bit is set unchanged, and a frame whose hop count is
 not 0 with the hop count less one. The addressed node makes the access and sends the
 frame on with done set, hop count 0, byte 2 holding the register's value after the
-access, and byte 3 the code. A frame that leaves with done clear addressed no node. Each
-node adds at least one ``ring_clk`` cycle; an addressed node adds the core handshake
-(section 6.6).
+access, and byte 3 the code. With code 2 or 3, byte 2 leaves as it came in. A frame that
+leaves with done clear addressed no node. Each node adds at least one ``ring_clk``
+cycle; an addressed node adds the core handshake (section 6.6).
 
 4 Registers
 ===========
@@ -227,7 +239,7 @@ Addr     Name         Access  Reset       Contents
 =======  ===========  ======  ==========  ==================================================
 0x00     ID           R       0x50        node kind: top level
 0x01     CONTROL      RW      0x0F        ``[4:0]`` output shift, taken at the next
-                                          ``sym_first``
+                                          ``sym_first``; ``[7:5]`` read as 0
 0x02     STATUS       W1C     0x00        ``[0]`` symbol started during an update,
                                           ``[1]`` symbol framing error,
                                           ``[2]`` channel framing error,
@@ -238,7 +250,10 @@ Addr     Name         Access  Reset       Contents
 0x04     UPDATES      R       0x00        completed updates, modulo 256
 0x05     GAIN_STATE   R       0x00        ``[0]`` gains live, ``[1]`` set waiting for
                                           ``sym_first``, ``[2]`` eta set received,
-                                          ``[3]`` update completed
+                                          ``[3]`` update completed; bits 0, 2 and 3
+                                          are set by the first swap, eta set and
+                                          completed update after reset and stay set
+                                          until reset
 =======  ===========  ======  ==========  ==================================================
 
 Each partition node has the registers in the following table.
@@ -251,10 +266,11 @@ Addr     Name         Access  Reset       Contents
                                           ``[1]`` ZF write held by a read
 =======  ===========  ======  ==========  ==================================================
 
-An access to any other address answers code 3 and changes nothing. A STATUS bit that
-hardware sets in the same cycle as a write clears it stays set. A group loop that ends
-in the cycle in which a LOOP_MAX write takes effect is not counted. A write to a
-read-only register answers code 1 and changes nothing.
+An access to any other address answers code 3 and changes nothing. While the core is in
+reset, an access to any address but 0 answers code 2. A STATUS bit that hardware sets in
+the same cycle as a write clears it stays set. A group loop that ends in the cycle in
+which a LOOP_MAX write takes effect is not counted. A write to a read-only register
+answers code 1 and changes nothing.
 
 5 Timing at the ports
 =====================
@@ -281,6 +297,11 @@ One tone is precoded every 8 cycles when the engine sends at full rate. The samp
 tone appears at every south port exactly 10 cycles after the north port takes the tone's
 last beat.
 
+The engine sends each symbol at full rate, a tone every 8 cycles. ``chan_ready`` is low
+for a whole symbol (section 3.2), so an update fits between two symbols only at that
+rate. At the carrier's average rate of a tone every 12 cycles only about 140 beats would
+move in each symbol period, and an update would need about 63 symbol periods.
+
 6.2 Channel memory: read against write
 --------------------------------------
 
@@ -299,14 +320,23 @@ The gains, the precoding pair and the output shift are one set, swapped in toget
 never precoded with two sets.
 
 A new set is formed when a complete eta set has arrived or an update has completed, from
-the newest eta set and the newest completed update. It holds the completed update's own
-strong pair. After reset, every gain is zero until both an eta set and an update have
+the newest eta set and the newest completed update. After reset no set is formed, every
+gain is zero and ``cu_in_ready`` stays high until both an eta set and an update have
 completed. A set that is still being formed at a ``sym_first`` waits for the next one. From the
 moment the top requests an update's energies until that update completes, no set is
 formed: an eta set that completes in that window, and a set being formed when it opens,
 are formed again at the update's completion, so no set mixes two updates' nu values.
 While a formed set waits, ``cu_in_ready`` is low. A second update that completes before
-the swap replaces the waiting set.
+the swap replaces the waiting set. A set formed from a new eta set alone waits for a
+``sym_first`` within 32 cycles of the beat of the message's last word, unless that beat
+falls in the window above.
+
+The pair of a set is the one with which the completed update's Gram sums and ZF rows
+were computed, which is the strong pair chosen by the update before it (section 6.4).
+Only that pair has ZF rows to match. Partial zero-forcing therefore follows the strong
+pair one update late. After reset no user is precoded by partial zero-forcing until the
+second update has completed, and after the strong pair changes, the old pair keeps
+partial zero-forcing, computed from the new channels, for one more update.
 
 The output shift written to CONTROL is taken into the set at the next ``sym_first``.
 
@@ -369,9 +399,12 @@ cycle after reset is precoded by partitions that are out of reset.
 It clears the datapath valid bits, the update state and counts, the pair registers, the
 gain sets (all gains zero), the core registers and the ports' buffers. ``chan_ready`` and
 ``cu_in_ready`` are low and symbol beats are dropped while it lasts, and afterwards until
-the framing rules take the next ``sym_first`` or ``chan_first``. ``cu_out_valid`` and
-every ``sample<p>_valid`` are low, and ``sample<p>_data`` is 0. Ring frames keep moving,
-and an access to a core register is answered with code 2. Memory contents are kept.
+the framing rules take the next ``sym_first`` or ``chan_first``. ``cu_out_valid`` is low.
+The partitions take the reset through the bus stations, so a tone taken before the reset
+may still leave: ``sample<p>_valid`` and ``sample<p>_data`` reach 0 at the fourth rising
+edge of ``core_clk`` after ``core_rst_n`` falls and stay 0 until the reset ends. Ring
+frames keep moving, and an access to a core register is answered with code 2. Memory
+contents are kept.
 
 7.2 Ring reset alone
 --------------------

@@ -100,7 +100,7 @@ of I^2 + Q^2 of its channel, and reports
 The top sums E[k] = sum over m of e_m[k] (35 bits) and reports E[k] >> 3 to the central
 unit. The mean energy per group is E * 2^-22 / 137, so nu = sqrt(137) * 2^11 / sqrt(E).
 With (u, j) = rsqrt(E) (section 2.7) and the constant K = 47,943 (sqrt(137) * 2^12,
-rounded), nu is kept as (u, j) and the gain of user k is formed as follows.
+rounded up), nu is kept as (u, j) and the gain of user k is formed as follows.
 
 - A member of the precoding pair: qm = eta[k], qe = 0.
 - Any other user with E[k] = 0: qm = 0, qe = 0.
