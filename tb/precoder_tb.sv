@@ -515,6 +515,7 @@ module precoder_tb;
 
     int          report_index = 0;
     int          report_word_index = 0;
+    longint      report_edges [$];
     bit          cu_out_waiting = 1'b0;
     logic [31:0] cu_out_held;
 
@@ -580,6 +581,8 @@ module precoder_tb;
                     if (report_index >= case_words[8])
                         check(1'b0, $sformatf("unexpected cu_out word %08h", cu_out_data));
                     else begin
+                        if (report_word_index == 0)
+                            report_edges.push_back(cycle);
                         check(cu_out_data === report_word(report_index, report_word_index),
                               $sformatf("report %0d word %0d: expected %08h got %08h", report_index,
                                         report_word_index, report_word(report_index, report_word_index),
@@ -1354,7 +1357,7 @@ module precoder_tb;
     endtask
 
     // -------------------------------------------------------------------------
-    // Update edges: one cycle before sym_first, 256 cycles before
+    // Update edges: one cycle before sym_first, 256 cycles before, a waiting set
     // -------------------------------------------------------------------------
 
     task automatic run_update_edges();
@@ -1386,6 +1389,9 @@ module precoder_tb;
         @(negedge core_clk);
         wait_completion();
         drain_tones();
+
+        // That update's set waits while the next ones complete
+        waiting_set_steps(4, 2);
         check_reports_done();
     endtask
 
@@ -2294,6 +2300,191 @@ module precoder_tb;
         check_reports_done();
     endtask
 
+    // -------------------------------------------------------------------------
+    // A waiting set as a second update completes
+    // -------------------------------------------------------------------------
+
+    // Candidate sets of a window symbol, in the order of its sample blocks
+    localparam int SET_LIVE    = 0;
+    localparam int SET_WAITING = 1;
+    localparam int SET_NEXT    = 2;
+
+    function automatic string waiting_set_name(int set);
+        case (set)
+            SET_LIVE:    return "A (live set)";
+            SET_WAITING: return "B (waiting set)";
+            SET_NEXT:    return "C (second update's set)";
+            default:     return "no whole set";
+        endcase
+    endfunction
+
+    // cu_in_ready at every edge of a step, from a GAIN_STATE read that found
+    // B waiting. A set waits up to the window swap, so every edge up to the
+    // window symbol's E + 2 is low. After a swap of B, C must be formed and
+    // wait for the next sym_first: cu_in_ready may rise at E + 3 only, and
+    // once low it stays low up to the next symbol's E + 2. After a swap of C,
+    // and after the next symbol, no set waits.
+    function automatic void judge_waiting(string where, longint last_beat, longint window_edge,
+                                          longint next_edge, int chosen);
+        longint n;
+        logic   now;
+        logic   expected;
+        bit     fixed;
+        bit     fell;
+        int     wrong;
+        string  reason;
+        string  first_wrong;
+
+        wrong = 0;
+        fell = 1'b0;
+        first_wrong = "";
+        for (int i = 0; i < ready_seen.size(); i++) begin
+            n = ready_from + i;
+            now = ready_seen[i];
+            fixed = 1'b1;
+            expected = 1'b0;
+            if (n <= window_edge + 2)
+                reason = "a set waits until the window sym_first";
+            else if (n >= next_edge + 3) begin
+                expected = 1'b1;
+                reason = "the next symbol swapped in C and no set waits";
+            end
+            else if (chosen != SET_WAITING) begin
+                expected = 1'b1;
+                reason = {"the window symbol shows ", waiting_set_name(chosen), ", so no set waits"};
+            end
+            else if (n == next_edge + 2)
+                reason = "C waits for the next sym_first";
+            else if (fell)
+                reason = "C was formed and waits for the next sym_first";
+            else
+                fixed = 1'b0;
+
+            if (fixed) begin
+                checks++;
+                if (now !== expected) begin
+                    wrong++;
+                    if (wrong == 1)
+                        first_wrong = $sformatf("cu_in_ready %b at edge %s, expected %b because %s (%s to %s: %s)",
+                                                now, relative(n, last_beat), expected, reason,
+                                                relative(n - 4, last_beat), relative(n + 4, last_beat),
+                                                ready_text(n - 4, n + 4));
+                end
+            end
+            if (n > window_edge + 2 && now === 1'b0)
+                fell = 1'b1;
+        end
+        ready_edges += ready_seen.size();
+        if (wrong > 0)
+            fail($sformatf("%s: %s; %0d edges wrong in all (window sym_first at %s, next at %s)", where,
+                           first_wrong, wrong, relative(window_edge, last_beat), relative(next_edge, last_beat)));
+    endfunction
+
+    // Each step lets the set of a first update wait (B), then sends a second
+    // update, whose last beat is edge L, and a window symbol with sym_first at
+    // the step's offset from L. Before the second update's report B is still
+    // waiting, and no offset that shows B may follow one that shows C. The
+    // steps start with a set waiting, from the update before first_update,
+    // and the first step's window symbol is whole.
+    task automatic waiting_set_steps(int first_update, int first_symbol);
+        int     steps;
+        int     window;
+        int     offset;
+        int     shift;
+        int     second;
+        int     tones;
+        int     chosen;
+        int     latest_waiting;
+        int     earliest_next;
+        int     value;
+        longint last_beat;
+        longint window_edge;
+        longint next_edge;
+        longint report_edge;
+        longint gain_first;
+        longint gain_last;
+        string  where;
+        string  outcome;
+
+        steps = (int'(case_words[6]) - first_symbol) / 2;
+        outcome = "";
+        latest_waiting = -1;
+        earliest_next = -1;
+        for (int step = 0; step < steps; step++) begin
+            window = first_symbol + 2 * step;
+            second = first_update + 2 * step;
+            offset = symbol_word(window, 6) & 8'hFF;
+            shift = (symbol_word(window, 6) >> 8) & 8'h1F;
+            tones = symbol_word(window, 2);
+            where = $sformatf("step %0d, sym_first at L+%0d", step, offset);
+
+            // First update, whose set waits
+            @(negedge core_clk);
+            if (step > 0)
+                send_update(second - 1, 0, UPDATE_BEATS);
+            wait_completion();
+            ring_read_value(TOP, GAIN_STATE, value);
+            check(value == 8'h0F, $sformatf("%s: GAIN_STATE %02h after the first update, expected 0F", where, value));
+            ring_expect(TOP, 1'b1, CONTROL, shift, CODE_DONE, shift);
+
+            // Second update and the window symbol
+            ready_seen.delete();
+            ready_from = cycle + 1;
+            ready_watch = 1'b1;
+            @(negedge core_clk);
+            send_update(second, 0, UPDATE_BEATS);
+            last_beat = chan_last_edge;
+            wait_until_cycle(last_beat + offset - 1);
+            for (int i = 0; i < ANTENNAS * TONES; i++)
+                captured[i] = 32'hxxxx_xxxx;
+            send_symbol(window, 0, tones, 1'b1, (tones < TONES) ? tones - 1 : -1);
+            window_edge = symbol_first_edge;
+            drain_tones();
+            check(window_edge == last_beat + offset,
+                  $sformatf("%s: window sym_first taken at %s", where, relative(window_edge, last_beat)));
+
+            // Whole set, against the second update's report and earlier steps
+            chosen = live_set(window);
+            outcome = {outcome, $sformatf(" %0d:%c", offset, (chosen < 0) ? 8'h3F : 8'(8'h41 + chosen))};
+            check(chosen == SET_WAITING || chosen == SET_NEXT,
+                  $sformatf("%s: the window symbol shows %s; port 0 tone 0 %08h, %0d, %0d and %0d of %0d samples equal A, B and C",
+                            where, waiting_set_name(chosen), captured[0], set_matches(window, SET_LIVE),
+                            set_matches(window, SET_WAITING), set_matches(window, SET_NEXT),
+                            ANTENNAS * symbol_word(window, 3)));
+            check(report_edges.size() > second, $sformatf("%s: no report of the second update", where));
+            if (report_edges.size() > second) begin
+                report_edge = report_edges[second];
+                if (window_edge < report_edge)
+                    check(chosen == SET_WAITING,
+                          $sformatf("%s: the window symbol shows %s, but the second update's report came later, at %s",
+                                    where, waiting_set_name(chosen), relative(report_edge, last_beat)));
+            end
+            if (chosen == SET_WAITING && offset > latest_waiting)
+                latest_waiting = offset;
+            if (chosen == SET_NEXT && (earliest_next < 0 || offset < earliest_next))
+                earliest_next = offset;
+            check(earliest_next < 0 || latest_waiting < earliest_next,
+                  $sformatf("%s: window symbols show B up to L+%0d and C from L+%0d", where, latest_waiting,
+                            earliest_next));
+
+            // GAIN_STATE with C waiting or live
+            read_gain_state(value, gain_first, gain_last);
+            judge_gain_state(where, "after the window symbol", value, gain_first, gain_last, last_beat);
+
+            // The next symbol shows C
+            @(negedge core_clk);
+            wait_until_cycle(last_beat + COMPLETION);
+            short_symbol(window + 1);
+            next_edge = symbol_first_edge;
+            drain_tones();
+            ready_watch = 1'b0;
+            judge_waiting(where, last_beat, window_edge, next_edge, chosen);
+        end
+        $display("%s: window set by sym_first offset from the second update's last beat:%s", test_name, outcome);
+        $display("%s: cu_in_ready judged at %0d edges, GAIN_STATE read %0d times against it", test_name,
+                 ready_edges, exact_reads);
+    endtask
+
     task automatic run_test();
         void'($value$plusargs("sweep_step=%d", sweep_step));
         case (test_name)
@@ -2352,6 +2543,7 @@ module precoder_tb;
         if (watchdog_us == 0)
             watchdog_us = (test_name == "reset_ring" || test_name == "reset_sweep") ? 900 :
                           (test_name == "eta_window") ? 1600 :
+                          (test_name == "update_edges") ? 800 :
                           (test_name == "update_series") ? 400 : 250;
         #(watchdog_us * 1000.0);
         fail($sformatf("watchdog: run not finished after %0d us", watchdog_us));

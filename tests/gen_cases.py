@@ -347,7 +347,55 @@ def update_edges():
     case.symbol()
     model.deliver(UPDATE_BEATS)
     model.finish()
+
+    # That update's set waits while the next ones complete
+    waiting_steps(case)
     return case
+
+
+# The set of an update that completes while another set waits is formed from
+# about 72 to 94 cycles after the update's last beat. The window sym_first of
+# each step comes at one of these offsets, with the output shift written
+# before it.
+WAIT_OFFSETS = [80, 40, 60, 70, 71, 72, 73, 74, 75, 80, 85, 90, 91, 92, 93, 94, 95, 96,
+                98, 100, 110, 130]
+WAIT_SHIFTS = [16, 15]
+
+
+def waiting_steps(case):
+    """Steps in which a set waits (B) while a second update completes.
+
+    The window symbol may show B or, once the second update's gains are
+    formed, that update's set (C), and never the live set (A). The next
+    symbol shows C. The first step's waiting set is the one that the case
+    left waiting, and its window symbol is whole.
+    """
+    model = case.model
+
+    # Three strong pairs in turn, so that the live, waiting and next sets of
+    # every step hold different pairs
+    profiles = itertools.cycle([spread((3, 10), NORMAL_LEVELS), spread((5, 12), NORMAL_LEVELS),
+                                spread((1, 7), NORMAL_LEVELS)])
+    for step, offset in enumerate(WAIT_OFFSETS):
+        if step > 0:
+            full_update(case, next(profiles))
+        live = model.active
+        waiting = model.pending
+        shift = WAIT_SHIFTS[step % 2]
+        model.write_shift(shift)
+        full_update(case, next(profiles))
+        assert live[1] != waiting[1] != model.pending[1] != live[1]
+
+        # Shift taken at the window sym_first
+        model.active_shift = model.control_shift
+        if step == 0:
+            tones, checked = TONES, TONES
+        else:
+            tones, checked = 25, 24
+        case.symbol_choice([live, waiting, model.pending], event=offset | (shift << 8),
+                           tones=tones, checked=checked)
+        model.symbol_first()
+        case.symbol(tones=25, checked=24)
 
 
 def update_restart():

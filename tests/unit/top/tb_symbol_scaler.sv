@@ -340,6 +340,24 @@ module tb_symbol_scaler;
         send_tones(2, 1'b1);
         drain;
 
+        // a waiting set stays while the next one forms, and is swapped in
+        send_update(1);
+        repeat (40) @(negedge core_clk);
+        expect_state(4'b1111, "set B waiting again");
+        send_update(0);
+        repeat (3) @(negedge core_clk);
+        expect_state(4'b1111, "set B waiting, C forming");
+        expected_set = 2;
+        expected_pair = inputs[33][8:0];
+        send_tones(2, 1'b1);
+        drain;
+        repeat (30) @(negedge core_clk);
+        expect_state(4'b1111, "set C waiting after B");
+        expected_set = 3;
+        expected_pair = inputs[32][8:0];
+        send_tones(2, 1'b1);
+        drain;
+
         // core reset clears the sets
         reset_n = 1'b0;
         repeat (2) @(negedge core_clk);
