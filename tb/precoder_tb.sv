@@ -28,7 +28,7 @@ module precoder_tb;
 
     // Channel driver modes
     localparam int PROMPT = 0;
-    localparam int LATE   = 1;
+    localparam int STEADY = 1;
     localparam int HELD   = 2;
     localparam int GAPPED = 3;
 
@@ -520,6 +520,13 @@ module precoder_tb;
     logic [31:0] cu_out_held;
 
     // =========================================================================
+    // Channel beats counted by the driver, the last one's edge
+    // =========================================================================
+
+    int     chan_sent = 0;
+    longint chan_last_edge = -1;
+
+    // =========================================================================
     // Core-side monitor
     // =========================================================================
 
@@ -571,6 +578,12 @@ module precoder_tb;
                 if (cu_in_ready !== 1'b0)
                     cu_stall_from = -1;
             end
+
+            // No channel beat counted without chan_ready
+            if (chan_last_edge == cycle)
+                check(chan_valid === 1'b1 && chan_ready === 1'b1,
+                      $sformatf("channel beat %0d counted at edge %0d with chan_valid %b chan_ready %b",
+                                chan_sent - 1, cycle, chan_valid, chan_ready));
 
             // Energy reports
             if (cu_out_valid === 1'b1) begin
@@ -765,12 +778,9 @@ module precoder_tb;
     // Channel port driver
     // =========================================================================
 
-    int     chan_sent = 0;
-    longint chan_last_edge = -1;
-
     // Sends beats first..last-1 of update index, called at a core negedge.
-    // PROMPT raises chan_valid only with chan_ready, LATE uses chan_ready as
-    // seen one cycle late and counts every beat, HELD holds the first beat
+    // PROMPT raises chan_valid only with chan_ready, STEADY keeps chan_valid
+    // high and holds each beat until chan_ready, HELD holds the first beat
     // until chan_ready and then goes on as PROMPT, GAPPED is PROMPT with an
     // idle cycle before every seventh beat.
     task automatic send_update(int index, int first, int last, int mode = PROMPT, bit with_first = 1'b1);
@@ -780,7 +790,6 @@ module precoder_tb;
         int               group;
         int               antenna;
         int               pair;
-        bit               ready_seen;
         bit               drive;
         bit               taken;
         bit               idle;
@@ -791,7 +800,6 @@ module precoder_tb;
         stalled = 0;
         idle = 1'b0;
         chan_sent = first;
-        ready_seen = chan_ready;
         for (int step = 0; step <= first / PAIRS; step++)
             row = channel_row(state, index, step / ANTENNAS);
         while (beat < last && !core_abort) begin
@@ -799,13 +807,13 @@ module precoder_tb;
             antenna = (beat / PAIRS) % ANTENNAS;
             pair = beat % PAIRS;
             case (mode)
-                LATE:    drive = ready_seen;
+                STEADY,
                 HELD:    drive = 1'b1;
                 GAPPED:  drive = chan_ready && !(beat % 7 == 3 && !idle);
                 default: drive = chan_ready;
             endcase
             idle = (mode == GAPPED) && chan_ready && !drive;
-            taken = drive && (mode == LATE || chan_ready);
+            taken = drive && chan_ready;
             stalled = taken ? 0 : stalled + 1;
             if (stalled == STALL_LIMIT) begin
                 fail($sformatf("update %0d: chan_ready low for %0d cycles at beat %0d", index, STALL_LIMIT, beat));
@@ -823,7 +831,6 @@ module precoder_tb;
                 if (beat % PAIRS == 0 && beat < last)
                     row = channel_row(state, index, beat / (ANTENNAS * PAIRS));
             end
-            ready_seen = chan_ready;
             @(negedge core_clk);
         end
         chan_valid = 1'b0;
@@ -1315,7 +1322,7 @@ module precoder_tb;
     task automatic run_update_pause();
         int stop;
 
-        // The engine uses chan_ready one cycle late, and a symbol with zero
+        // The engine holds each beat until chan_ready, and a symbol with zero
         // gains pauses the first update.
         fork
             start_ring();
@@ -1323,7 +1330,7 @@ module precoder_tb;
                 start_core();
                 fork
                     send_eta(0);
-                    send_update(0, 0, UPDATE_BEATS, LATE);
+                    send_update(0, 0, UPDATE_BEATS, STEADY);
                     begin
                         wait (chan_sent >= symbol_word(0, 6));
                         @(negedge core_clk);

@@ -6,9 +6,6 @@
 
 module tb_channel_distributor;
 
-    // cycles by which the engine sees chan_ready late in the third update
-    parameter integer LATE_LAG = 2;
-
     localparam integer BEATS = 8768;
 
     reg         core_clk = 1'b0;
@@ -154,28 +151,19 @@ module tb_channel_distributor;
     end
 
     // -------------------------------------------------------------------------
-    // Engine: sends while chan_ready, as seen one cycle late
+    // Engine: holds each beat on the port until an edge with chan_ready
     // -------------------------------------------------------------------------
 
-    reg     ready_seen = 1'b0;
-    reg     [3:0] ready_history = 4'd0;
-    integer lag = 1;
-    integer after_fall = 0;
+    integer port_beats = 0;
 
     always @(posedge core_clk) begin
-        ready_history <= {ready_history[2:0], chan_ready};
-        ready_seen <= lag == 1 ? chan_ready : ready_history[lag-2];
         if (symbol_active && $past(symbol_active) && chan_ready)
             fail("ready during a symbol");
-        if (chan_valid && !chan_ready)
-            after_fall = after_fall + 1;
-        else if (chan_ready)
-            after_fall = 0;
-        if (after_fall > 2)
-            fail("engine sent past the window");
+        if (chan_valid && chan_ready)
+            port_beats = port_beats + 1;
     end
 
-    // beat b of update tag, sent when the engine sees chan_ready
+    // beats of update tag, each counted at an edge with chan_ready
     task automatic send(input integer tag, input integer first_beat, input integer count,
                         input integer with_first);
         integer beat;
@@ -183,10 +171,10 @@ module tb_channel_distributor;
             beat = first_beat;
             while (beat < first_beat + count) begin
                 @(negedge core_clk);
-                chan_valid = ready_seen;
-                chan_first = ready_seen && with_first && beat == first_beat;
+                chan_valid = 1'b1;
+                chan_first = with_first && beat == first_beat;
                 chan_data = {32'hA5A5_0000 | tag, 18'd0, beat[13:0]};
-                if (ready_seen)
+                if (chan_ready)
                     beat = beat + 1;
             end
             @(negedge core_clk);
@@ -242,10 +230,8 @@ module tb_channel_distributor;
         if (chan_ready !== 1'b1)
             fail("ready after the symbol");
 
-        // restart in mid-update, engine seeing chan_ready late
-        lag = LATE_LAG;
+        // restart in mid-update
         send(3, 0, 5000, 1);
-        lag = 1;
         restart_due = 1;
         send(4, 0, BEATS, 1);
         repeat (200) @(negedge core_clk);
@@ -260,6 +246,10 @@ module tb_channel_distributor;
 
         if (starts != 5 || updates_out != 2)
             fail("update count");
+
+        // each beat passed once, except three before chan_first and one past beat 8767
+        if (bus_beats != port_beats - 4)
+            fail("beats taken at the port and passed differ");
         $display("bus beats %0d, updates %0d, starts %0d", bus_beats, updates_out, starts);
         if (failures == 0)
             $display("PASS tb_channel_distributor");
