@@ -100,6 +100,14 @@ stage's own extraction, or from an estimate of the placement. Clocks are propaga
 once both levels have a tree. A driven net without parasitics, other than a tie
 cell's or one without loads, fails the check.
 
+The top's constraints derate every cell by 5%, and hold no memory. The memory has a
+typical view only, so the partition's constraints derate its arcs by 10% (0.90 early,
+1.10 late). The flat session applies those two lines, as they stand in the partition's
+ports.sdc, to the memory in every corner's libraries, and prints them. It stops when the
+file has no such lines or a corner lacks the memory, and ``check-flat`` and
+``flat-budgets`` fail without the printed derate. Every flat session (check-port-skew,
+clock-arrivals and the bus plan too) loads the design this way.
+
 The port delays count from the top register nearest the mean clock arrival of the
 top's own registers, with clock gates and memories left out, which is the reference
 that the top's flow and sign-off take with the partitions as macros. The partitions'
@@ -434,6 +442,8 @@ Target                              Bad input                                   
                                     partition made SLVT
 ``test-check-flat``                 tests/cases/flat_late_capture.sdc: 400 ps of          negative setup WNS
                                     setup uncertainty on ``core_clk``
+                                    the memory derate read from the top's ports.sdc,      the session stops: "no early
+                                    which has none                                        and late memory derate"
 ``test-check-outline``              tests/cases/outline_wide_channel.sed: P7 moved to     channel P6 to P7 over 10 um
                                     x = 1,000 um
 ``test-check-outline-routed``       tests/cases/outline_short_core.sed: the routed        routed utilization over 53%

@@ -20,16 +20,16 @@ precoder,bench_group_loop_cycles,18
 precoder,bench_tone_cycles,8
 precoder,bench_tone_latency_cycles,10
 precoder,bench_tone_latency_spread_cycles,0
-precoder,cell_area_um2,6652.77
+precoder,cell_area_um2,7033.51
 precoder,core_area_um2,168344
 precoder,die_area_um2,169605
 precoder,excepted_endpoints,176
 precoder,exceptions,8
-precoder,hold_slack_ns,0.003627
+precoder,hold_slack_ns,0.009217
 precoder,max_delays_ns,0.904
 precoder,period_ns,0.90422
-precoder,power_mw,360.964
-precoder,setup_slack_ns,0.037247
-precoder,synth_cells,31222
-precoder,timed_endpoints,31256
-precoder,wire_length_um,856227
+precoder,power_mw,361.051
+precoder,setup_slack_ns,0.04357
+precoder,synth_cells,31670
+precoder,timed_endpoints,32450
+precoder,wire_length_um,838510
