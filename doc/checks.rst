@@ -404,7 +404,7 @@ input A open        ``check-spares: FAIL antenna_partition (floating input 1, no
 cluster removed     ``check-spares: FAIL antenna_partition (cluster missing 1)``
 ==================  ======================================================================
 
-On the layouts of R30 the check passed at both levels, with the figures of the
+On the layouts of R32 the check passed at both levels, with the figures of the
 following table. The reach is that of the worst kind. On trial T6, with 43 clusters at
 the top, it passed in 2.5 minutes on 4 threads; with the whole cluster removed, the
 partition's worst reach rose to 19.96 um. On R29's layouts, which have no spares, it
@@ -417,8 +417,8 @@ Level      Clusters  Cells  Area (um2)  Logic cells  Reach (um)   95%    Pins wi
                                                                   (um)   access
 =========  ========  =====  ==========  ===========  ===========  =====  ============
 partition  22        308    39.5        26,309       17.64 of 20  14.25  924 of 924
-top        41        574    73.5        31,558       25.27 of 30  17.26  1,722 of
-                                                                         1,722
+top        40        560    71.7        31,939       22.11 of 30  17.28  1,680 of
+                                                                         1,680
 =========  ========  =====  ==========  ===========  ===========  =====  ============
 
 3 Failing cases
@@ -487,8 +487,8 @@ Target                              Bad input                                   
 =========
 
 The last results are given in the following table. Both levels were read at their
-6_final stage, of run R30, the release run of release 1.2 (``make signoff
-SIGNOFF_FLAGS=--release`` on a fresh clone of commit c73a391, build/ empty), with the
+6_final stage, of run R32, the release run of release 1.3 (``make signoff
+SIGNOFF_FLAGS=--release`` on a fresh clone of commit b1a28fa, build/ empty), with the
 parasitics of that run's sign-off of each level, and ``handoff-readback`` ran on the
 same run's hand-off views.
 
@@ -497,33 +497,40 @@ Target                Result  Figure
 ====================  ======  ==================================================
 ``check-scan``        pass    partition chains 0 to 3 of 857 flops and chain 4
                               of 47. Top chains 0 to 3 of 6,856 and chain 4 of
-                              376 through P0 to P7, chain 5 of 6,709 and chain 6
+                              376 through P0 to P7, chain 5 of 7,007 and chain 6
                               of 47
 ``check-reset-x``     pass    12 control outputs known and every sample 0 for
                               400 core and 40 ring cycles after a minimum reset,
                               on the RTL and on the netlists
-``check-slvt``        pass    partition 12.4%, top 22.1%
-``check-flat``        pass    setup WNS +18.3 ps (func, SS), hold WNS +23.3 ps
-                              (SS) and +3.6 ps (FF), in both modes
+``check-slvt``        pass    partition 12.4%, top 27.0%
+``check-flat``        pass    setup WNS +18.3 ps (func, SS), hold WNS +26.5 ps
+                              (SS) and +9.2 ps (FF), in both modes, memories
+                              derated by 0.90 and 1.10
 ``check-outline``     pass    utilization 52.8% routed, spares included,
                               channels 4.43 um, strip 998.68 by 169.83 um,
                               aspect 5.88:1
-``check-port-skew``   pass    SS 644.6 ps mean (634.1 to 653.8), TT 510.7 ps
-                              (503.9 to 518.5), FF 433.4 ps (427.6 to 440.7)
+``check-port-skew``   pass    SS 642.0 ps mean (625.7 to 662.3), TT 509.0 ps
+                              (493.6 to 526.2), FF 432.9 ps (418.6 to 447.8)
 ``check-band``        pass    the sample path buffers and no other cell in the
                               south band; the 201 north pins at their places
 ``check-spares``      pass    partition 22 clusters, 308 cells, 39.5 um2, reach
                               17.64 of 20 um, 924 of 924 pins with access; top
-                              41 clusters, 574 cells, 73.5 um2, reach 25.27 of
-                              30 um, 1,722 of 1,722 pins
+                              40 clusters, 560 cells, 71.7 um2, reach 22.11 of
+                              30 um, 1,680 of 1,680 pins
 ``flat-budgets``      pass    36 lines in two modes at every instance, worst
-                              +2.4 ps (``$ring_outputs`` out-min, FF, P2)
+                              +21.4 ps (``$ring_outputs`` out-min, FF, P4)
 ``equivalence``       pass    partition 6_final, top 1_synth and 6_final
                               equivalent to the RTL
-``handoff-readback``  see     section 5 of runs/r30_release.rst
+``handoff-readback``  fail    timing and abstracts pass; the top's slow model
+                              gives ``scan_out[6]`` +2.69 ps against the
+                              netlist, over the limit of 2.5 ps (section 4 of
+                              runs/r32_release.rst)
 ====================  ======  ==================================================
 
-On R29's layouts (release 1.1) every check above passed but check-spares, which
+On R30's layouts (release 1.2), whose flat sessions timed the memories at the top's
+5%, every check above passed, check-flat with hold +3.6 ps at FF and flat-budgets with
+a worst +2.4 ps. On R29's layouts (release 1.1) every check above passed but
+check-spares, which
 failed at both levels with ``no spares``. On trial T7 check-spares failed with
 ``reach`` (a register at the strip's east end 48.43 um from every cluster), and on
 trials T12 and T13 check-port-skew failed at SS (doc/floorplan.rst section 6.1).

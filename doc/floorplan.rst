@@ -283,13 +283,14 @@ the buffers that repair added for hold, which are also counted apart. A station 
 placed at the mean of its cells, and the bus reset register counts as a station of
 the core reset. Slacks are the worst of any path through the leg's sink
 pins, timed flat across both levels with sign-off's extraction of each corner, in
-the functional mode, with 5% derates and the uncertainties of the constraints.
+the functional mode, with 5% derates (10% on the memories) and the uncertainties of
+the constraints.
 Nets from the scaler and the distributor up to the split towards the two stations
 count in both legs of their bus, and so do the core reset's nets from the
 synchronizer.
 
-The following table gives every leg of the routed top of run R29, the release run of
-release 1.1, as scripts/bus_plan.tcl measures it with sign-off's extraction.
+The following table gives every leg of the routed top of run R32, the release run of
+release 1.3, as scripts/bus_plan.tcl measures it with sign-off's extraction.
 
 .. Table written by scripts/bus_plan.tcl, to be regenerated rather than edited.
 
@@ -297,84 +298,84 @@ release 1.1, as scripts/bus_plan.tcl measures it with sign-off's extraction.
 Bus                 Leg                             Bits  M2      M3     M4      M5     M6      M7     Repeaters  For hold  Longest net  Stations                               Feedthrough               Setup SS  Hold FF
                                                           (um)    (um)   (um)    (um)   (um)    (um)                        (um)         (um, um)                                                         (ps)      (ps)
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
-scaled symbols      scaler to west station          89    1,283   306    1,346   21     78      1.1    24         0         116          u_station_symbol_west (274.2, 152.7)   none, strip               516.7     48.3
-scaled symbols      scaler to east station          88    8,163   1,060  13,102  396    4,062   73     482        0         116          u_station_symbol_east (564.5, 148.3)   none, strip               155.1     162.3
-scaled symbols      west station to P0-P3           89    17,799  3,343  13,574  2,140  2,022   196    790        99        144          u_station_symbol_west (274.2, 152.7)   none, strip and channels  133.0     52.8
-scaled symbols      east station to P4-P7           89    6,822   1,427  17,435  1,877  9,110   427    685        204       119          u_station_symbol_east (564.5, 148.3)   none, strip and channels  140.9     52.0
-channels            distributor to west station     68    1,727   230    6,608   307    6,110   125    180        0         126          u_station_channel_west (272.9, 159.2)  none, strip               291.4     123.2
-channels            distributor to east station     69    2,401   355    14,773  732    13,895  334    395        0         128          u_station_channel_east (565.1, 155.7)  none, strip               95.3      197.0
-channels            west station to P0-P3           69    12,066  2,715  11,178  2,012  1,616   134    585        75        118          u_station_channel_west (272.9, 159.2)  none, strip and channels  130.1     44.6
-channels            east station to P4-P7           69    6,836   1,106  11,865  1,867  6,273   555    531        146       123          u_station_channel_east (565.1, 155.7)  none, strip and channels  169.2     52.1
-credits             P0-P3 to west station           4     123     8.4    277     53     99      13     8          0         85           u_station_credit_west (251.4, 153.8)   none, strip               273.0     77.4
-credits             P4-P7 to east station           4     214     13     334     20     77      0.9    10         2         76           u_station_credit_east (582.4, 143.7)   none, strip               268.7     106.0
-credits             west station to distributor     4     235     16     513     5.5    208     0.9    18         0         77           u_station_credit_west (251.4, 153.8)   none, strip               184.2     154.2
-credits             east station to distributor     4     12      5.5    454     36     1,831   107    24         0         146          u_station_credit_east (582.4, 143.7)   none, strip               36.9      226.6
-core reset          synchronizer to stations        1     4.9     23     102     32     501     24     13         0         86           bus_reset_n$_DFF_P_ (620.2, 155.9)     none, strip               185.0     113.6
-                                                                                                                                         u_station_channel_east (565.1, 155.7)
-                                                                                                                                         u_station_channel_west (272.9, 159.2)
-                                                                                                                                         u_station_credit_east (582.4, 143.7)
-                                                                                                                                         u_station_credit_west (251.4, 153.8)
-                                                                                                                                         u_station_symbol_east (564.5, 148.3)
-                                                                                                                                         u_station_symbol_west (274.2, 152.7)
-core reset          bus reset register to stations  1     4.8     3.9    254     12     92      2.6    7          0         67           bus_reset_n$_DFF_P_ (620.2, 155.9)     none, strip               195.2     42.3
-                                                                                                                                         u_station_symbol_east (564.5, 148.3)
-                                                                                                                                         u_station_symbol_west (274.2, 152.7)
-core reset          west station to P0-P3           1     4.6     11     176     48     194     18     7          0         83           u_station_symbol_west (274.2, 152.7)   none, strip               106.1     99.5
-core reset          east station to P4-P7           1     42      12     64      11     282     33     9          3         73           u_station_symbol_east (564.5, 148.3)   none, strip               125.2     81.3
-Gram gather         P0 to reduce_invert             65    470     145    14,756  1,171  19,929  1,122  401        0         123          none                                   none, strip               148.1     159.4
-Gram gather         P1 to reduce_invert             65    9,143   864    10,867  729    7,027   503    370        0         114          none                                   none, strip and channels  126.6     115.8
-Gram gather         P2 to reduce_invert             65    3,265   323    10,350  832    5,458   466    375        0         94           none                                   none, strip               186.2     72.8
-Gram gather         P3 to reduce_invert             65    6,932   551    4,401   748    40      112    201        0         102          none                                   none, strip and channels  345.3     52.3
-Gram gather         P4 to reduce_invert             65    3,348   355    1,416   619    25      96     403        368       98           none                                   none, strip               393.2     77.4
-Gram gather         P5 to reduce_invert             65    690     316    1,736   620    343     145    486        486       69           none                                   none, strip               380.6     81.2
-Gram gather         P6 to reduce_invert             65    4,254   311    4,905   613    1,392   76     301        172       108          none                                   none, strip               376.0     49.9
-Gram gather         P7 to reduce_invert             65    5,455   302    8,798   611    4,472   124    242        0         103          none                                   none, strip               229.6     69.1
-coefficient return  reduce_invert to P0-P7          65    6,949   1,411  17,345  3,146  32,561  2,597  988        118       150          none                                   none, strip and channels  74.8      48.6
-samples             P0 to south pins                33    5.2     31     5.8     41                    33         0         2.3          none                                   none, south band          241.1     22.1
-samples             P1 to south pins                33    4.3     28     5.0     44                    33         0         2.0          none                                   none, south band          242.7     20.7
-samples             P2 to south pins                33    5.2     28     6.0     43                    33         0         2.3          none                                   none, south band          233.7     28.3
-samples             P3 to south pins                33    3.9     25     5.0     46                    33         0         1.7          none                                   none, south band          234.8     27.4
-samples             P4 to south pins                33    5.4     30     6.9     41                    33         0         2.3          none                                   none, south band          232.2     22.2
-samples             P5 to south pins                33    4.0     26     5.0     45                    33         0         1.7          none                                   none, south band          231.7     22.7
-samples             P6 to south pins                33    5.7     31     6.8     40                    33         0         2.1          none                                   none, south band          231.3     23.1
-samples             P7 to south pins                33    4.9     29     6.3     42                    33         0         2.0          none                                   none, south band          231.2     23.3
-ring                ring node to P0                 9     9.1     196    115     262    5.3     42     9          0         73           none                                   none, channels and strip  9624.4    86.8
-ring                P0 to P1                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9580.3    73.1
-ring                P1 to P2                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9579.0    86.1
-ring                P2 to P3                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9568.7    69.3
-ring                P3 to P4                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9579.8    85.1
-ring                P4 to P5                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9534.9    87.8
-ring                P5 to P6                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9582.2    86.8
-ring                P6 to P7                        9     0.3     0.1    40      0.2                   0          0         4.6          none                                   none, channels            9570.8    77.5
-ring                P7 to east pins                 9     17      189    37      635    4.8            9          0         51           none                                   none, channels and strip  5592.7    66.0
-ring                reset synchronizer to P0-P7     1     723     79     194     16                    24         0         71           none                                   none, strip               7788.4    109.2
-scan chains 0-4     west pins to P0                 5     13      19     6.6     127    8.2     299    22         17        47           none                                   none, channels and strip  151.8     19.9
-scan chains 0-4     P0 to P1                        5     0.7     95     20      214    3.6     42     4          4         48           none                                   none, channels and strip  463.5     70.3
-scan chains 0-4     P1 to P2                        5     10      14     23      306    1.8     42     8          8         53           none                                   none, channels and strip  423.1     83.2
-scan chains 0-4     P2 to P3                        5     0.5     88     19      263    2.8            4          4         48           none                                   none, channels and strip  453.9     66.5
-scan chains 0-4     P3 to P4                        5     4.0     8.7    19      257    6.3     86     10         10        49           none                                   none, channels and strip  388.6     82.3
-scan chains 0-4     P4 to P5                        5     2.8     139    17      170    4.1     42     4          4         49           none                                   none, channels and strip  464.7     85.0
-scan chains 0-4     P5 to P6                        5     6.7     145    19      173    0.1     33     7          7         49           none                                   none, channels and strip  420.2     84.0
-scan chains 0-4     P6 to P7                        5     3.3     139    19      212    1.3            4          4         48           none                                   none, channels and strip  459.2     74.7
-scan chains 0-4     P7 to east pins                 5     4.2     48     7.5     188    4.8     206    17         12        46           none                                   none, channels and strip  150.9     64.0
+scaled symbols      scaler to west station          89    1,314   269    1,013   29     143     0.8    19         0         78           u_station_symbol_west (274.1, 153.4)   none, strip               489.7     51.7
+scaled symbols      scaler to east station          88    8,050   1,100  12,989  447    4,667   136    528        0         90           u_station_symbol_east (568.3, 147.4)   none, strip               122.1     175.0
+scaled symbols      west station to P0-P3           89    14,511  3,844  13,796  2,537  5,020   617    841        2         141          u_station_symbol_west (274.1, 153.4)   none, strip and channels  199.4     36.5
+scaled symbols      east station to P4-P7           89    5,505   1,641  15,060  2,198  12,645  763    732        119       111          u_station_symbol_east (568.3, 147.4)   none, strip and channels  205.9     21.6
+channels            distributor to west station     69    2,440   309    5,306   219    4,323   107    216        0         105          u_station_channel_west (271.2, 158.2)  none, strip               243.7     109.1
+channels            distributor to east station     69    4,317   557    12,951  525    13,805  349    579        0         105          u_station_channel_east (567.7, 154.7)  none, strip               108.9     213.3
+channels            west station to P0-P3           69    10,815  2,839  9,961   2,059  4,023   357    610        8         110          u_station_channel_west (271.2, 158.2)  none, strip and channels  215.8     39.2
+channels            east station to P4-P7           69    5,663   1,254  10,098  1,896  9,076   928    524        70        120          u_station_channel_east (567.7, 154.7)  none, strip and channels  175.3     23.6
+credits             P0-P3 to west station           4     328     22     114     42     47      1.1    6          0         83           u_station_credit_west (251.7, 147.4)   none, strip               269.3     133.9
+credits             P4-P7 to east station           4     454     56     197     6.9    3.9            13         2         79           u_station_credit_east (595.5, 139.9)   none, strip               223.4     146.5
+credits             west station to distributor     4     391     28     399     4.3    136     1.3    18         0         74           u_station_credit_west (251.7, 147.4)   none, strip               168.0     169.6
+credits             east station to distributor     4     686     91     490     82     1,140   70     45         0         95           u_station_credit_east (595.5, 139.9)   none, strip               130.0     274.8
+core reset          synchronizer to stations        1     19      33     169     30     420     57     18         0         87           bus_reset_n$_DFF_P_ (621.8, 151.6)     none, strip               178.9     149.6
+                                                                                                                                         u_station_channel_east (567.7, 154.7)
+                                                                                                                                         u_station_channel_west (271.2, 158.2)
+                                                                                                                                         u_station_credit_east (595.5, 139.9)
+                                                                                                                                         u_station_credit_west (251.7, 147.4)
+                                                                                                                                         u_station_symbol_east (568.3, 147.4)
+                                                                                                                                         u_station_symbol_west (274.1, 153.4)
+core reset          bus reset register to stations  1     178     13     167     3.7    8.3            7          0         70           bus_reset_n$_DFF_P_ (621.8, 151.6)     none, strip               191.0     43.4
+                                                                                                                                         u_station_symbol_east (568.3, 147.4)
+                                                                                                                                         u_station_symbol_west (274.1, 153.4)
+core reset          west station to P0-P3           1     190     45     165     13     19             11         0         63           u_station_symbol_west (274.1, 153.4)   none, strip               162.3     56.2
+core reset          east station to P4-P7           1     124     23     149     28     101     4.2    8          1         74           u_station_symbol_east (568.3, 147.4)   none, strip               212.9     40.3
+Gram gather         P0 to reduce_invert             65    6,637   857    13,563  1,117  14,969  841    594        0         107          none                                   none, strip               86.1      184.2
+Gram gather         P1 to reduce_invert             65    6,673   873    12,127  958    8,523   410    484        0         91           none                                   none, strip               86.5      172.0
+Gram gather         P2 to reduce_invert             65    9,302   892    8,074   900    1,191   145    384        12        96           none                                   none, strip               131.4     96.6
+Gram gather         P3 to reduce_invert             65    6,345   680    4,316   677    447     43     263        78        103          none                                   none, strip               307.2     74.0
+Gram gather         P4 to reduce_invert             65    2,595   596    1,265   549    25      131    500        486       93           none                                   none, strip and channels  312.9     99.5
+Gram gather         P5 to reduce_invert             65    1,211   464    1,125   483    675     111    583        583       88           none                                   none, strip               309.9     107.8
+Gram gather         P6 to reduce_invert             65    5,017   530    4,730   535    1,185   38     329        185       91           none                                   none, strip               316.9     65.5
+Gram gather         P7 to reduce_invert             65    6,127   536    10,082  601    2,920   92     275        0         107          none                                   none, strip               155.3     86.3
+coefficient return  reduce_invert to P0-P7          65    9,260   2,056  18,017  3,234  29,391  3,001  1165       2         143          none                                   none, strip and channels  118.7     44.6
+samples             P0 to south pins                33    5.3     31     5.9     40                    33         0         2.3          none                                   none, south band          217.8     26.7
+samples             P1 to south pins                33    4.3     28     5.0     44                    33         0         2.0          none                                   none, south band          218.7     26.0
+samples             P2 to south pins                33    5.1     28     5.9     43                    33         0         2.1          none                                   none, south band          218.5     26.3
+samples             P3 to south pins                33    3.9     25     5.0     46                    33         0         1.7          none                                   none, south band          218.6     26.1
+samples             P4 to south pins                33    5.4     30     7.0     41                    33         0         2.3          none                                   none, south band          198.2     35.3
+samples             P5 to south pins                33    4.0     26     5.0     45                    33         0         1.7          none                                   none, south band          198.0     35.5
+samples             P6 to south pins                33    5.5     31     6.9     41                    33         0         2.2          none                                   none, south band          200.4     33.6
+samples             P7 to south pins                33    4.8     28     6.3     43                    33         0         2.0          none                                   none, south band          200.7     33.4
+ring                ring node to P0                 9     3.6     183    4.0     201    1.1     83     9          0         56           none                                   none, channels and strip  9637.8    80.4
+ring                P0 to P1                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9552.8    69.4
+ring                P1 to P2                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9512.6    83.9
+ring                P2 to P3                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9538.7    93.8
+ring                P3 to P4                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9550.1    71.4
+ring                P4 to P5                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9532.1    64.2
+ring                P5 to P6                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9534.8    93.0
+ring                P6 to P7                        9     0.1     0.2    40      0.1    0.1            0          0         4.6          none                                   none, channels            9547.8    84.9
+ring                P7 to east pins                 9     17      200    29      624    12             9          0         51           none                                   none, channels and strip  5531.3    86.9
+ring                reset synchronizer to P0-P7     1     776     120    154     9.8    9.2     5.2    25         0         72           none                                   none, strip               7751.4    136.0
+scan chains 0-4     west pins to P0                 5     7.2     49     7.3     219    5.1     175    19         14        46           none                                   none, channels and strip  198.4     24.8
+scan chains 0-4     P0 to P1                        5     4.3     104    20      211    1.9     41     4          4         50           none                                   none, channels and strip  471.8     67.1
+scan chains 0-4     P1 to P2                        5     3.2     61     24      254    1.0     42     4          4         49           none                                   none, channels and strip  459.1     81.6
+scan chains 0-4     P2 to P3                        5     3.8     59     17      295    5.0            4          4         49           none                                   none, channels and strip  452.6     91.5
+scan chains 0-4     P3 to P4                        5     11      13     18      128    13      213    12         12        49           none                                   none, channels and strip  376.2     69.0
+scan chains 0-4     P4 to P5                        5     1.4     138    19      183    4.1     31     4          4         49           none                                   none, channels and strip  463.9     61.9
+scan chains 0-4     P5 to P6                        5     2.6     93     19      260    2.7            4          4         49           none                                   none, channels and strip  453.6     90.7
+scan chains 0-4     P6 to P7                        5     2.4     133    18      186    3.0     32     4          4         48           none                                   none, channels and strip  470.0     82.6
+scan chains 0-4     P7 to east pins                 5     4.2     48     9.0     219    3.3     176    17         12        46           none                                   none, channels and strip  127.6     83.9
 ==================  ==============================  ====  ======  =====  ======  =====  ======  =====  =========  ========  ===========  =====================================  ========================  ========  =======
 
 No leg needs a feedthrough pin. Every leg's wire stays outside the partitions'
 footprints, and the Feedthrough column names where it runs instead. No timing path
 enters a partition and leaves it without a register, so the partitions have no
-feedthrough pins either. The longest net of any leg is 150 um (the coefficient return
+feedthrough pins either. The longest net of any leg is 143 um (the coefficient return
 from ``reduce_invert``), against the 120 um repeater spacing that placement is given.
 
-The worst setup slack is +36.9 ps, from the east credit station to the distributor,
-and the worst hold slack is +19.9 ps, on the core scan chains from the west pins to P0.
-The Gram legs from P4, P5 and P6 carry 368, 486 and 172 hold buffers, most of their
-repeaters, and each sample leg 33 repeaters, set into the south band with the port
-buffers. Only the functional mode is measured. The scan hops are timed in it too, at
-the core clock's period. The sample legs end at ports whose delays count from one
-reference register of the top, whose clock path is derated with no reconvergence
-credit and no allowance for that register's spread, so their slacks (231.2 to 242.7
-ps) lie about 90 ps under check-flat's (+321.7 ps at the worst sample port), which
-counts them as sign-off does (doc/checks.rst section 2.3).
+The worst setup slack is +86.1 ps, on the Gram gather from P0, and the worst hold
+slack is +21.6 ps, from the east symbol station to P4 to P7. The Gram legs from P4,
+P5 and P6 carry 486, 583 and 185 hold buffers, most of their repeaters, and each
+sample leg 33 repeaters, set into the south band with the port buffers. Only the
+functional mode is measured. The scan hops are timed in it too, at the core clock's
+period. The sample legs end at ports whose delays count from one reference register of
+the top, whose clock path is derated with no reconvergence credit and no allowance for
+that register's spread, so their slacks (198.0 to 218.7 ps) lie under check-flat's
+(+283.5 ps at the worst sample port), which counts them as sign-off does
+(doc/checks.rst section 2.3).
 
 5.2 Partition port budgets
 --------------------------
@@ -454,59 +455,59 @@ the top.
 ``make flat-budgets`` measures each budget line of the partition at all eight instances
 in the flat timing of both levels, in the func and the shift mode, with sign-off's
 extraction of each level (doc/checks.rst section 2.3 gives the formulas). The following
-table gives the worst instance of each line on the layouts of run R29, the release run
-of release 1.1 (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
-db9458a, whose budgets are those of section 5.2); a negative budget slack means that
-the top's leg takes more of the period than the budget assumed.
+table gives the worst instance of each line on the layouts of run R32, the release run
+of release 1.3 (``make signoff SIGNOFF_FLAGS=--release`` on a fresh clone of commit
+b1a28fa, whose budgets are those of section 5.2), with the memories derated by 10% as
+in the partition's constraints; a negative budget slack means that the top's leg takes
+more of the period than the budget assumed.
 
 .. Table written by scripts/budget_table.tcl (build/checks/flat/budgets.rst), to be regenerated rather than edited.
 
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
 Ports                                                Mode   Delay        Budget (ps)  Clock     Corner  Leg (ps)  Budget slack (ps)  Worst partition pin                 Flat slack (ps)  Measured  Unconnected
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
-``$station_inputs``                                  func   input -max   595          core_clk  SS      497.2     97.8               ``u_partition_0/chan_data[63]``     130.1            1248      0
-``$station_inputs``                                  func   input -min   0            core_clk  FF      62.6      62.6               ``u_partition_2/chan_data[14]``     47.3             1248      0
-``chan_credit``                                      func   output -max  525          core_clk  SS      387.6     137.4              ``u_partition_7/chan_credit``       268.7            8         0
-``chan_credit``                                      func   output -min  -45          core_clk  FF      -4.9      40.1               ``u_partition_1/chan_credit``       77.4             8         0
-``gram_*``                                           func   output -max  735          core_clk  SS      641.0     94.0               ``u_partition_1/gram_data[21]``     126.6            520       0
-``gram_*``                                           func   output -min  -25          core_clk  FF      10.9      35.9               ``u_partition_6/gram_data[25]``     51.6             520       0
-``inv_*``                                            func   input -max   640          core_clk  SS      560.1     79.9               ``u_partition_0/inv_data[13]``      74.8             448       72
-``inv_*``                                            func   input -min   0            core_clk  FF      70.5      70.5               ``u_partition_3/inv_data[13]``      56.1             448       72
-``sample_*``                                         func   output -max  440          core_clk  SS      352.6     87.4               ``u_partition_7/sample_data[7]``    358.3            264       0
-``sample_*``                                         func   output -min  0            core_clk  FF      20.1      20.1               ``u_partition_1/sample_data[5]``    74.1             264       0
-``$ring_inputs``                                     func   input -max   4325         ring_clk  SS      4112.6    212.4              ``u_partition_0/scan_in[4]``        5683.9           88        0
-``$ring_inputs``                                     func   input -min   0            ring_clk  FF      47.6      47.6               ``u_partition_0/scan_in[4]``        19.9             88        0
-``$ring_outputs``                                    func   output -max  4235         ring_clk  SS      4024.5    210.5              ``u_partition_7/ring_out_data[0]``  5736.4           80        0
-``$ring_outputs``                                    func   output -min  -30          ring_clk  FF      -1.1      28.9               ``u_partition_2/scan_out[4]``       66.5             80        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -max   525          core_clk  SS      469.8     55.2               ``u_partition_0/scan_in[0]``        157.2            32        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -min   0            core_clk  FF      64.1      64.1               ``u_partition_0/scan_in[2]``        50.2             32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -max  570          core_clk  SS      477.7     92.3               ``u_partition_7/scan_out[1]``       237.8            32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -min  -15          core_clk  FF      58.5      73.5               ``u_partition_2/scan_out[3]``       116.8            32        0
-``$station_inputs``                                  shift  input -max   595          core_clk  SS      497.2     97.8               ``u_partition_0/chan_data[63]``     9225.8           1248      0
-``$station_inputs``                                  shift  input -min   0            core_clk  FF      62.6      62.6               ``u_partition_2/chan_data[14]``     47.3             1248      0
-``chan_credit``                                      shift  output -max  525          core_clk  SS      387.6     137.4              ``u_partition_7/chan_credit``       9364.5           8         0
-``chan_credit``                                      shift  output -min  -45          core_clk  FF      -4.9      40.1               ``u_partition_1/chan_credit``       77.4             8         0
-``gram_*``                                           shift  output -max  735          core_clk  SS      641.0     94.0               ``u_partition_1/gram_data[21]``     9222.4           520       0
-``gram_*``                                           shift  output -min  -25          core_clk  FF      10.9      35.9               ``u_partition_6/gram_data[25]``     51.6             520       0
-``inv_*``                                            shift  input -max   640          core_clk  SS      560.1     79.9               ``u_partition_0/inv_data[13]``      9170.6           448       72
-``inv_*``                                            shift  input -min   0            core_clk  FF      70.5      70.5               ``u_partition_3/inv_data[13]``      56.1             448       72
-``sample_*``                                         shift  output -max  440          core_clk  SS      352.6     87.4               ``u_partition_7/sample_data[7]``    9454.1           264       0
-``sample_*``                                         shift  output -min  0            core_clk  FF      20.1      20.1               ``u_partition_1/sample_data[5]``    74.1             264       0
-``$ring_inputs``                                     shift  input -max   4325         ring_clk  SS      4112.6    212.4              ``u_partition_0/scan_in[4]``        5683.9           88        0
-``$ring_inputs``                                     shift  input -min   0            ring_clk  FF      47.6      47.6               ``u_partition_0/scan_in[4]``        19.9             88        0
-``$ring_outputs``                                    shift  output -max  4235         ring_clk  SS      4024.5    210.5              ``u_partition_7/ring_out_data[0]``  5736.4           80        0
-``$ring_outputs``                                    shift  output -min  -30          ring_clk  FF      -1.1      28.9               ``u_partition_2/scan_out[4]``       66.5             80        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -max   710          core_clk  SS      469.8     240.2              ``u_partition_0/scan_in[0]``        9252.9           32        0
-``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -min   0            core_clk  FF      64.1      64.1               ``u_partition_0/scan_in[2]``        50.2             32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -max  750          core_clk  SS      477.7     272.3              ``u_partition_7/scan_out[1]``       9333.6           32        0
-``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -min  -15          core_clk  FF      58.5      73.5               ``u_partition_2/scan_out[3]``       116.8            32        0
+``$station_inputs``                                  func   input -max   595          core_clk  SS      460.5     134.5              ``u_partition_0/sym_exponent[6]``   212.4            1248      0
+``$station_inputs``                                  func   input -min   0            core_clk  FF      49.4      49.4               ``u_partition_4/chan_data[54]``     34.3             1248      0
+``chan_credit``                                      func   output -max  525          core_clk  SS      432.2     92.8               ``u_partition_6/chan_credit``       223.4            8         0
+``chan_credit``                                      func   output -min  -45          core_clk  FF      52.6      97.6               ``u_partition_1/chan_credit``       133.9            8         0
+``gram_*``                                           func   output -max  735          core_clk  SS      675.3     59.7               ``u_partition_0/gram_data[27]``     86.1             520       0
+``gram_*``                                           func   output -min  -25          core_clk  FF      29.0      54.0               ``u_partition_6/gram_data[28]``     65.5             520       0
+``inv_*``                                            func   input -max   640          core_clk  SS      519.3     120.7              ``u_partition_0/inv_data[26]``      118.7            448       72
+``inv_*``                                            func   input -min   0            core_clk  FF      64.7      64.7               ``u_partition_4/inv_data[19]``      47.4             448       72
+``sample_*``                                         func   output -max  440          core_clk  SS      380.2     59.8               ``u_partition_5/sample_data[30]``   316.5            264       0
+``sample_*``                                         func   output -min  0            core_clk  FF      23.8      23.8               ``u_partition_1/sample_data[9]``    84.2             264       0
+``$ring_inputs``                                     func   input -max   4325         ring_clk  SS      4116.1    208.9              ``u_partition_0/scan_in[4]``        5702.1           88        0
+``$ring_inputs``                                     func   input -min   0            ring_clk  FF      53.2      53.2               ``u_partition_0/scan_in[4]``        24.7             88        0
+``$ring_outputs``                                    func   output -max  4235         ring_clk  SS      4045.9    189.1              ``u_partition_7/ring_out_data[2]``  5732.2           80        0
+``$ring_outputs``                                    func   output -min  -30          ring_clk  FF      -8.6      21.4               ``u_partition_4/scan_out[4]``       61.9             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -max   525          core_clk  SS      432.7     92.3               ``u_partition_0/scan_in[0]``        197.8            32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      func   input -min   0            core_clk  FF      53.4      53.4               ``u_partition_0/scan_in[3]``        38.8             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -max  570          core_clk  SS      500.9     69.1               ``u_partition_7/scan_out[2]``       214.8            32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  func   output -min  -15          core_clk  FF      48.4      63.4               ``u_partition_1/scan_out[1]``       108.2            32        0
+``$station_inputs``                                  shift  input -max   595          core_clk  SS      460.5     134.5              ``u_partition_0/sym_exponent[6]``   9308.2           1248      0
+``$station_inputs``                                  shift  input -min   0            core_clk  FF      49.4      49.4               ``u_partition_4/chan_data[54]``     34.3             1248      0
+``chan_credit``                                      shift  output -max  525          core_clk  SS      432.2     92.8               ``u_partition_6/chan_credit``       9319.2           8         0
+``chan_credit``                                      shift  output -min  -45          core_clk  FF      52.6      97.6               ``u_partition_1/chan_credit``       133.9            8         0
+``gram_*``                                           shift  output -max  735          core_clk  SS      675.3     59.7               ``u_partition_0/gram_data[27]``     9181.9           520       0
+``gram_*``                                           shift  output -min  -25          core_clk  FF      29.0      54.0               ``u_partition_6/gram_data[28]``     65.5             520       0
+``inv_*``                                            shift  input -max   640          core_clk  SS      519.3     120.7              ``u_partition_0/inv_data[26]``      9214.5           448       72
+``inv_*``                                            shift  input -min   0            core_clk  FF      64.7      64.7               ``u_partition_4/inv_data[19]``      47.4             448       72
+``sample_*``                                         shift  output -max  440          core_clk  SS      380.2     59.8               ``u_partition_5/sample_data[30]``   9412.2           264       0
+``sample_*``                                         shift  output -min  0            core_clk  FF      23.8      23.8               ``u_partition_1/sample_data[9]``    84.2             264       0
+``$ring_inputs``                                     shift  input -max   4325         ring_clk  SS      4116.1    208.9              ``u_partition_0/scan_in[4]``        5702.1           88        0
+``$ring_inputs``                                     shift  input -min   0            ring_clk  FF      53.2      53.2               ``u_partition_0/scan_in[4]``        24.7             88        0
+``$ring_outputs``                                    shift  output -max  4235         ring_clk  SS      4045.9    189.1              ``u_partition_7/ring_out_data[2]``  5732.2           80        0
+``$ring_outputs``                                    shift  output -min  -30          ring_clk  FF      -8.6      21.4               ``u_partition_4/scan_out[4]``       61.9             80        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -max   710          core_clk  SS      432.7     277.3              ``u_partition_0/scan_in[0]``        9293.6           32        0
+``scan_in[0] scan_in[1] scan_in[2] scan_in[3]``      shift  input -min   0            core_clk  FF      53.4      53.4               ``u_partition_0/scan_in[3]``        38.8             32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -max  750          core_clk  SS      500.9     249.1              ``u_partition_7/scan_out[2]``       9310.6           32        0
+``scan_out[0] scan_out[1] scan_out[2] scan_out[3]``  shift  output -min  -15          core_clk  FF      48.4      63.4               ``u_partition_1/scan_out[1]``       108.2            32        0
 ===================================================  =====  ===========  ===========  ========  ======  ========  =================  ==================================  ===============  ========  ===========
 
 All eighteen lines hold at every instance in both modes. The least budget slack is
-+20.1 ps, on ``sample_*`` out-min at FF (P1); the other min lines keep +28.9 ps
-(``$ring_outputs``) or more, and the max lines +55.2 ps (core chains' ``scan_in``,
-func mode, P0) or more. The shift mode's own core-chain lines keep +204.6 ps (in) and
-+373.1 ps (out).
++21.4 ps, on ``$ring_outputs`` out-min at FF (P4); the other min lines keep +23.8 ps
+(``sample_*``, P1) or more, and the max lines +59.7 ps (``gram_*``, P0) or more. The
+shift mode's own core-chain lines keep +277.3 ps (in) and +249.1 ps (out).
 
 Release 1.1's budgets did not all hold before. On R26's layouts (fresh clone of
 d3711dd, the same budgets) two min lines overran at P4 at FF, ``gram_*`` by 2.6 ps and
@@ -515,7 +516,8 @@ been laid out against the partition as it stood, whose hold arcs left it more ro
 than the budgets give, and the trunk's east half then reached its taps 14 ps before
 the west half at FF (section 6.2). The top's stages now time the partition by its
 budget views (section 5.4) and the trunk is balanced (section 6.1). R28, the first
-fresh-clone run so built, held every line (worst +10.2 ps); R29 gives the table above.
+fresh-clone run so built, held every line (worst +10.2 ps), and so did R29 (+20.1 ps)
+and R30 (+2.4 ps, with the memories at 5%); R32 gives the table above.
 
 5.4 The top closed against the budgets
 --------------------------------------
@@ -658,10 +660,9 @@ ps at FF (sign-off's extraction), the west half the earlier, against the top's 6
 and 430.8 ps, and 15 port registers of P3 under the SS bound of 620 ps in T13, which
 had a second root buffer (620.0 to 638.4 ps; each buffer adds 14.5 ps at SS and 7.7 ps
 at FF). The root therefore has three BUFx16f in series (``trunk_root_stages``), which
-delay every tap alike. In R30, the release run of release 1.2, so built, the 465 port
-registers of both levels lie within 634.1 to 653.8 ps at SS, 503.9 to 518.5 ps at TT
-and 427.6 to 440.7 ps at FF (sign-off's extraction), the partitions' east half about
-14 ps after the west half at SS.
+delay every tap alike. In R32, the release run of release 1.3, so built, the 465 port
+registers of both levels lie within 625.7 to 662.3 ps at SS, 493.6 to 526.2 ps at TT
+and 418.6 to 447.8 ps at FF (sign-off's extraction).
 
 6.2 Insertion targets
 ---------------------
@@ -755,7 +756,7 @@ Chain  Clock        Flops      Level
 =====  ===========  =========  ==========================
 0-3    core_clk     857 each   every partition
 4      ring_clk     47         every partition
-5      core_clk     6,709      top
+5      core_clk     7,007      top
 6      ring_clk     47         top
 =====  ===========  =========  ==========================
 
@@ -794,29 +795,29 @@ views.
 9 Results after routing
 =======================
 
-The routed results of R30, the release run of release 1.2, are given in the following
+The routed results of R32, the release run of release 1.3, are given in the following
 table (SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty, extracted wires), generated
-by ``make doc-tables RUN=R30``. Hold is the worst over SS and FF with 8 ps uncertainty.
+by ``make doc-tables RUN=R32``. Hold is the worst over SS and FF with 8 ps uncertainty.
 Utilization counts cells, spare cells among them, taps and memories (partition) or
 partitions (top) over the core.
 
 ====================  ===============  =========
-Figure                Partition (R30)  Top (R30)
+Figure                Partition (R32)  Top (R32)
 ====================  ===============  =========
-cells                 29,110           48,528
-SLVT share            12.4%            22.1%
-utilization           52.8%            80.9%
-worst setup slack     +16.6 ps         +37.2 ps
+cells                 29,110           50,748
+SLVT share            12.4%            27.0%
+utilization           52.8%            81.2%
+worst setup slack     +16.6 ps         +43.6 ps
 total negative slack  0                0
-worst hold slack      +9.2 ps          +3.6 ps
+worst hold slack      +9.2 ps          +9.2 ps
 router violations     0                0
 ====================  ===============  =========
 
-The partition's sign-off timing in R30, on its own extraction, gives a setup slack of
+The partition's sign-off timing in R32, on its own extraction, gives a setup slack of
 +16.6 ps at SS, +51.7 ps at TT and +71.4 ps at FF, and a hold slack of
-+27.2, +16.2 and +9.2 ps. The top's gives a setup slack of +37.2 ps at SS,
-+178.3 ps at TT and +234.7 ps at FF, and a hold slack of +23.3, +14.9 and
-+3.6 ps. The static drop is 0.33% in the partition against its share of
++27.2, +16.2 and +9.2 ps. The top's gives a setup slack of +43.6 ps at SS,
++167.7 ps at TT and +230.9 ps at FF, and a hold slack of +26.5, +16.1 and
++9.2 ps. The static drop is 0.33% in the partition against its share of
 0.5%, and 1.53% at the top against its share of 2.5%. Power and static drop rest
 on the memory's estimated 2.5 mW and are estimates, and so is every timing figure of a
 path through a memory (README section 1.2). The closing runs of release 1.0, R15

@@ -160,7 +160,7 @@ Chain  Clock       Flops   Route
 =====  ==========  ======  =================================================
 0-3    core_clk    6,856   through P0 to P7 in order, 857 in each partition
 4      ring_clk    376     through P0 to P7, 47 in each partition
-5      core_clk    6,709   the top's core registers
+5      core_clk    7,007   the top's core registers
 6      ring_clk    47      the top's ring node
 =====  ==========  ======  =================================================
 
@@ -192,18 +192,18 @@ made and what it was checked against. No view is committed.
 ==========================  ====================================  ===================================
 View                        Made by                               Checked against
 ==========================  ====================================  ===================================
-<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R30); the
+<level>.gds                 the GDS merge of the routed level;    sign-off's DRC and LVS (R32); the
                             the top holds the partition's         memories are empty boxes
 <level>.v, <level>_power.v  the routed database                   sign-off's equivalence and gate
-                                                                  simulation, full proofs (R30)
-<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R30)
+                                                                  simulation, full proofs (R32)
+<level>_SS/TT/FF.spef       sign-off's extraction, one rule set   sign-off's timing (R32)
                             for all corners
 <level>.lef                 abstract of the routed database       the top's placement and sign-off
-                                                                  read the partition's (R30); both
+                                                                  read the partition's (R32); both
                                                                   read back against their layouts
 <level>_slow/typical/       timing model, one session a corner    the partition's models are the
 fast.lib                    with the clock ports undriven; the    views that the top was built and
-                            partition's on the flow's             signed off with (R30); the top's
+                            partition's on the flow's             signed off with (R32); the top's
                             extraction, the top's on sign-off's   against its netlist at SS, TT, FF
 <level>_<mode>_<corner>     the constraints of the func and the   timed back with the netlist, the
 .sdc                        shift mode at SS, TT and FF, written  SPEF and at the top the
@@ -223,7 +223,7 @@ early and late in the constraints.
 =============
 
 Both levels carry clusters of spare cells for a change of function in metal only, 22
-in each partition and 41 at the top (doc/floorplan.rst section 10). Each cluster holds
+in each partition and 40 at the top (doc/floorplan.rst section 10). Each cluster holds
 ten gates and two scan flops, with every input on a tie cell of its cluster and every
 output on a net of its own with no load. The cells are named ``spare_cNN_KIND``, their
 output nets ``spare_cNN_KIND_y`` and their tie nets ``spare_cNN_tie_gates_lo`` and
@@ -248,25 +248,27 @@ scan                        chains are shifted in simulation only; no capture cy
 verification                mutants that survive the testbench were argued unreachable or
                             not seen at the ports from the RTL, not proved
                             (runs/r17_tests.rst)
-views                       read back by make handoff-readback on R30: every setup and hold
+views                       read back by make handoff-readback on R32: every setup and hold
                             figure of both modes equals sign-off's (0.00 ps), the
                             abstracts match their layouts, and the top's models agree with
-                            its netlist within 2.5 ps; the models time the reset inputs by
+                            its netlist within 2.5 ps but at ``scan_out[6]`` at SS, whose
+                            latest fall the slow model gives 2.69 ps late (pessimistic);
+                            the models time the reset inputs by
                             their recovery checks, and their max delay stands only in the
                             hand-off SDC (section 4)
 flat timing                 the project's own script, with port delays counted from the
                             top's registers as in sign-off and the reference's spread
                             added at output delays (doc/checks.rst section 2.3)
 partition budgets           every line of release 1.1's derivation (doc/floorplan.rst
-                            section 5.2) holds at every instance in R30, worst +2.4 ps
-                            (``$ring_outputs`` out-min, FF, P2); measured on one layout of
+                            section 5.2) holds at every instance in R32, worst +21.4 ps
+                            (``$ring_outputs`` out-min, FF, P4); measured on one layout of
                             the top, with sign-off's extraction
 spare cells                 check-spares shows every spare pin with router access and a
-                            cluster within reach of every logic cell (R30); no change has
+                            cluster within reach of every logic cell (R32); no change has
                             yet been routed to the spares, and the spare flops add 44
-                            (partition) and 82 (top) sinks to core_clk's leaves
+                            (partition) and 80 (top) sinks to core_clk's leaves
 clock insertion             the port registers of both levels lie within each corner's
-                            target of section 3 in R30 (SS 634.1 to 653.8 ps), with the
+                            target of section 3 in R32 (SS 625.7 to 662.3 ps), with the
                             trunk routed first and three root buffers; trial layouts with
                             the trunk routed among the other nets moved the partitions'
                             registers by up to 37 ps at FF (doc/floorplan.rst section

@@ -391,33 +391,33 @@ segment and no chain crossing clocks (interface section 2.2). Clock gates take
 6 Size of each level
 ====================
 
-After routing, each partition holds 29,110 standard cells and the top 48,528 (R30, the
-release run of release 1.2), spare cells included. With eight partitions the chip holds
-281,408 placed cells, against the estimate of about 208,000 (24,000 a partition and
+After routing, each partition holds 29,110 standard cells and the top 50,748 (R32, the
+release run of release 1.3), spare cells included. With eight partitions the chip holds
+283,628 placed cells, against the estimate of about 208,000 (24,000 a partition and
 16,000 for the top). Memories, the placed partitions, taps and fill are not counted as
 cells here, as in the placed-cell figure of the flow. The tables of sections 6.1 to 6.4
-are generated from R30 by ``make doc-tables RUN=R30`` (scripts/results_tables.tcl) and
+are generated from R32 by ``make doc-tables RUN=R32`` (scripts/results_tables.tcl) and
 each names its run.
 
 6.1 Planned size
 ----------------
 
-The planned size of each level is corrected to its count at R30. The following table
+The planned size of each level is corrected to its count at R32. The following table
 gives the corrected sizes beside the estimates that they replace.
 
 =============  ========  =================  ============  ==============
-Level          Estimate  Synthesized (R30)  Placed (R30)  Placed against
+Level          Estimate  Synthesized (R32)  Placed (R32)  Placed against
                                                           estimate
 =============  ========  =================  ============  ==============
 partition      24,000    26,468             29,110        +21.3%
-top            16,000    31,222             48,528        +203.3%
-chip, 8 + top  208,000   242,966            281,408       +35.3%
+top            16,000    31,670             50,748        +217.2%
+chip, 8 + top  208,000   243,414            283,628       +36.4%
 =============  ========  =================  ============  ==============
 
 The partition is over its estimate, so LANES stays 2 (section 4.1). Sections 6.2 and
-6.3 break the counts of R30 down by unit. The spare cells (doc/floorplan.rst section
-10), 308 in each partition and 574 at the top, are a category of their own and count
-in the placed cells: 3,038 of the chip's 281,408.
+6.3 break the counts of R32 down by unit. The spare cells (doc/floorplan.rst section
+10), 308 in each partition and 560 at the top, are a category of their own and count
+in the placed cells: 3,024 of the chip's 283,628.
 
 6.2 Partition
 -------------
@@ -429,7 +429,7 @@ it feeds (section 6.5). The following table gives the cells of the partition by 
 Registers include the clock gates.
 
 =======================  ======  =========  =================  ============
-Unit                     Logic   Registers  Synthesized (R30)  Routed (R30)
+Unit                     Logic   Registers  Synthesized (R32)  Routed (R32)
 =======================  ======  =========  =================  ============
 ``update_writer``        11,398  2,188      13,586             13,545
 ``mac_lane``, lane 0     4,596   408        5,004              4,967
@@ -465,21 +465,21 @@ Synthesis keeps the units of the top whole, so the cells of each unit carry its 
 The following table gives the cells of the top by unit.
 
 ==============================  ======  =========  =================  ============
-Unit                            Logic   Registers  Synthesized (R30)  Routed (R30)
+Unit                            Logic   Registers  Synthesized (R32)  Routed (R32)
 ==============================  ======  =========  =================  ============
-``reduce_invert``               13,674  2,947      16,621             16,110
-``symbol_scaler``               6,912   1,659      8,571              8,227
-``cu_port``                     1,739   1,117      2,856              2,847
-``channel_distributor``         1,500   635        2,135              2,119
-``bus_station``, every station  357     332        689                686
-``ring_node``                   208     62         270                272
+``reduce_invert``               13,753  2,947      16,700             16,176
+``symbol_scaler``               6,992   1,960      8,952              8,824
+``cu_port``                     1,740   1,117      2,857              2,849
+``channel_distributor``         1,488   633        2,121              2,117
+``bus_station``, every station  357     332        689                688
+``ring_node``                   209     62         271                272
 ``control_registers``           57      11         68                 68
 top module itself               4       1          5                  1
 ``reset_sync``, core            2       2          4                  5
 ``reset_sync``, ring            1       2          3                  5
-added by the layout                                                   17,614
-spare cells                                                           574
-total                           24,454  6,768      31,222             48,528
+added by the layout                                                   19,183
+spare cells                                                           560
+total                           24,603  7,067      31,670             50,748
 ==============================  ======  =========  =================  ============
 
 ``reduce_invert`` alone is larger than the estimate for the whole top. Its registers
@@ -487,35 +487,36 @@ include the energy bank (560, 35 bits for each of 16 users), the gathered Gram b
 (512) and the nu bank (352), beside the operand and half-product registers of its
 two-cycle products (section 4.3). Each of its three 18 by 18 multipliers is built as two
 18 by 9 halves, and the Newton step of the reciprocal square root adds two more
-products. ``symbol_scaler`` keeps two gain tables of 16 users by 20 bits (640 registers,
-the active and the waiting set), forms the gains with multipliers of its own, and
+products. ``symbol_scaler`` keeps three gain tables of 16 users by 20 bits (960
+registers, the active, the waiting and the forming set), forms the gains with
+multipliers of its own, and
 multiplies the I and Q parts of two users a cycle in carry-save form (256 registers of
 sum and carry). ``cu_port`` holds a whole eta set (256), the message being assembled
 (224) and the energy report (512) in registers, and ``channel_distributor`` a FIFO of
 six 69-bit beats (414).
 
-The layout adds 17,614 cells, 56.4% of the synthesized count, and the 574 spare cells
+The layout adds 19,183 cells, 60.6% of the synthesized count, and the 560 spare cells
 come on top. The nets of the top run along a strip of about 1,000 um, and repair keeps
 a tenth of each slew and load limit in hand on them. The following table gives the
 added cells after each step.
 
 ==============  =========  ==========  ============  ======
-Cells (R30)     Placement  Clock tree  Global route  Routed
+Cells (R32)     Placement  Clock tree  Global route  Routed
 ==============  =========  ==========  ============  ======
-repair buffers  8,180      7,709       10,745        10,745
-hold buffers    0          12          3,680         3,680
-repair logic    491        1,200       1,251         1,251
-wire repeaters  1,075      970         803           803
-clock tree      0          636         636           636
+repair buffers  8,060      7,984       12,123        12,135
+hold buffers    0          40          4,168         4,178
+repair logic    436        967         967           967
+wire repeaters  1,048      1,035       1,063         1,065
+clock tree      0          339         339           339
 port buffers    499        499         499           499
-spare cells     574        574         574           574
-whole top       41,682     41,970      48,528        48,528
+spare cells     560        560         560           560
+whole top       41,962     42,429      50,724        50,748
 ==============  =========  ==========  ============  ======
 
-Of the routed cells, 10,745 are repair buffers and 3,680 hold buffers. The repair on
-global-route wires adds 6,558 cells, the largest step. Setup repair rebuilds cones of
-logic into 1,251 new cells, and the logic of the units falls by 882 cells. The top is
-95.1% over its estimate after synthesis and 203.3% after routing.
+Of the routed cells, 12,135 are repair buffers and 4,178 hold buffers. The repair on
+global-route wires adds 8,295 cells, the largest step. Setup repair rebuilds cones of
+logic into 967 new cells, and the logic of the units falls by 665 cells. The top is
+97.9% over its estimate after synthesis and 217.2% after routing.
 
 6.4 Cell limit
 --------------
@@ -530,13 +531,13 @@ aside, against 1.5 times the setting. The following table gives the figures.
 
 =========  ========  =========  ==============  ========================
 Level      Estimate  ``cells``  Sign-off bound  Synthesized, buffers and
-                                                ties aside (R30)
+                                                ties aside (R32)
 =========  ========  =========  ==============  ========================
 partition  24,000    48,000     72,000          26,462
-top        16,000    32,000     48,000          31,218
+top        16,000    32,000     48,000          31,666
 =========  ========  =========  ==============  ========================
 
-The count of the top stands at 97.6% of its setting. The spare cells are placed after
+The count of the top stands at 99.0% of its setting. The spare cells are placed after
 synthesis and are not in these counts.
 
 6.5 Counting
@@ -575,4 +576,4 @@ The unit of a logic cell is the first part of its name. A numbered gate goes to 
 of the nearest named register, clock gate or memory that it feeds through other numbered
 gates and added buffers, and to the own logic of the level where it feeds only outputs
 or partitions. Where a gate feeds several units at the same depth, it goes to the first
-one found. No cell fell in other at R30.
+one found. No cell fell in other at R32.
