@@ -92,6 +92,11 @@ T13    9c04875+  precoder             sign-off      +36.5     0           +7.6  
 T14    c73a391   precoder             sign-off      +37.2     0           +3.6   -         -      6,653
 R30    c73a391   antenna_partition    release       +16.6     0           +9.2   -         0      4,135
 R30    c73a391   precoder             release       +37.2     0           +3.6   -         0      6,653
+R31    df2ad2b   antenna_partition    release       +16.6     0           +9.2   -         0      4,135
+R31    df2ad2b   precoder             routed        -13.5     -1,680.5    -42.8  0         0      7,034
+R31    df2ad2b   precoder             sign-off      +43.6     0           +9.2   -         0      7,034
+R32    b1a28fa   antenna_partition    release       +16.6     0           +9.2   -         0      4,135
+R32    b1a28fa   precoder             release       +43.6     0           +9.2   -         0      7,034
 =====  ========  ===================  ============  ========  ==========  =====  ========  =====  ==========
 
 2 Records
@@ -157,3 +162,12 @@ The record of each run is in its own file:
   SIGNOFF_FLAGS=--release`` on a fresh clone of c73a391 with build/ empty, both levels
   SIGNOFF PASS under the release bars with their spare clusters, every own check
   passing, the hand-off views read back.
+- R31: r31_relayout.rst, both levels laid out anew from the mended RTL on a fresh clone
+  of df2ad2b with build/ empty. The partition came out as in R30 and signed off under
+  the release bars (its sign-off ran at 6274588, which changes only the testbench).
+  The top was signed off with ``--record`` (SIGNOFF PASS, 29 checks); its "routed"
+  row gives the flow's own extraction.
+- R32: r32_release.rst, the release run of release 1.3: ``make signoff
+  SIGNOFF_FLAGS=--release`` on a fresh clone of b1a28fa with build/ empty, both levels
+  SIGNOFF PASS under the release bars, every own check passing, the hand-off views read
+  back.
