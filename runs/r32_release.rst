@@ -144,9 +144,12 @@ top's models against its netlist   FAIL at SS: 1,990 figures of 500 ports at eac
 The same output gave +2.31 ps on R30's layout. ``scan_out[6]`` ends the top's
 ring-clock chain, and its latest arrival, about 2.46 ns, is the longest output arc of
 the top's models. The model is the later of the two, so an integrator's timing of that
-output is pessimistic by 2.69 ps against its budget of 4 ns. The cause of the growth was
-not found: the model writer was run as before, with no setting for its table points,
-and the arc was not traced stage by stage. The miss stands in signoff/pending, and the
+output is pessimistic by 2.69 ps against its budget of 4 ns. The arc's delay tables in
+precoder_slow.lib have load points at 0.06, 46.08 and 92.16 fF only, so the port load
+of 10 fF (constraints/precoder/ports.sdc) is interpolated over a span of 46 fF, the
+likely source of the error; that was read from the file and not confirmed, the model
+writer was run as before, with no setting for its table points, and the arc was not
+traced stage by stage. The miss stands in signoff/pending, and the
 readback's limit stays at 2.5 ps.
 
 5 Bus plan, spares and clock arrivals
