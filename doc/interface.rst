@@ -328,8 +328,9 @@ formed: an eta set that completes in that window, and a set being formed when it
 are formed again at the update's completion, so no set mixes two updates' nu values.
 While a formed set waits, ``cu_in_ready`` is low. A second update that completes before
 the swap replaces the waiting set. A set formed from a new eta set alone waits for a
-``sym_first`` within 32 cycles of the beat of the message's last word, unless that beat
-falls in the window above.
+``sym_first`` within 32 cycles of the beat of the message's last word, unless another eta
+set completes within those 32 cycles, which restarts the forming with the newer set, or
+that beat falls in the window above.
 
 The pair of a set is the one with which the completed update's Gram sums and ZF rows
 were computed, which is the strong pair chosen by the update before it (section 6.4).
