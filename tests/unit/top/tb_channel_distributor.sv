@@ -54,6 +54,14 @@ module tb_channel_distributor;
     always @(posedge core_clk)
         cycle <= cycle + 1;
 
+    // The outputs hold their start state up to the first reset edge, so the
+    // monitors below look only from the edge after it.
+    reg reset_applied = 1'b0;
+
+    always @(posedge core_clk)
+        if (!reset_n)
+            reset_applied <= 1'b1;
+
     task automatic fail(input [8*48-1:0] message);
         begin
             $display("FAIL %0s at cycle %0d", message, cycle);
@@ -77,7 +85,7 @@ module tb_channel_distributor;
             held[p] = 0;
     end
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) if (reset_applied) begin
         // taken before this edge's beats, whichever block runs first
         buffers_empty = held[0] + held[1] + held[2] + held[3]
                       + held[4] + held[5] + held[6] + held[7] == 0;
@@ -108,7 +116,7 @@ module tb_channel_distributor;
     integer restart_due = 0;
     integer starts = 0;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) if (reset_applied) begin
         if (update_start)
             starts = starts + 1;
         if (bus_valid != 8'd0) begin
@@ -156,7 +164,7 @@ module tb_channel_distributor;
 
     integer port_beats = 0;
 
-    always @(posedge core_clk) begin
+    always @(posedge core_clk) if (reset_applied) begin
         if (symbol_active && $past(symbol_active) && chan_ready)
             fail("ready during a symbol");
         if (chan_valid && chan_ready)
@@ -191,7 +199,7 @@ module tb_channel_distributor;
     integer fall_cycle;
 
     always @(posedge core_clk)
-        if (framing_error)
+        if (reset_applied && framing_error)
             errors_seen = errors_seen + 1;
 
     initial begin
