@@ -112,7 +112,15 @@ module tb_symbol_scaler;
         end
     endtask
 
-    always @(posedge core_clk) begin
+    // The outputs hold their start state up to the first reset edge, so the
+    // checker looks only from the edge after it.
+    reg reset_applied = 1'b0;
+
+    always @(posedge core_clk)
+        if (!reset_n)
+            reset_applied <= 1'b1;
+
+    always @(posedge core_clk) if (reset_applied) begin
         if (framing_error)
             framing_errors = framing_errors + 1;
         if (symbol_during_update)
