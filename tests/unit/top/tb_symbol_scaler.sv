@@ -90,6 +90,8 @@ module tb_symbol_scaler;
             eta_of[1][16*user +: 16] = inputs[16+user][39:24];
             nu_of[1][22*user +: 22] = inputs[16+user][21:0];
         end
+        if (^inputs[33] === 1'bx || ^beats[15] === 1'bx)
+            $fatal(1, "FAIL tb_symbol_scaler: vectors not loaded");
     end
 
     // -------------------------------------------------------------------------
