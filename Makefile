@@ -61,6 +61,19 @@ $(TOP)/1_synth.v: $(call digest,$(VIEWS))
 $(TOP)/2_floorplan.odb: $(call digest,$(VIEWS))
 
 # ----------------------------------------------------------------------------
+# Unit tests
+# ----------------------------------------------------------------------------
+
+.PHONY: unit
+
+# reduce_invert, the antenna partition and the top's units, each with its
+# runs on broken inputs
+unit:
+	$(MAKE) -f tests/unit/reduce_invert/Makefile test
+	tests/unit/partition/run.sh
+	$(MAKE) -f tests/unit/top/Makefile test
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
