@@ -253,6 +253,8 @@ views                       read back by make handoff-readback on R32: every set
                             abstracts match their layouts, and the top's models agree with
                             its netlist within 2.5 ps but at ``scan_out[6]`` at SS, whose
                             latest fall the slow model gives 2.69 ps late (pessimistic);
+                            at SS the models give every late arrival 0.5 to 2.7 ps later
+                            than the netlist and most early arrivals up to 1.6 ps earlier;
                             the models time the reset inputs by
                             their recovery checks, and their max delay stands only in the
                             hand-off SDC (section 4)

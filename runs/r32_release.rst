@@ -144,13 +144,37 @@ top's models against its netlist   FAIL at SS: 1,990 figures of 500 ports at eac
 The same output gave +2.31 ps on R30's layout. ``scan_out[6]`` ends the top's
 ring-clock chain, and its latest arrival, about 2.46 ns, is the longest output arc of
 the top's models. The model is the later of the two, so an integrator's timing of that
-output is pessimistic by 2.69 ps against its budget of 4 ns. The arc's delay tables in
-precoder_slow.lib have load points at 0.06, 46.08 and 92.16 fF only, so the port load
-of 10 fF (constraints/precoder/ports.sdc) is interpolated over a span of 46 fF, the
-likely source of the error; that was read from the file and not confirmed, the model
-writer was run as before, with no setting for its table points, and the arc was not
-traced stage by stage. The miss stands in signoff/pending, and the
-readback's limit stays at 2.5 ps.
+output is pessimistic by 2.69 ps against its budget of 4 ns. The miss stands in
+signoff/pending, and the readback's limit stays at 2.5 ps.
+
+A probe on R32's build after the run traced the miss. The model writer's own session
+(the views mode on R32's routed top, sign-off's SS extraction) timed ``scan_out[6]``
+with its port load set to each of the arc's load points less the pin's own 0.06 fF,
+and the readback's model session timed the slow model at the same loads. Latest
+arrivals at SS, in ps:
+
+=========  ============  ==========  ======  ============  ==========  ======
+Load (fF)  Netlist rise  Model rise  Diff    Netlist fall  Model fall  Diff
+=========  ============  ==========  ======  ============  ==========  ======
+0          2538.66       2541.97     +3.31   2448.08       2452.56     +4.48
+10         2555.33       2557.67     +2.34   2462.77       2465.17     +2.40
+46.02      2610.95       2614.26     +3.31   2506.10       2510.58     +4.48
+92.1       2682.02       2685.32     +3.30   2561.08       2565.56     +4.48
+=========  ============  ==========  ======  ============  ==========  ======
+
+The writer's session times the netlist within 0.3 ps of the readback's netlist session
+(2555.33 and 2462.48 ps there at 10 fF), but the model's arc lies a near-constant
+3.3 ps (rise) and 4.5 ps (fall) above it at every load point. The three-point load axis
+lowers the difference at 10 fF, so the load points are not its cause, as this record
+had first supposed. Over the top's outputs at SS the model gives every one of the 630
+late arrivals later than the netlist (core_clk +0.46 to +1.47 ps, ring_clk +1.06 to
++2.69 ps) and 595 of the 630 early arrivals earlier (down to -1.63 ps, the other 35 at
+most 0.16 ps later). The difference is largest at ``scan_out[6]``, whose path from the
+ring node's synchronizer runs through 26 buffers. The model therefore errs towards
+pessimism in both directions, by more on a longer path. The cause inside the model
+writer, which has no setting for it, was not found. The readback's netlist session
+gave the same arrival at 0, 5 and 10 fF, which was not explained, so the netlist
+column comes from the writer's session.
 
 5 Bus plan, spares and clock arrivals
 =====================================
