@@ -94,11 +94,12 @@ pair_member_FAULT     := s/|| done_pair\[7:4\] == form_index/|| done_pair[3:0] =
 pair_member_EXPECT    := fail
 
 # A core reset no longer ends a handshake, and the ring node waits for an
-# acknowledge that never comes. The bench then hangs, and the run is stopped.
+# acknowledge that never comes. The bench gives up waiting for the response
+# and ends the run as a failure. The short limit stops a bench that hangs.
 handshake_hang_BENCH  := ring_node
 handshake_hang_FILE   := rtl/ring_node.v
 handshake_hang_FAULT  := s/if (acknowledge_ring || !core_running_ring) begin/if (acknowledge_ring) begin/
-handshake_hang_EXPECT := stopped
+handshake_hang_EXPECT := fail
 handshake_hang_LIMIT  := 20
 
 BAD_RUNS := $(addprefix bad-,$(BAD_CASES))

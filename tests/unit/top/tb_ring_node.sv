@@ -122,6 +122,24 @@ module tb_ring_node;
         end
     endtask
 
+    // The run ends here, because a node that never answers would hang
+    // every later step.
+    task automatic wait_response(input integer limit, input [8*40-1:0] name);
+        integer waited;
+        begin
+            waited = 0;
+            while (received_count < 4 && waited < limit) begin
+                @(posedge ring_clk);
+                waited = waited + 1;
+            end
+            if (received_count < 4) begin
+                $display("FAIL %0s: %0d bytes after %0d ring cycles", name, received_count, limit);
+                $error("FAIL tb_ring_node: no response");
+                $finish;
+            end
+        end
+    endtask
+
     task automatic ring_reset_pulse;
         begin
             @(negedge ring_clk);
@@ -197,14 +215,13 @@ module tb_ring_node;
                     #100 core_reset_n = 1'b1;
                 end
             join
-            wait (received_count >= 4 || !core_reset_n);
+            wait_response(200, "response during core reset");
             expect_frame({24'h80_81_C3, received[3]}, "response during core reset");
             code = received[3];
             if (code != 8'h01 && code != 8'h02) begin
                 $display("FAIL offset %0d code %0d", offset, code);
                 failures = failures + 1;
             end
-            wait (core_reset_n);
             repeat (8) @(posedge ring_clk);
             send_frame(32'h00_01_00_00, 0);
             expect_frame({24'h80_01_00 | {16'd0, register_one}, 8'h01}, "read after core reset");
