@@ -73,7 +73,7 @@ $(RANDOM_START): random-start-%: $(UNIT)/tb_$$(call run_bench,$$*).sv $$($$(call
 # Each case edits a copy of one RTL file with a sed expression. The copy
 # must differ from the original, so that a changed RTL line cannot leave a
 # case without its fault.
-BAD_CASES := drain_short reset_code pair_member handshake_hang
+BAD_CASES := drain_short reset_code pair_member handshake_hang request_in_reset
 
 # A restarting update is released 8 cycles into the drain, not 32.
 drain_short_BENCH     := channel_distributor
@@ -101,6 +101,13 @@ handshake_hang_FILE   := rtl/ring_node.v
 handshake_hang_FAULT  := s/if (acknowledge_ring || !core_running_ring) begin/if (acknowledge_ring) begin/
 handshake_hang_EXPECT := fail
 handshake_hang_LIMIT  := 20
+
+# The core side takes a request without first seeing it low after a core
+# reset, so a request still in flight reaches the core during the reset.
+request_in_reset_BENCH  := ring_node
+request_in_reset_FILE   := rtl/ring_node.v
+request_in_reset_FAULT  := s/request_core && armed/request_core/
+request_in_reset_EXPECT := fail
 
 BAD_RUNS := $(addprefix bad-,$(BAD_CASES))
 

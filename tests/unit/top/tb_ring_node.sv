@@ -66,6 +66,22 @@ module tb_ring_node;
         end
     end
 
+    // An unknown request counts as an access. The first edge of each reset
+    // is skipped, because the synchronous reset takes effect there and the
+    // request at that edge was raised before it.
+    integer    reset_accesses = 0;
+    integer    reset_access_time = 0;
+    reg        core_reset_last_edge = 1'b0;
+
+    always @(posedge core_clk) begin
+        if (core_reset_last_edge && !core_reset_n && core_request !== 1'b0) begin
+            reset_accesses = reset_accesses + 1;
+            reset_access_time = $time;
+        end
+
+        core_reset_last_edge = !core_reset_n;
+    end
+
     // -------------------------------------------------------------------------
     // Frame driver and collector
     // -------------------------------------------------------------------------
@@ -155,7 +171,11 @@ module tb_ring_node;
 
     integer offset;
     integer requests_before;
+    integer reset_accesses_before;
+    integer refused;
+    integer answered;
     reg [7:0] code;
+    reg [7:0] data;
 
     initial begin
         repeat (8) @(posedge ring_clk);
@@ -227,6 +247,51 @@ module tb_ring_node;
             expect_frame({24'h80_01_00 | {16'd0, register_one}, 8'h01}, "read after core reset");
         end
 
+        // request in flight at a core reset
+        // The write may have been made before the reset, so code 1 and
+        // code 2 are both taken. The core must see no access from the
+        // reset's second edge until the next frame.
+        refused = 0;
+        answered = 0;
+        for (offset = 0; offset < 32; offset = offset + 1) begin
+            data = 8'h60 + offset[7:0];
+            reset_accesses_before = reset_accesses;
+            send_frame({16'h00_81, data, 8'h00}, 0);
+            repeat (2) @(posedge ring_clk);
+            repeat (offset) @(posedge core_clk);
+            #100 core_reset_n = 1'b0;
+            repeat (64) @(posedge core_clk);
+            #100 core_reset_n = 1'b1;
+            requests_before = request_count;
+            wait_response(200, "response to a request in flight");
+            repeat (32) @(posedge ring_clk);
+            expect_frame({24'h80_81_00 | {16'd0, data}, received[3]}, "request in flight");
+            code = received[3];
+            if (code == 8'h01)
+                answered = answered + 1;
+            else if (code == 8'h02)
+                refused = refused + 1;
+            if (code != 8'h01 && code != 8'h02) begin
+                $display("FAIL request in flight, offset %0d: code %0d", offset, code);
+                failures = failures + 1;
+            end
+            if (reset_accesses != reset_accesses_before) begin
+                $display("FAIL request in flight, offset %0d: %0d core cycles with an access in reset, last at %0t",
+                         offset, reset_accesses - reset_accesses_before, reset_access_time);
+                failures = failures + 1;
+            end
+            if (request_count != requests_before) begin
+                $display("FAIL request in flight, offset %0d: access made after the reset", offset);
+                failures = failures + 1;
+            end
+            send_frame(32'h00_01_00_00, 0);
+            expect_frame(32'h80_01_00_01, "read after a request in flight");
+        end
+        if (refused == 0 || answered == 0) begin
+            $display("FAIL request in flight: %0d refused, %0d answered, both expected", refused, answered);
+            failures = failures + 1;
+        end
+
         // ring reset in mid-frame, then at every offset of a handshake
         send_byte(8'h00, 0);
         send_byte(8'h81, 0);
@@ -248,6 +313,11 @@ module tb_ring_node;
             repeat (4) @(posedge ring_clk);
             send_frame(32'h00_01_00_00, 0);
             expect_frame({24'h80_01_00 | {16'd0, register_one}, 8'h01}, "read after ring reset");
+        end
+
+        if (reset_accesses != 0) begin
+            $display("FAIL %0d core cycles with an access in reset, last at %0t", reset_accesses, reset_access_time);
+            failures = failures + 1;
         end
 
         if (failures == 0)
