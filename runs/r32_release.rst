@@ -163,18 +163,20 @@ Load (fF)  Netlist rise  Model rise  Diff    Netlist fall  Model fall  Diff
 =========  ============  ==========  ======  ============  ==========  ======
 
 The writer's session times the netlist within 0.3 ps of the readback's netlist session
-(2555.33 and 2462.48 ps there at 10 fF), but the model's arc lies a near-constant
-3.3 ps (rise) and 4.5 ps (fall) above it at every load point. The three-point load axis
-lowers the difference at 10 fF, so the load points are not its cause, as this record
-had first supposed. Over the top's outputs at SS the model gives every one of the 630
-late arrivals later than the netlist (core_clk +0.46 to +1.47 ps, ring_clk +1.06 to
-+2.69 ps) and 595 of the 630 early arrivals earlier (down to -1.63 ps, the other 35 at
-most 0.16 ps later). The difference is largest at ``scan_out[6]``, whose path from the
-ring node's synchronizer runs through 26 buffers. The model therefore errs towards
-pessimism in both directions, by more on a longer path. The cause inside the model
-writer, which has no setting for it, was not found. The readback's netlist session
-gave the same arrival at 0, 5 and 10 fF, which was not explained, so the netlist
-column comes from the writer's session.
+(2555.33 and 2462.48 ps there at 10 fF), but the model's arc lies a near-constant 3.3 ps
+(rise) and 4.5 ps (fall) above it at every load point. The three-point load axis lowers
+the difference at 10 fF, so the load points are not its cause, as this record had first
+supposed. Over the top's outputs at SS the model gives every one of the 630 late
+arrivals later than the netlist (core_clk +0.46 to +1.47 ps, ring_clk +1.06 to +2.69 ps)
+and 595 of the 630 early arrivals earlier (down to -1.63 ps, the other 35 at most 0.16
+ps later). The difference is largest at ``scan_out[6]``, whose path from the ring node's
+synchronizer runs through 26 buffers. The model therefore errs towards pessimism in both
+directions, by more on a longer path. The cause inside the model writer, which has no
+setting for it, was not found. The readback's netlist session gave the same arrival at
+0, 5 and 10 fF, which was not explained, so the netlist column comes from the writer's
+session. The open timer's model writer, run once a corner on the hand-off netlist, SPEF
+and views SDC, gave models that missed the readback by up to 46.6 ps at SS (input hold
+checks), so it does not stand in for the writer.
 
 5 Bus plan, spares and clock arrivals
 =====================================
