@@ -66,8 +66,8 @@ $(TOP)/2_floorplan.odb: $(call digest,$(VIEWS))
 
 .PHONY: unit
 
-# reduce_invert, the antenna partition and the top's units, each with its
-# runs on broken inputs
+# reduce_invert, the antenna partition and the top's units; reduce_invert's
+# and the top's also run on broken copies, which must fail
 unit:
 	$(MAKE) -f tests/unit/reduce_invert/Makefile test
 	tests/unit/partition/run.sh

@@ -34,6 +34,7 @@ step() {
 # -----------------------------------------------------------------------------
 
 step model python3 model/precoder_model.py selftest
+step unit env -u THREADS make unit
 
 # From RTL freeze on, coverage and mutants run at both levels.
 step function_antenna_partition signoff run signoff/antenna_partition.toml \
