@@ -37,7 +37,7 @@ verilator: vectors
 	$(BUILD)/verilator/Vreduce_invert_tb +vectors=$(BUILD)/vectors
 
 simulate: vectors
-	$(SIMULATE) --top reduce_invert_tb --seed $(SEED) $(BENCH) $(RTL) $(MODELS) +vectors=$(BUILD)/vectors
+	$(call simulate_bench,reduce_invert_tb,$(SEED),$(BENCH) $(RTL) $(MODELS)) +vectors=$(BUILD)/vectors
 
 # One expected beat is flipped, and the testbench must fail on it.
 bad: verilator
